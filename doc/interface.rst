@@ -415,26 +415,26 @@ sections_delivered. A section that matches none, or whose range is empty
 The block has the 32-bit counters in the table below. They wrap, and
 every reset clears them.
 
-== ================== ================================================
-#  Counter            Counts
-== ================== ================================================
-0  packets_accepted   Packets written to the input packet buffer
-1  overflow_drops     Packets with no free buffer slot
-2  sync_errors        Bad packets (section 3.2)
-3  transport_errors   Packets with a transport error
-4  cc_errors          Continuity discontinuities
-5  unmatched          Packets with no valid context
-6  crc_errors         Sections with a bad CRC
-7  section_drops      Sections discarded or dropped (section 7)
-8  ring_full_drops    Records that did not fit their ring
-9  axi_errors         Write responses other than OKAY
-10 reserved_drops     PID 0x1FFE on ports 0 to 6
-11 bad_commands       Bad command words and packets
-12 sections_delivered Section records written
-13 records_written    Records of all types written
-14 insert_failures    Hash inserts that failed
-15 lock_losses        Ports that went from locked to unlocked
-== ================== ================================================
+====== ================== ================================================
+Number Counter            Counts
+====== ================== ================================================
+0      packets_accepted   Packets written to the input packet buffer
+1      overflow_drops     Packets with no free buffer slot
+2      sync_errors        Bad packets (section 3.2)
+3      transport_errors   Packets with a transport error
+4      cc_errors          Continuity discontinuities
+5      unmatched          Packets with no valid context
+6      crc_errors         Sections with a bad CRC
+7      section_drops      Sections discarded or dropped (section 7)
+8      ring_full_drops    Records that did not fit their ring
+9      axi_errors         Write responses other than OKAY
+10     reserved_drops     PID 0x1FFE on ports 0 to 6
+11     bad_commands       Bad command words and packets
+12     sections_delivered Section records written
+13     records_written    Records of all types written
+14     insert_failures    Hash inserts that failed
+15     lock_losses        Ports that went from locked to unlocked
+====== ================== ================================================
 
 8.2 Status record
 -----------------
@@ -510,7 +510,7 @@ bist_done high and bist_fail high if any read differed. bist_done and
 bist_fail stay until the next bist_start edge or reset. After the BIST
 the block runs the initialization pass and takes traffic again without
 any external reset, as after a core reset. The BIST takes at most
-12,000 core_clk cycles from bist_start to bist_done.
+12,000 core_clk cycles from the end of the AXI drain to bist_done.
 
 11. Scan
 ========

@@ -1,0 +1,322 @@
+.. ==============================================================================
+.. design_review.rst : review findings of the design and their fixes
+.. ==============================================================================
+
+==============================
+Bardejov-TSD design review
+==============================
+
+1. First review
+===============
+
+The plan was reviewed against the requirements before any design work,
+in three independent readings. The first pushed ordinary traffic through
+the design, the second worked limits, errors and mode changes, and the
+third recomputed the budgets. Each finding has a failing case that was
+worked through the plan, and its fix stands in the specification or the
+interface specification.
+
+The testbench is being written, so no covering run has been made yet.
+Every check below is planned, and the testbench runs are named by their
+plusarg (+test=NAME).
+
+The findings are listed in the table below. R marks a serious finding and
+M a minor one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two packets of one ID are read back to back after a stall. The
+       first packet's end-of-packet updates reach the context after the
+       second has read and written it. A spanning section is lost, two
+       records share a ring offset and the continuity counter is undone.
+       A command at the end of a host packet misses the next lookup the
+       same way.
+     - serious
+     - CTX0 is written only at C6. The section assembler and ring writer
+       own their per-ID state and take the next index at C3, and the
+       reader waits after a command packet until its commands have taken
+       effect (the specification, sections 3.2 and 3.3).
+     - +test=sections, +test=continuity, +test=commands (planned)
+   * - R2
+     - Ports 0 and 1 both carry PID 0. With a key of the PID alone they
+       share one context, so every packet fails the continuity check and
+       their sections interleave.
+     - serious
+     - The key is the port and the PID, 16 bits (the interface
+       specification, section 4.2).
+     - +test=continuity, same PID on two ports with other modes and
+       counters (planned)
+   * - R3
+     - Without relocation, inserting 128 keys into two banks of 256
+       entries fails at least once with 75% probability.
+     - serious
+     - An insert looks for the key in both choices, then relocates up to
+       64 times (the interface specification, section 6.3).
+     - +test=hash, 192 keys with removals and re-inserts (planned)
+   * - R4
+     - With the HASH macros in band B and a register on each side of
+       every channel crossing, the context loop takes nine cycles against
+       seven.
+     - serious
+     - C1 and C3 cross the channel in one cycle and are binding paths
+       (the specification, sections 3.2 and 12.4).
+     - Placed timing of both paths at the slow corner (planned)
+   * - R5
+     - A power virus of 12-byte sections needs 15 sections a packet, 120
+       cycles at K = 8, so the packet rate reads 120 cycles against 47
+       and the ports drop 22% of packets.
+     - serious
+     - The virus uses sections of at least 128/K bytes. The packet rate
+       is measured while a packet-mode backlog drains, and the section
+       rate has its own goal (the specification, section 12.2).
+     - +test=workload, both phases (planned)
+   * - R6
+     - A core reset falls after 6 of 16 beats of a burst. The
+       interconnect takes the next burst's beats as the rest of the old
+       one, and an old response releases a new write pointer.
+     - serious
+     - The AXI master drains before the core enters reset and publishes
+       no pointer for abandoned data (the interface specification, section
+       9.1).
+     - +test=resets at every beat and with responses outstanding,
+       +test=axi with the protocol checker (planned)
+   * - R7
+     - bist_start rises mid-packet and mid-burst. The macros forbid an
+       access one cycle either side of a BIST_EN change, no Liberty arc
+       checks it, and March patterns reach DRAM.
+     - serious
+     - BIST quiesces the block, holds it in reset with MEN low, changes
+       BIST_EN between idle cycles and ends in the initialization pass
+       (the specification, section 9.3).
+     - +test=bist in mid-traffic, on RTL and on the final netlist
+       (planned)
+   * - R8
+     - A PCR stamped after the packet buffer waits up to 708 cycles for
+       the rest of its packet and 329 for the reader, so its stamp varies
+       by up to 2.7 us.
+     - serious
+     - The front end stamps the arrival of the PCR's last byte and keeps
+       it in a spare slot word (the interface specification, section 3.4).
+     - +test=pes, PCRs on several ports under different loads (planned)
+   * - R9
+     - The channel is 167 um wide. The bus, payload, sections, lookup,
+       commands and BIST wiring need about 523 wires against about 500
+       tracks of Metal2 and Metal4.
+     - serious
+     - The bus runs on TopMetal1 and each band has its own BIST engine
+       (the specification, section 10). The remaining count is re-derived in
+       section 3, point P2.
+     - Global route overflow and congestion map at the trial placement
+       (planned)
+   * - R10
+     - The instance budget had no row for the clock, scan enable and
+       reset trees, port buffers, tie cells and hold cells, about 2,400 to
+       3,900 instances, so the rule for K would push it towards 4.
+     - serious
+     - A fixed overhead row of 4,400 instances. K is still set after the
+       first synthesis within 4 to 16 (the specification, section 12.1).
+     - Placed instance count by unit at the first synthesis (planned)
+   * - M1
+     - A filter write at sweep index 17 hides filter 17 from every busy
+       comparator, so a section matching only filter 17 is lost.
+     - minor
+     - A filter write waits until no comparator is busy (the interface
+       specification, section 6.4).
+     - +test=sections, a filter write while every comparator is busy
+       (planned)
+   * - M2
+     - Insert X while Y holds h0(X), remove Y and insert X again. X is
+       then in both banks, and a later remove leaves a live copy.
+     - minor
+     - An insert looks for the key in both choices first (the interface
+       specification, section 6.3).
+     - +test=hash (planned)
+   * - M3
+     - Filters are not cleared by a reset and are unknown after power-up
+       and BIST, so old or unknown filters can match.
+     - minor
+     - The initialization pass writes every filter with a value that
+       never matches (the specification, section 3.3).
+     - +test=sections and +test=resets, a filter range not rewritten
+       after reset (planned)
+   * - M4
+     - Round robin over slots can read a port's newer slot before its
+       older one.
+     - minor
+     - Round robin over ports, and each port's slots in arrival order
+       (the specification, section 3.1).
+     - +test=workload, an AXI stall that fills both slots of a port
+       (planned)
+   * - M5
+     - After a bus reset the output stays zero for four bus cycles, not
+       two, because the synchronizer adds two.
+     - minor
+     - The interface specification, section 9.3, counts from the ports.
+     - +test=vbus, a bus reset alone in mid-traffic (planned)
+   * - M6
+     - The read access column gave the Liberty table minimum, so the
+       macro read paths looked faster than they are.
+     - minor
+     - The specification, section 5, gives the whole range of the kit's
+       slow table. The two-port 512x32 takes 6.45 to 6.86 ns, 7.21 ns
+       with the 5% derate.
+     - Placed timing of every macro read path (planned)
+   * - M7
+     - The channel cannot be next to both CTX and HASH, whose east edges
+       differ by 138 um.
+     - minor
+     - The hash bank logic is placed at the channel's west side, with
+       HASH as close as the rows allow (the specification, section 10.3).
+     - Floorplan picture of the first placement (planned)
+
+2. Second reading
+=================
+
+A second reading of the plan found the cases in the table below. Each is
+settled in the interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix and status
+     - Covered by
+   * - S1
+     - A hash remove or context write waits until no packet or section
+       of its index is in flight. A section that is partly received
+       needs packets that the reader holds behind the command, so the
+       block deadlocks.
+     - serious
+     - Settled. The command waits only for packets already read and
+       sections already complete, and discards the open section without
+       a count (the interface specification, section 6.4).
+     - +test=commands, with a partly received section open (planned)
+   * - S2
+     - The only core reset drained the AXI master, so nothing could
+       initialize the master at power-up or after a system reset shared
+       with the interconnect.
+     - serious
+     - Settled. A new hard reset port, axi_rst_n, clears the whole core
+       domain without a drain (the interface specification, section 9.2).
+     - +test=resets, power-up and axi_rst_n in mid-burst (planned)
+   * - S3
+     - An asynchronous core reset clears the ring writer at once while
+       the AXI master still runs, so the master's requests change under
+       it during the drain.
+     - serious
+     - Settled. core_rst_n is sampled by a synchronizer, so the core's
+       reset asserts synchronously, and the master ignores its requests
+       from the cycle before (the interface specification, section 9.1).
+     - +test=resets and +test=axi (planned)
+   * - S4
+     - A hash insert that failed after 64 moves left the last evicted key
+       out of the table, and so silently deleted another active ID.
+     - serious
+     - Settled. Every move is undone in reverse order and the table is
+       left as before (the interface specification, section 6.3).
+     - +test=hash, a full table and a failing insert (planned)
+   * - S5
+     - Full-ring behaviour was undefined. A stall on a full ring stops
+       the packet path, which also carries the host's read offset update,
+       so the block deadlocks.
+     - serious
+     - Settled. A record that does not fit is dropped whole and counted,
+       and the packet path never stalls on a ring (the interface
+       specification, section 5.1).
+     - +test=ring (planned)
+   * - S6
+     - Sections whose packets stop arriving hold their pages and entries
+       forever, and after enough of them every new section is dropped.
+     - serious
+     - Settled. The open section that has gone longest without a packet
+       is evicted and counted (the interface specification, section 7.1).
+     - +test=sections (planned)
+
+The design decisions that deviate from the plan or refine it are listed
+in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 35 20
+
+   * - ID
+     - Decision
+     - Reason and where it stands
+     - Covered by
+   * - D1
+     - The PES parser keeps no split-header state across packets. A PES
+       header that is split across packets gives a record with the
+       truncated flag set.
+     - It removes per-ID state from the parser, and with it the hazards
+       of R1 (the interface specification, section 5.3).
+     - +test=pes (planned)
+   * - D2
+     - A new top-level port, axi_rst_n, at the east edge.
+     - The hard reset of S2 (the interface specification, section 9.2).
+     - +test=resets (planned)
+   * - D3
+     - A port locks after 3 good packets in a row and unlocks after 3 bad
+       ones.
+     - The plan named lock and loss counts without values (the interface
+       specification, section 3.2).
+     - +test=sync (planned)
+
+3. Points found while deriving the specification
+================================================
+
+The points in the table below were found by reasoning while the
+specification's sizes and margins were derived. They are not yet settled
+by a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - ID
+     - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - P1
+     - Packet headers are at least 47 cycles apart and the context loop
+       is 7 cycles long, so two headers are never in the loop and the C5
+       forward can never fire.
+     - minor
+     - None yet. The requirements ask for the forward, so it is kept.
+       Its select logic leaves surviving mutants unless a check shows it
+       unreachable (the specification, section 13).
+     - Mutant run of the testbench (planned)
+   * - P2
+     - The channel crossings derived from the internal interfaces come to
+       about 416 wires, not 230. They take 68% of the 613 tracks of
+       Metal2 and Metal4 in a channel of 147 um.
+     - serious
+     - None yet. The filter write (136 wires) is narrowed first if the
+       global route overflows (the specification, section 10.3).
+     - Global route of the trial placement (planned)
+   * - P3
+     - The plan gave 6.6 to 7.2 ns for the two-port 512x32 read. The
+       kit's slow table gives 6.45 to 6.86 ns, so 7.2 ns already held the
+       5% derate, and the 7.6 ns with derate counted it twice.
+     - minor
+     - The specification, sections 5 and 12.3, uses the Liberty range
+       and applies the derate once. The slack is 0.49 ns.
+     - Placed timing of every macro read path (planned)
+   * - P4
+     - The BIST limit of 12,000 cycles includes the AXI drain, whose
+       length depends on the interconnect's response time.
+     - minor
+     - None yet. The engines take 10,240 cycles, which leaves about 1,760
+       for quiescing and the drain (the specification, section 9.3).
+     - +test=bist (planned)

@@ -1,0 +1,728 @@
+.. ==============================================================================
+.. specification.rst : structure, floorplan and budgets of the demultiplexer
+.. ==============================================================================
+
+==============================
+Bardejov-TSD specification
+==============================
+
+1. Design
+=========
+
+Bardejov-TSD demultiplexes eight MPEG transport streams into per-ID rings
+in DRAM. It is one flat block (level and top module ``tsd``) in IHP SG13G2
+with 14 SRAM macros of the kit, and it runs on a 120 MHz core clock. The
+block also carries the video decoder's 144-bit bus from its north edge to
+its south edge through two register stages on the bus clock.
+
+What is seen at the ports is given in the interface specification. This
+specification gives the units, the memories, the clocking, the floorplan
+and the budgets from which the RTL and the layout scripts are written.
+Where a number here differs from the requirements, the requirements hold.
+
+The main figures are listed in the table below.
+
+============================== ===================================== ===========
+Figure                         Value                                 Status
+============================== ===================================== ===========
+Core clock                     120 MHz (8.333 ns)                    target
+Packet path                    one 188-byte packet in 47 cycles      target
+Packet path bandwidth          3.84 Gb/s                             derived
+Peak input                     eight ports, one byte every 4 cycles  target
+Section rate                   one section every 64/K cycles         target
+Filter comparators (K)         8 (4 to 16 accepted)                  planned
+Placed instances               about 31,000                          estimate
+SRAM macros                    14                                    fixed
+Core outline                   2,340 x 1,560 um at 52% utilization   estimate
+============================== ===================================== ===========
+
+2. Units
+========
+
+The block contains the units in the table below. Each unit is one or more
+modules, one module per file. SRAMs, clock gates and synchronizers are
+used only through their wrappers (section 5 and section 9).
+
+======================= =============================== ================================================== ================ ========
+Unit                    Module (instance)               Function                                           Memories         Band
+======================= =============================== ================================================== ================ ========
+Port front end (x8)     port_frontend                   Byte capture, sync lock, error flags, packing      none             A west
+                        (u_frontend_0 to u_frontend_7)  into 32-bit words, PCR arrival stamp
+Input packet buffer     packet_buffer                   Slot writes of the eight ports, slot               IPB0, IPB1       A west
+                        (u_packet_buffer)               bookkeeping, packet reader, time counter
+Packet ID lookup        pid_lookup (u_pid_lookup)       Two-choice hash table, context loop, continuity    HASH0, HASH1,    A centre,
+                                                        check, table commands                              CTX0             B channel
+Section reassembly      section_assembler, crc32_word   Pointer field, open-section table, pages,          SEC0 to SEC3     B west
+                        (u_section_assembler)           CRC-32 at 32 bits a cycle
+Filter match            filter_match, filter_comparator K comparators, one filter a cycle each             FLT0, FLT1       B east
+                        (u_filter_match)
+PES parser              pes_parser (u_pes_parser)       Packet, PES data, PES header and PCR records       none             A centre
+Ring writer             ring_writer, axi_write_master   Ring offsets, burst buffer, AXI4 write bursts,     CTX1, AXB0,      A east
+                        (u_ring_writer)                 write-pointer publication                          AXB1
+Control and status      control_status                  Commands, status records, the 16 counters          none             A centre
+                        (u_control_status)
+Reset control           reset_control, sync_2ff,        Reset sequencing, AXI drain request, BIST start    none             channel
+                        reset_sync
+Memory BIST             mbist (u_mbist_a, u_mbist_b)    March C- through the macro BIST ports              none             A and B
+Pass-through bus        vbus_pipe (u_vbus_pipe)         Two 144-bit register stages                        none             channel
+======================= =============================== ================================================== ================ ========
+
+The sizing parameter ``FILTER_COMPARATORS`` (K) is held in the design's
+package. It is 8, and it is set after the first synthesis to the value
+whose placed instance count comes nearest 31,000, within 4 to 16.
+
+3. Packet path and context loop
+===============================
+
+3.1 Packet path
+---------------
+
+Each front end locks to its stream as the interface specification,
+section 3.2, describes, and writes taken packets as 32-bit words into a
+slot of the input packet buffer. The buffer has 16 slots of 64 words, two
+for each port. Words 0 to 46 hold the packet, and the spare words hold the
+PCR arrival stamp and the error flags. The reader serves the ports in
+round-robin order and each port's slots in arrival order, and reads the 47
+words of a packet back to back. Payload words pass a seven-stage delay
+line beside the context loop, so the lookup result and the first payload
+word leave the loop together at C7.
+
+3.2 Context loop
+----------------
+
+The lookup key is the port number and the PID (the interface
+specification, section 4.2). The context loop has the stages in the table
+below. C0 is the header word leaving the input packet buffer and C6 is the
+write-back, so the loop takes the 7 cycles that the requirements allow.
+
+===== ======== ==================================================================
+Stage Band     Work
+===== ======== ==================================================================
+C0    A        Header word captured from the IPB read port
+C1    A to B   Key formed, both hash indices computed and presented at the HASH
+               address pins across the channel
+C2    B        HASH0 and HASH1 read, data captured at their pins
+C3    B to A   Key compare in both banks, context index presented at the CTX0
+               read address across the channel, next-index notice to the units
+C4    A        CTX0 read through port B, data captured at its pins
+C5    A        Same-ID forward, continuity check and context update
+C6    A        Write-back through CTX0 port A
+===== ======== ==================================================================
+
+C1 and C3 each cross the channel in one cycle, over about 2 mm of buffered
+wire, because a register on each side would make the loop nine cycles.
+The forward at C5 takes the C6 write data when both stages hold the same
+index, because the two-port macros have no collision handling. A read and
+a write of one address in one cycle are never left to the memory.
+
+Packet headers are at least 47 cycles apart, so two headers are never in
+the loop at once. The forward is kept because the requirements ask for it,
+and section 13 lists what follows for its test.
+
+CTX0 holds the demultiplexing state of each index and is written only at
+C6, by packet headers and by table commands. State that changes during a
+payload stays in the unit that owns it. The section assembler keeps its
+open-section table, and the ring writer keeps each ring's offsets in CTX1
+with its own read-modify-write and forward. These units take the next
+packet's index from the notice at C3, four cycles before its first word,
+so a packet that follows one of the same ID sees its state.
+
+3.3 Commands and initialization
+-------------------------------
+
+Commands travel on the packet path in order with the data packets of
+port 7, and take effect as the interface specification, sections 6.1 and
+6.4, requires. After a command packet the reader starts no packet until
+the control unit reports that every command of that packet has taken
+effect. Table commands reach the context loop only while it holds no
+packet.
+
+After every reset and after BIST each unit with memories runs its own
+initialization pass. It clears the hash banks, both context banks and the
+ring offsets and writes every filter with a value that never matches. The
+pass takes 256 cycles, within the 300 cycles that the interface
+specification, section 9.1, allows, and the front ends discard bytes until
+every unit has finished.
+
+3.4 Records
+-----------
+
+The PES parser builds packet, PES data, PES header and PCR records (the
+interface specification, section 5.3). It keeps no header state from one
+packet to the next, so a PES header that is split across packets gives a
+record with the truncated flag set. The ring writer takes records from the
+PES parser, the section assembler and the control unit, checks the fit in
+the ring, writes them into the burst buffer and issues the AXI bursts. It
+publishes write pointers only after the write responses (the interface
+specification, section 5.4).
+
+4. Sections and filters
+=======================
+
+4.1 Reassembly
+--------------
+
+The section assembler follows the interface specification, section 7.1.
+A section is stored until it is complete in 256-byte pages of the
+partial-section memory, which has 32 pages in four banks (eight pages in
+each SEC macro). Up to 16 sections can be open. Each entry of the
+open-section table is tagged with its context index and the time of its
+last packet, so that the entry that has waited longest can be evicted when
+a page or an entry runs out.
+
+4.2 CRC
+-------
+
+The CRC-32 network takes 32 bits a cycle and handles tails of 1 to 4
+bytes. It is derived by steps 1 to 4 of "A method of synthesizing
+polynomial code encoders as combinational logic circuits", from the
+CRC-32 polynomial of ISO/IEC 13818-1, Annex A.
+
+4.3 Filters
+-----------
+
+The filter memories are read at index (cycle mod 64), one filter a cycle,
+and the values and masks reach every comparator at once. A comparator
+takes a complete section with a good CRC, holds its first 8 bytes and its
+filter range, and compares them against each filter in turn. It finishes
+after 64 cycles, so with K comparators a section clears every 64/K cycles
+(8 cycles at K = 8). A filter write waits until no comparator is busy, so
+that no sweep sees part of a change.
+
+When every comparator is busy, complete sections wait in their pages. The
+section assembler lowers its ready output while it has no room for a
+whole packet's sections, and the reader then holds the next packet in the
+input packet buffer.
+
+5. Memories
+===========
+
+The design uses the 14 macros in the table below. Sizes are from the kit's
+LEF. Read access is the clock-to-output delay of the port clock to its
+data outputs (A_DOUT, B_DOUT) in the kit's slow Liberty
+(slow_1p08V_125C) of each macro, taken from the cell_rise and cell_fall
+tables of that arc over their whole range of clock slew (0.008 to
+0.595 ns) and output load (0.8 to 64 fF). The figures carry no derate.
+
+============= ================================ ==================== =============== ================ ============
+Name          Macro                            Use                  Ports used      Size (um)        Read access
+============= ================================ ==================== =============== ================ ============
+HASH0, HASH1  RM_IHPSG13_1P_256x32_c2_bm_bist  Key table            single          416.64 x 118.78  5.02-5.44 ns
+CTX0, CTX1    RM_IHPSG13_2P_256x32_c2_bm_bist  Contexts, offsets    A write, B read 702.83 x 136.97  5.15-5.57 ns
+FLT0, FLT1    RM_IHPSG13_1P_64x64_c2_bm_bist   Filter values, masks single          784.48 x 64.36   5.04-5.46 ns
+SEC0 to SEC3  RM_IHPSG13_1P_512x32_c2_bm_bist  Section pages        single          416.64 x 191.34  6.27-6.69 ns
+IPB0, IPB1    RM_IHPSG13_2P_512x32_c2_bm_bist  Input packet slots   A write, B read 685.49 x 219.77  6.45-6.86 ns
+AXB0, AXB1    RM_IHPSG13_2P_512x32_c2_bm_bist  AXI burst buffer     A write, B read 685.49 x 219.77  6.45-6.86 ns
+============= ================================ ==================== =============== ================ ============
+
+The same Liberty files give a setup of up to 0.97 ns and a hold of up to
+1.38 ns at the macro inputs, both at the largest slews of their tables.
+The hold is met with delay cells at the macro inputs, which the fixed
+overhead of section 12.1 counts.
+
+Each macro sits behind a wrapper (sram_sp_256x32, sram_sp_512x32,
+sram_sp_64x64, sram_dp_256x32, sram_dp_512x32). Its inputs go straight to
+the macro pins, and its read data is captured in a flip-flop placed at the
+macro pins with no logic in between, because the read access takes up to
+82% of the period. A read presented in cycle t returns its data in cycle
+t+2. A write presented in cycle t is in the array at the end of cycle t.
+The DLY pins are tied high, as the kit's datasheet of the macros
+requires, and the BIST clock pins are on the core clock.
+
+6. Clocks, resets and modes
+===========================
+
+6.1 Clocks
+----------
+
+The block has the clocks in the table below. The two functional clocks
+share no signal.
+
+========= ========================= ============================== ======= ======
+Clock     Port                      Period                         Setup   Hold
+                                                                   uncert. uncert.
+========= ========================= ============================== ======= ======
+core_clk  core_clk                  8.333 ns (120 MHz)             0.25 ns 0.05 ns
+vbus_clk  vbus_clk                  7.5 ns (133 MHz), asynchronous 0.22 ns 0.05 ns
+shift     core_clk and vbus_clk     40 ns (25 MHz)                 0.25 ns 0.05 ns
+========= ========================= ============================== ======= ======
+
+The core clock tree starts from a root at the centre of the channel and
+feeds both bands, so that the context loop's crossings see balanced
+clocks. The bus clock reaches only the two bus stages, the bus reset
+synchronizer and their scan chain.
+
+6.2 Resets
+----------
+
+The block has three reset ports, listed in the table below with what they
+clear and their minimum lengths. Their behaviour at the ports is given in
+the interface specification, section 9.
+
+=========== ============================ ============================ ==========================
+Port        Assertion                    Clears                       Minimum length
+=========== ============================ ============================ ==========================
+core_rst_n  Sampled by a two-stage       Core units, after the AXI    3 core_clk cycles
+            synchronizer, synchronous    master has drained
+axi_rst_n   Asynchronous, release        The whole core domain with   3 core_clk cycles
+            through a reset synchronizer the AXI master, no drain
+vbus_rst_n  Asynchronous, release        Both bus stages              2 vbus_clk cycles
+            through a reset synchronizer
+=========== ============================ ============================ ==========================
+
+core_rst_n is sampled as data by a two-stage synchronizer (u_core_reset_sync),
+so the core's internal reset asserts synchronously to core_clk. The reset
+control then raises a drain request to the AXI master and, one cycle
+later, asserts the internal reset of every core unit from a flip-flop. The
+master ignores its request inputs from the cycle of the drain request on,
+so the units' entry into reset cannot disturb it. It finishes every burst
+whose address was issued, with zero strobes, and takes every outstanding
+response. The internal reset is held until the drain has ended and
+core_rst_n is high again, and then the initialization pass follows.
+
+axi_rst_n is the hard reset of the core domain. It clears every core
+flip-flop, the AXI master and the reset control included, at once and
+without a drain, and its release passes a two-stage reset synchronizer
+(u_axi_reset_sync). It must be asserted at power-up and with the reset of
+the AXI interconnect. vbus_rst_n clears both bus stages at once and is
+released through its own reset synchronizer (u_vbus_reset_sync). In test
+mode every synchronizer is bypassed, so the reset ports drive the
+asynchronous clears directly.
+
+The minimum lengths are derived as follows:
+
+* core_rst_n is sampled, so a low level may be missed at an edge that
+  falls inside the setup and hold window. Three cycles span three rising
+  edges, of which at least one is clean, so the first stage always
+  captures the reset. The internal reset then lasts at least until the
+  drain ends, and the tables are cleared by the initialization pass, so no
+  pipeline length adds to the minimum.
+* axi_rst_n and vbus_rst_n clear their flip-flops asynchronously, which
+  needs only the minimum pulse width of the RESET_B pin (0.18 ns at a
+  sharp slew and 0.85 ns at a slew of 0.52 ns in the slow Liberty of
+  sg13g2_sdfrbpq_1). Their minimum lengths keep at least one full clock
+  cycle in reset, so both synchronizer stages are cleared before the
+  release is sampled.
+  axi_rst_n has the same length as core_rst_n, so that one system reset
+  generator can drive both.
+
+6.3 Modes and corners
+---------------------
+
+The block is signed off in the modes in the table below.
+
+=========== ======= ========= ================================================
+Mode        scan_en test_mode Clocks
+=========== ======= ========= ================================================
+func        0       0         core_clk 8.333 ns, vbus_clk 7.5 ns
+scan_shift  1       1         core_clk and vbus_clk at 40 ns
+=========== ======= ========= ================================================
+
+Both modes are timed at the slow corner (1.08 V, 125 C) for setup and
+hold and at the fast corner (1.32 V) for hold, with parasitics from the
+layout and a derate of 5% early and late on cells and nets.
+
+7. Ports
+========
+
+The ports are listed by interface in the table below. Names, widths and
+functions are in the interface specification, section 2. Budgets are in
+ns from the mean clock arrival at the port registers. The internal budget
+is the period less the setup uncertainty and the outside delay. Every
+input is driven by sg13g2_buf_4 and every output drives 10 fF.
+
+================== ============================================ ===== ======== ====== ======= ========
+Interface          Ports                                        Pins  Edge     Input  Output  Inside
+================== ============================================ ===== ======== ====== ======= ========
+Streams            ts_data, ts_valid, ts_start, ts_error        88    west     3.3            4.78
+AXI4 write         axi_aw*, axi_w* (outputs)                    125   east            4.4     3.68
+AXI4 write         axi_awready, axi_wready, axi_b* (inputs)     9     east     4.2            3.88
+Hard reset         axi_rst_n                                    1     east     note 1
+Bus in             vbus_in                                      144   north    3.4            3.88
+Bus out            vbus_out                                     144   south           3.4     3.88
+Clocks, resets     core_clk, core_rst_n, vbus_clk, vbus_rst_n   4     north    note 1
+BIST               bist_start, bist_done, bist_fail             3     south    4.17   4.17    3.92
+Scan (shift mode)  scan_en, test_mode, scan_in, scan_out        34    south    10.0   10.0    29.75
+================== ============================================ ===== ======== ====== ======= ========
+
+Note 1. The reset ports are asynchronous. The wire from each reset port to
+its synchronizer is held to half a period of the clock that releases it
+(4.17 ns for core_clk, 3.75 ns for vbus_clk). The clock and reset ports
+sit at the north end of the channel, beside the clock root. axi_rst_n sits
+at the east edge with the AXI ports, because it comes with the
+interconnect's reset.
+
+All AXI outputs come from flip-flops, and all AXI inputs go into a
+register slice at the east edge. The stream inputs and the bus are
+registered next to their pins.
+
+8. Internal interfaces
+======================
+
+The units are joined by the streams in the table below. Every stream is
+registered at its source, and every unit runs on core_clk with the
+internal core reset.
+
+========================= ============================== ========================================================
+Stream                    From, to                       Timing
+========================= ============================== ========================================================
+rd_*                      packet_buffer, pid_lookup      47 consecutive words a packet, stage C0
+next_*                    pid_lookup, units              One-cycle notice at C3, 4 cycles before pp_first
+pp_*                      pid_lookup, units              Words unchanged at C7, packet information constant from
+                                                         first to last word
+table_*                   control_status, pid_lookup     Level request until a done pulse, only while the loop is
+                                                         empty
+match_*, result_*         section_assembler,             Valid and ready for a section, result pulse after the
+                          filter_match                   64-cycle sweep
+filter_write_*            control_status, filter_match   Level request, done only when no comparator is busy
+section_*, status_*       section_assembler and          Valid and ready, 64-bit beats, may be held back without
+                          control_status, ring_writer    limit
+ring_*, discard_*         control_status, units          Level request until done, discard as a pulse
+drain_*                   reset control, AXI master      Request level, done when no burst lacks its response
+count_*                   units, control_status          Amount from 0 to 15 added in that cycle
+========================= ============================== ========================================================
+
+The following rules hold between units:
+
+* The path after the reader never stalls inside a packet. The reader
+  starts a packet only when the ready outputs of every downstream unit
+  are high, and every unit must then take the whole packet and all that
+  it produces from it.
+* A memory read presented in cycle t returns in cycle t+2. A unit never
+  reads and writes one address in one cycle on the two ports of a
+  two-port macro, and forwards instead.
+* Every memory enable is low while the internal reset is asserted,
+  because the BIST owns the macros then.
+* Every unit with memories raises its done flag within 300 cycles after
+  its reset ends, and the front ends take bytes only when all are done.
+
+9. Test
+=======
+
+9.1 Scan
+--------
+
+Full scan uses 16 chains. Chains 0 to 14 hold the core_clk flip-flops and
+chain 15 holds the vbus_clk flip-flops, so no chain mixes clocks and no
+lockup latch is needed. No chain ends on the first stage of a
+synchronizer. The scan ports are in the RTL with scan_out tied low.
+Flip-flops are swapped for scan flip-flops after the floorplan, and the
+chains are stitched by location after the first global placement. A
+chain of n flip-flops takes n times 40 ns to load, and chains 0 to 14 are
+balanced to within one flip-flop.
+
+9.2 Clock gating
+----------------
+
+Clock gates use the clock_gate wrapper around sg13g2_slgcp_1, with its
+test enable driven by scan_en. The comparator header registers, the
+open-section table, the PES registers and the command and status
+registers are gated.
+
+9.3 Memory BIST
+---------------
+
+Two March C- engines drive the macros' BIST ports: u_mbist_a for IPB, CTX
+and AXB in band A, and u_mbist_b for SEC, HASH and FLT in band B, so that
+no BIST wiring crosses the channel. A rising edge of bist_start first
+quiesces the block as a core reset does, with the AXI master drained. The
+functional logic is then held in the internal reset with every MEN low,
+and BIST_EN changes only with an idle cycle on each side, as the kit's
+datasheet of the macros requires. When the engines finish, the internal
+reset is released into the initialization pass.
+
+March C- takes 10 operations a word on each port. Every macro of a band is
+tested at once and the two ports of a two-port macro one after the other,
+so band A takes 2 x 10 x 512 = 10,240 cycles and band B takes
+10 x 512 = 5,120. Of the 12,000 cycles that the interface specification,
+section 10, allows, about 1,760 remain for quiescing, the BIST_EN idle
+cycles and the drain. A BIST that tests the macros of a band in turn would
+take 51,200 cycles in band A and cannot meet that limit.
+
+10. Floorplan
+=============
+
+10.1 Outline
+------------
+
+The outline is a rectangle 3 wide by 2 high at 52% utilization, where
+utilization is the standard-cell and macro area over the core area on the
+final layout, without fill. The macro area, from the kit's LEF sizes, is
+given in the table below.
+
+================ ======================= ===== ===============
+Macro            Size (um)               Count Area (um2)
+================ ======================= ===== ===============
+2P_512x32        685.49 x 219.77         4     602,601
+2P_256x32        702.83 x 136.97         2     192,533
+1P_256x32        416.64 x 118.78         2     98,977
+1P_64x64         784.48 x 64.36          2     100,978
+1P_512x32        416.64 x 191.34         4     318,880
+Total                                    14    1,313,969
+================ ======================= ===== ===============
+
+The standard cells are estimated at 0.58 mm2 (31,000 instances at about
+19 um2 each). The core is then (1.314 + 0.58) / 0.52 = 3.64 mm2, which at
+3:2 gives about 2,340 by 1,560 um. The outline is set from the trial
+netlist and fixed at RTL freeze. The macros take 36% of the core, and the
+cells fill about 25% of the area left to them.
+
+10.2 Macro rows
+---------------
+
+The macros are in four rows that form two logic bands, listed from north
+to south in the table below. The signal pins of every macro lie on its
+south edge in R0, so each row faces its band, and the two middle rows are
+placed back to back. The outer macros of a row sit at the west and east
+core edges, and neighbouring macros are one halo (20 um) apart.
+
+===== =========== ======================================== ======= =====================
+Row   Orientation Macros, west to east                     Faces   y range (um, estimate)
+===== =========== ======================================== ======= =====================
+N     R0          IPB0, CTX0, channel, AXB0                band A  1,340 to 1,560
+MA    MX          IPB1, CTX1, channel, AXB1                band A  752 to 971
+MB    R0          SEC0, SEC1, HASH0, channel, FLT0         band B  560 to 752
+S     MX          SEC2, SEC3, HASH1, channel, FLT1         band B  0 to 191
+===== =========== ======================================== ======= =====================
+
+Each band is about 369 um high. Band A carries the front ends at its west
+end beside the stream pins, the reader, the context loop, the PES parser
+and the control unit in the centre, and the ring writer and AXI slice at
+its east end beside the AXI pins. Band B carries the section assembler
+between the SEC macros, the hash bank logic at the channel, and the
+filter comparators between FLT0 and FLT1. Macros keep a halo of 20 um for
+standard cells.
+
+10.3 Channel
+------------
+
+A channel free of macros runs from the north edge to the south edge. Its
+west side is the east edge of CTX (x = 685.49 + 20 + 702.83 =
+1,408.32 um) and its east side is the west edge of FLT
+(x = W - 784.48 um), so its width is W - 2,192.8 um, or 147 um at
+W = 2,340 um. HASH ends 118 um west of the channel, and its bank logic is
+placed at the channel's west side. Note that the channel width follows
+the cell area through the fixed utilization. The channel closes below
+about 0.35 mm2 of standard cells.
+
+The channel is the only path between the bands. Its crossings, derived
+from the internal interfaces of section 8, are listed in the table below.
+The counts are estimates.
+
+=============================================== ========= ======
+Crossing                                        Direction Wires
+=============================================== ========= ======
+Lookup at C1 (key, valid)                       A to B    17
+Lookup result at C3 (index, hit, valid)         B to A    10
+Hash table commands and results                 both      36
+Packet words and packet information             A to B    75
+Next-index notice and discard                   A to B    19
+Section records (64-bit data, descriptor)       B to A    98
+Filter writes (number, value, mask)             A to B    136
+Ready, done and idle flags, counter increments  B to A    21
+BIST start and result of band B                 both      4
+Total                                                     416
+=============================================== ========= ======
+
+Metal2 and Metal4 run north to south at a pitch of 0.48 um, so the
+147 um channel has 306 tracks on each, 613 in all. The crossings take 68%
+of them, besides the clock, reset and scan enable trees and the two
+Metal4 power straps of the channel. This is about
+190 wires more than the design review assumed in its finding R9. The
+filter write is the widest crossing
+and is not timing-critical, so it is the first to be narrowed if the
+trial placement's global route overflows in the channel.
+
+10.4 Pass-through bus
+---------------------
+
+The bus has its first register stage at the channel's north end and its
+second at the south end. Between them it runs on TopMetal1, which is
+vertical and lies above the macros' blockage of Metal1 to Metal4. At a
+TopMetal1 pitch of 3.28 um the 144 wires need a corridor of 472 um free
+of power straps, over the channel and the macros on each side of it. The core clock root and the clock and reset pins are at
+the channel's north end.
+
+11. Power grid
+==============
+
+The supply taps are six TopMetal2 pins per rail, three on the north edge
+and three on the south edge, drawn as bars along the edge. The VDD and
+VSS bars along an edge run as two parallel lines at least 5 um apart,
+because the kit's rule TM2.bR asks for 5 um between TopMetal2 lines where
+one is wider than 5 um and they run side by side for over 50 um. The
+block draws no other TopMetal2, and a script of the project measures the
+spacing on the final layout.
+
+TopMetal1 straps of both rails run north to south over the core on each
+side of the bus corridor and take the taps through TopVia2. The corridor
+keeps at least 144 TopMetal1 tracks free of straps, and no tap bar lies
+over it. Metal5 straps run east to west over the whole core and cross the
+macros' power pins on Metal4. Two Metal4 straps in the channel join its
+cell rows to the Metal5 straps, and Metal1 rails follow the cell rows.
+The IR analysis shows whether the corridor needs more Metal5, and the
+strap widths and pitches are set from it.
+
+The IR budgets are in the table below. Static drop scales with current,
+so a limit at 1.25 times the power-virus power becomes the limit divided
+by 1.25 at the measured power. The percentages are of the 1.2 V nominal
+supply, as the requirements' 24 mV gives. The block has no hardened
+partition, so the whole budget applies from the TopMetal2 taps down.
+
+==================== =================== ================== =======
+Where                Requirement         At measured power  mV
+==================== =================== ================== =======
+Each rail            2% at 1.25 times    1.6%               19.2
+Clock-tree buffers   1.5% at 1.25 times  1.2%               14.4
+==================== =================== ================== =======
+
+The power is that of the power-virus phase of the workload run
+(+test=workload), which has not run yet. The drop at clock-tree buffers is
+read by a script of the project from the sign-off voltage report.
+
+12. Size and timing budgets
+===========================
+
+12.1 Instances
+--------------
+
+The placed instance budget at K = 8 is given in the table below. The fixed
+overhead holds the fanout-8 trees of the clock, scan enable and resets,
+the port buffers, the macro tie cells and the hold delay cells at the
+macro inputs. Every figure is an estimate until the first synthesis.
+
+===================================== ==========
+Unit                                  Instances
+===================================== ==========
+Port front ends                       3,000
+Input packet buffer and reader        1,400
+Packet ID lookup and context loop     2,400
+Section reassembly and CRC            5,200
+Filter match (about 450 a comparator) 3,800
+PES parser                            2,000
+Ring writer and AXI                   3,800
+Control and status                    2,600
+Memory BIST                           1,400
+Pass-through bus with repeaters       1,000
+Fixed overhead                        4,400
+Total                                 31,000
+===================================== ==========
+
+12.2 Throughput and buffer sizes
+--------------------------------
+
+The packet path reads a 188-byte packet as 47 words of 32 bits in 47
+cycles, which is 3.84 Gb/s at 120 MHz. Eight ports at one byte every four
+cycles bring 2 bytes a cycle, one packet every 94 cycles on average, so
+the packet path runs at half load when nothing stalls it.
+
+A port fills a slot in 188 x 4 = 752 cycles. The reader reaches every port
+within 7 x 47 = 329 cycles and reads its packet in 47 more, so a slot is
+free again 376 cycles before the port needs it. That margin is what the
+input packet buffer lends to stalls of the packet path.
+
+A section clears every 64/K cycles, 8 at K = 8. The power virus uses
+sections of 128/K bytes (16 bytes at K = 8). A 184-byte payload then
+carries 11.5 sections, which take 92 cycles of the comparators, within
+the 94 cycles between packets at the full input rate. Shorter sections
+stall the packet path, which is why the section rate has its own goal.
+
+The workload run (+test=workload) measures both rates. It prints
+packet_cycles, the mean cycles a packet while a backlog of packet-mode
+packets drains, with a goal of at most 47. It also prints section_cycles,
+the mean cycles a section while minimal sections keep every comparator
+busy, with K, and their product has a goal of at most 64.
+
+The burst buffer holds 512 words of 8 bytes (4 KB) in AXB0 and AXB1. A
+packet gives at most 28 words of records (a PCR record, a PES header
+record and a PES data record of up to 176 bytes, since the PCR takes 8
+bytes of adaptation field), and the ring writer keeps room for two packets
+before it raises its ready output. At up to 2.4 bytes of records a cycle,
+the buffer absorbs about 1,700 cycles (14 us) of AXI back-pressure before
+the packet path stops. A section of 4,096 bytes (513 words) does not fit
+whole, and streams through the buffer while the AXI bus drains it. With 4
+bursts of at most 128 bytes outstanding, the full input rate needs the
+interconnect to answer a burst within about 200 cycles on average, and
+less where records split into shorter bursts (estimate).
+
+12.3 Macro read paths
+---------------------
+
+The macro read paths bind at the slow corner. Their budget is given in
+the table below, for the Liberty maximum of section 5 with the 5% late
+derate, a setup of 0.34 ns for the capture flip-flop (sg13g2_sdfrbpq_1
+at sharp slews) and 0.05 ns of wire from the pin to the flip-flop
+(estimate). Clock skew between the macro and its capture flip-flop is not
+included, and all values are in ns.
+
+============ ========= ========= ============ ======= ====== ===========
+Macro        Period    Uncert.   Access x1.05 Setup   Wire   Slack
+============ ========= ========= ============ ======= ====== ===========
+2P_512x32    8.333     0.25      7.21         0.34    0.05   0.49
+1P_512x32    8.333     0.25      7.02         0.34    0.05   0.67
+2P_256x32    8.333     0.25      5.85         0.34    0.05   1.85
+1P_64x64     8.333     0.25      5.74         0.34    0.05   1.96
+1P_256x32    8.333     0.25      5.71         0.34    0.05   1.99
+============ ========= ========= ============ ======= ====== ===========
+
+The 2P_512x32 slack rises to 0.67 ns at a clock slew of 0.19 ns and a load
+of 34 fF, which a capture flip-flop at the pins keeps well under.
+
+12.4 Other binding paths
+------------------------
+
+The other paths that bind are listed in the table below. Their delays are
+estimates in ns, with about 0.5 ns a millimetre of buffered wire at the
+slow corner. The budget is the period less the setup uncertainty and any
+outside delay. Each path must leave positive slack with scan flip-flops,
+clock gates, uncertainty and derate in.
+
+=========================== ======== ============================================= ========
+Path                        Budget   Main delays (estimate)                        Margin
+=========================== ======== ============================================= ========
+C1 channel crossing         8.08     Key and hash 0.9, 2 mm wire 1.1, macro setup  4
+                                     up to 1.0
+C3 channel crossing         8.08     Key compare and index select 1.5, 2 mm wire   4
+                                     1.1, macro setup up to 1.0
+C5 update with forward      8.08     Forward select, continuity check, update 2.0  5
+CRC network                 8.08     Six XOR levels and tail select 2.5            5
+Filter comparator reduction 8.08     Fanout to K comparators 0.8, compare and      4
+                                     64-bit reduction 1.5
+axi_wready into the slice   3.88     Fanout to about 75 enables 1.2                2.5
+AXI outputs                 3.68     Clock to output and wire to the east edge 0.8 2.8
+Bus between its stages      7.28     1.5 mm of TopMetal1 1.0                       6
+=========================== ======== ============================================= ========
+
+13. Open points
+===============
+
+The points in the table below were found while this specification was
+derived, and stay open until the run named beside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Point
+     - Consequence
+     - Closed by
+   * - The C5 forward can fire only with two headers in the loop, which
+       the 47-cycle spacing of headers excludes
+     - Its select logic is unreachable, so its mutants survive unless a
+       check shows it unreachable
+     - Mutant run of the testbench (planned)
+   * - The channel crossings come to about 416 wires, against the 230
+       that the design review assumed in its finding R9
+     - They take 68% of the channel's tracks
+     - Global route of the trial placement (planned)
+   * - The BIST limit of 12,000 cycles includes the AXI drain
+     - It holds only while the interconnect answers within about 1,500
+       cycles
+     - +test=bist (planned)
+   * - The sign-off size setting is 62,000 cells, twice the planned
+       31,000
+     - The size check passes up to 93,000 synthesized cells
+     - The specification's sign-off limits
+
+No figure in this specification has been measured yet. Figures marked as
+estimates are replaced by the runs that measure them.
