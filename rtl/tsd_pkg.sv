@@ -8,7 +8,7 @@ package tsd_pkg;
   // Sizing
   // ----------------------------------------------------------------------------
 
-  localparam int FILTER_COMPARATORS = 8;
+  localparam int FILTER_COMPARATORS = 4;
 
   localparam int PORTS           = 8;
   localparam int PACKET_BYTES    = 188;

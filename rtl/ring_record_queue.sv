@@ -1,0 +1,163 @@
+// ==============================================================================
+// ring_record_queue.sv : records of one burst buffer region
+// ==============================================================================
+
+module ring_record_queue #(
+  parameter int DEPTH_BITS = 4,
+  parameter int OTHER_BITS = 2
+) (
+  input  logic                  clk,
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic                  rst_n,
+  /* verilator lint_on SYNCASYNCNET */
+
+  // Allocation
+  input  logic                  push,
+  input  logic [7:0]            push_index,
+  input  logic [15:0]           push_start,
+  input  logic [9:0]            push_beats,
+  input  logic                  push_wait,
+  input  logic [OTHER_BITS:0]   push_wait_pointer,
+  output logic [DEPTH_BITS:0]   alloc_pointer,
+  output logic [DEPTH_BITS:0]   count,
+
+  // Burst issue
+  output logic                  issue_valid,
+  output logic [7:0]            issue_index,
+  output logic [15:0]           issue_start,
+  output logic [9:0]            issue_beats,
+  input  logic                  issue_take,
+
+  // Write responses
+  input  logic                  complete,
+
+  // Pointer publication
+  output logic                  head_ready,
+  output logic                  head_covered,
+  output logic [7:0]            head_index,
+  output logic [15:0]           head_start,
+  output logic [9:0]            head_beats,
+  input  logic                  retire,
+  output logic [DEPTH_BITS:0]   retire_pointer,
+  input  logic [OTHER_BITS:0]   other_retire_pointer,
+
+  // Pending records of one index
+  input  logic [7:0]            match_index,
+  output logic                  match
+);
+
+  localparam int DEPTH = 1 << DEPTH_BITS;
+
+  logic [7:0]          entry_index   [DEPTH];
+  logic [15:0]         entry_start   [DEPTH];
+  logic [9:0]          entry_beats   [DEPTH];
+  logic [OTHER_BITS:0] entry_pointer [DEPTH];
+  logic [DEPTH-1:0]    entry_valid;
+  logic [DEPTH-1:0]    entry_wait;
+
+  logic [DEPTH_BITS:0] issue_pointer;
+  logic [DEPTH_BITS:0] complete_pointer;
+
+  logic [DEPTH_BITS-1:0] alloc_slot;
+  logic [DEPTH_BITS-1:0] issue_slot;
+  logic [DEPTH_BITS-1:0] head_slot;
+  logic [DEPTH_BITS-1:0] next_slot;
+  logic                  head_complete;
+  logic                  next_complete;
+
+  assign alloc_slot = alloc_pointer[DEPTH_BITS-1:0];
+  assign issue_slot = issue_pointer[DEPTH_BITS-1:0];
+  assign head_slot  = retire_pointer[DEPTH_BITS-1:0];
+  assign next_slot  = head_slot + 1'b1;
+
+  // ----------------------------------------------------------------------------
+  // Pointers
+  // ----------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alloc_pointer    <= '0;
+      issue_pointer    <= '0;
+      complete_pointer <= '0;
+      retire_pointer   <= '0;
+    end else begin
+      alloc_pointer    <= alloc_pointer + (DEPTH_BITS+1)'(push);
+      issue_pointer    <= issue_pointer + (DEPTH_BITS+1)'(issue_take);
+      complete_pointer <= complete_pointer + (DEPTH_BITS+1)'(complete);
+      retire_pointer   <= retire_pointer + (DEPTH_BITS+1)'(retire);
+    end
+  end
+
+  assign count = alloc_pointer - retire_pointer;
+
+  // ----------------------------------------------------------------------------
+  // Entries
+  // ----------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry_index[alloc_slot]   <= push_index;
+      entry_start[alloc_slot]   <= push_start;
+      entry_beats[alloc_slot]   <= push_beats;
+      entry_pointer[alloc_slot] <= push_wait_pointer;
+    end
+  end
+
+  // A record of an index that also has older records pending in the other region
+  // waits for them to retire, so the published offset of a ring never goes back.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      entry_wait  <= '0;
+    end else begin
+      for (int slot = 0; slot < DEPTH; slot++) begin
+        if (push && alloc_slot == DEPTH_BITS'(slot)) begin
+          entry_valid[slot] <= 1'b1;
+          entry_wait[slot]  <= push_wait;
+        end else begin
+          if (retire && head_slot == DEPTH_BITS'(slot)) begin
+            entry_valid[slot] <= 1'b0;
+          end
+          if (other_retire_pointer == entry_pointer[slot]) begin
+            entry_wait[slot] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Outputs
+  // ----------------------------------------------------------------------------
+
+  assign issue_valid = issue_pointer != alloc_pointer;
+  assign issue_index = entry_index[issue_slot];
+  assign issue_start = entry_start[issue_slot];
+  assign issue_beats = entry_beats[issue_slot];
+
+  assign head_complete = retire_pointer != complete_pointer;
+  assign next_complete = (complete_pointer - retire_pointer) > (DEPTH_BITS+1)'(1);
+
+  assign head_ready   = head_complete && !entry_wait[head_slot];
+  assign head_covered = next_complete && (entry_index[next_slot] == entry_index[head_slot]);
+  assign head_index   = entry_index[head_slot];
+  assign head_start   = entry_start[head_slot];
+  assign head_beats   = entry_beats[head_slot];
+
+  always_comb begin
+    match = 1'b0;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      match = match | (entry_valid[slot] && entry_index[slot] == match_index);
+    end
+  end
+
+  a_no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+    !(push) || (count != (DEPTH_BITS+1)'(DEPTH)));
+
+  a_issue_order : assert property (@(posedge clk) disable iff (!rst_n)
+    !(complete) || (complete_pointer != issue_pointer));
+
+  a_retire_order : assert property (@(posedge clk) disable iff (!rst_n)
+    !(retire) || (head_complete));
+
+endmodule

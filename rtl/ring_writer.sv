@@ -1,0 +1,991 @@
+// ==============================================================================
+// ring_writer.sv : per-ID DRAM rings, burst buffer and write pointers
+// ==============================================================================
+
+module ring_writer
+  import tsd_pkg::*;
+(
+  input  logic         clk,
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic         rst_n,
+  input  logic         hard_rst_n,
+  /* verilator lint_on SYNCASYNCNET */
+  input  logic         drain_request,
+  output logic         drain_done,
+
+  // Lookup notice
+  input  logic         next_valid,
+  input  logic [7:0]   next_index,
+
+  // PES records, never held
+  input  logic         pes_valid,
+  input  logic         pes_first,
+  input  logic         pes_last,
+  input  logic [63:0]  pes_data,
+  input  record_desc_t pes_desc,
+
+  // Section records
+  input  logic         section_valid,
+  output logic         section_ready,
+  input  logic [63:0]  section_data,
+  input  logic         section_first,
+  input  logic         section_last,
+  input  record_desc_t section_desc,
+
+  // Status records
+  input  logic         status_valid,
+  output logic         status_ready,
+  input  logic [63:0]  status_data,
+  input  logic         status_first,
+  input  logic         status_last,
+  input  record_desc_t status_desc,
+
+  // Ring commands
+  input  logic         ring_valid,
+  input  logic [1:0]   ring_op,
+  input  logic [7:0]   ring_index,
+  input  logic [2:0]   ring_size_code,
+  input  logic [31:0]  ring_address,
+  input  logic [15:0]  ring_offset,
+  output logic         ring_done,
+
+  // CTX1, port A writes, port B reads
+  output logic         ctx1_a_enable,
+  output logic         ctx1_a_write,
+  output logic [7:0]   ctx1_a_address,
+  output logic [31:0]  ctx1_a_data,
+  output logic         ctx1_b_enable,
+  output logic [7:0]   ctx1_b_address,
+  input  logic [31:0]  ctx1_b_q,
+
+  // Burst buffer, AXB0 low word, AXB1 high word
+  output logic         axb0_a_enable,
+  output logic         axb0_a_write,
+  output logic [8:0]   axb0_a_address,
+  output logic [31:0]  axb0_a_data,
+  output logic         axb0_b_enable,
+  output logic [8:0]   axb0_b_address,
+  input  logic [31:0]  axb0_b_q,
+  output logic         axb1_a_enable,
+  output logic         axb1_a_write,
+  output logic [8:0]   axb1_a_address,
+  output logic [31:0]  axb1_a_data,
+  output logic         axb1_b_enable,
+  output logic [8:0]   axb1_b_address,
+  input  logic [31:0]  axb1_b_q,
+
+  // AXI4 write channels
+  output logic [3:0]   axi_awid,
+  output logic [31:0]  axi_awaddr,
+  output logic [7:0]   axi_awlen,
+  output logic [2:0]   axi_awsize,
+  output logic [1:0]   axi_awburst,
+  output logic         axi_awvalid,
+  input  logic         axi_awready,
+  output logic [63:0]  axi_wdata,
+  output logic [7:0]   axi_wstrb,
+  output logic         axi_wlast,
+  output logic         axi_wvalid,
+  input  logic         axi_wready,
+  input  logic [3:0]   axi_bid,
+  input  logic [1:0]   axi_bresp,
+  input  logic         axi_bvalid,
+  output logic         axi_bready,
+
+  // Status
+  output logic         init_done,
+  output logic         path_ready,
+  output logic         ring_idle,
+  output count_increment_t count_ring_full_drops,
+  output count_increment_t count_axi_errors,
+  output count_increment_t count_records_written
+);
+
+  // ----------------------------------------------------------------------------
+  // Sizes
+  // ----------------------------------------------------------------------------
+
+  localparam int PES_QUEUE_BITS = 4;
+  localparam int AUX_QUEUE_BITS = 2;
+  localparam int CACHE_ENTRIES  = 4;
+  localparam int TRACK_DEPTH    = 4;
+  localparam int FIFO_DEPTH     = 4;
+
+  // Room kept in the PES region for the records of the packet being parsed and
+  // of the next one: two packets of at most 29 beats and 3 records each.
+  localparam logic [8:0] PACKET_BEATS   = 9'd64;
+  localparam logic [4:0] PACKET_RECORDS = 5'd6;
+
+  localparam logic PES_REGION = 1'b0;
+  localparam logic AUX_REGION = 1'b1;
+
+  // ----------------------------------------------------------------------------
+  // Initialization pass
+  // ----------------------------------------------------------------------------
+
+  logic       awake;
+  logic [8:0] init_count;
+  logic       init_write;
+
+  assign init_done  = init_count[8];
+  assign init_write = awake && !init_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      awake      <= 1'b0;
+      init_count <= '0;
+    end else begin
+      awake <= 1'b1;
+      if (init_write) begin
+        init_count <= init_count + 9'd1;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Ring settings
+  // ----------------------------------------------------------------------------
+
+  logic [2:0]  size_code;
+  logic [15:0] size_mask;
+  logic [31:0] ring_base;
+  logic [31:0] pointer_base;
+  logic        apply_setup;
+  logic        apply_pointer_base;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      size_code    <= '0;
+      size_mask    <= 16'h01FF;
+      ring_base    <= '0;
+      pointer_base <= '0;
+    end else begin
+      if (apply_setup) begin
+        size_code <= ring_size_code;
+        size_mask <= (16'h0200 << ring_size_code) - 16'd1;
+        ring_base <= ring_address;
+      end
+      if (apply_pointer_base) begin
+        pointer_base <= ring_address;
+      end
+    end
+  end
+
+  function automatic logic [9:0] record_beats(input logic [15:0] length);
+    logic [13:0] words;
+    words = 14'(({1'b0, length} + 17'd7) >> 3);
+    return 10'(words + 14'd1);
+  endfunction
+
+  function automatic logic [15:0] ring_space(input logic [31:0] word, input logic [15:0] mask);
+    return (word[31:16] - word[15:0] - 16'd1) & mask;
+  endfunction
+
+  function automatic logic [63:0] header_word(input record_desc_t desc);
+    return {desc.record_type, 1'b0, desc.port, desc.index, desc.length, desc.info};
+  endfunction
+
+  // ----------------------------------------------------------------------------
+  // CTX1 write requests, applied at the macro one cycle later
+  // ----------------------------------------------------------------------------
+
+  logic        pes_alloc;
+  logic [31:0] pes_word_new;
+  logic        aux_write;
+  logic [7:0]  aux_index;
+  logic [31:0] aux_word_new;
+
+  logic        ctx_write;
+  logic [7:0]  ctx_write_index;
+  logic [31:0] ctx_write_word;
+
+  assign ctx_write       = init_write || pes_alloc || aux_write;
+  assign ctx_write_index = init_write ? init_count[7:0] : pes_alloc ? pes_desc.index : aux_index;
+  assign ctx_write_word  = init_write ? 32'd0 : pes_alloc ? pes_word_new : aux_word_new;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctx1_a_enable <= 1'b0;
+    end else begin
+      ctx1_a_enable <= ctx_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ctx1_a_address <= ctx_write_index;
+    ctx1_a_data    <= ctx_write_word;
+  end
+
+  assign ctx1_a_write = ctx1_a_enable;
+
+  // ----------------------------------------------------------------------------
+  // CTX1 reads with forwarding
+  // ----------------------------------------------------------------------------
+
+  // A read issued in the cycle of a write request to the same index would meet
+  // that write at the macro pins, so it is not sent and takes the written word.
+  logic       prefetch_read;
+  logic       aux_read;
+  logic       read_go;
+  logic [7:0] read_index;
+  logic       read_bypass;
+
+  logic        read_valid [1:3];
+  logic        read_aux   [1:3];
+  logic [7:0]  read_slot_index [1:3];
+  logic        read_forward [1:3];
+  logic [31:0] read_word  [1:3];
+  logic [31:0] read_result;
+  logic [1:0]  cache_fill_slot;
+
+  assign prefetch_read = next_valid && init_done;
+  assign read_go       = prefetch_read || aux_read;
+  assign read_index    = prefetch_read ? next_index : aux_index;
+  assign read_bypass   = ctx_write && (ctx_write_index == read_index);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctx1_b_enable <= 1'b0;
+      read_valid[1] <= 1'b0;
+      read_valid[2] <= 1'b0;
+      read_valid[3] <= 1'b0;
+    end else begin
+      ctx1_b_enable <= read_go && !read_bypass;
+      read_valid[1] <= read_go;
+      read_valid[2] <= read_valid[1];
+      read_valid[3] <= read_valid[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ctx1_b_address     <= read_index;
+    read_aux[1]        <= !prefetch_read;
+    read_slot_index[1] <= read_index;
+    read_forward[1]    <= read_bypass;
+    read_word[1]       <= ctx_write_word;
+    for (int stage = 2; stage <= 3; stage++) begin
+      read_aux[stage]        <= read_aux[stage-1];
+      read_slot_index[stage] <= read_slot_index[stage-1];
+      if (ctx_write && ctx_write_index == read_slot_index[stage-1]) begin
+        read_forward[stage] <= 1'b1;
+        read_word[stage]    <= ctx_write_word;
+      end else begin
+        read_forward[stage] <= read_forward[stage-1];
+        read_word[stage]    <= read_word[stage-1];
+      end
+    end
+  end
+
+  always_comb begin
+    if (ctx_write && ctx_write_index == read_slot_index[3]) begin
+      read_result = ctx_write_word;
+    end else if (read_forward[3]) begin
+      read_result = read_word[3];
+    end else begin
+      read_result = ctx1_b_q;
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Ring state cache of the PES source
+  // ----------------------------------------------------------------------------
+
+  logic                     cache_valid [CACHE_ENTRIES];
+  logic [7:0]               cache_index [CACHE_ENTRIES];
+  logic [31:0]              cache_word  [CACHE_ENTRIES];
+  logic                     cache_fill;
+
+  assign cache_fill = read_valid[3] && !read_aux[3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cache_fill_slot <= '0;
+      for (int entry = 0; entry < CACHE_ENTRIES; entry++) begin
+        cache_valid[entry] <= 1'b0;
+      end
+    end else begin
+      cache_fill_slot <= cache_fill_slot + 2'(cache_fill);
+      for (int entry = 0; entry < CACHE_ENTRIES; entry++) begin
+        if (cache_fill && cache_fill_slot == 2'(entry)) begin
+          cache_valid[entry] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < CACHE_ENTRIES; entry++) begin
+      if (cache_fill && cache_fill_slot == 2'(entry)) begin
+        cache_index[entry] <= read_slot_index[3];
+        cache_word[entry]  <= read_result;
+      end else if (ctx_write && ctx_write_index == cache_index[entry]) begin
+        cache_word[entry] <= ctx_write_word;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // PES record intake
+  // ----------------------------------------------------------------------------
+
+  logic [CACHE_ENTRIES-1:0] pes_hit;
+  logic [31:0]              pes_word;
+  logic [9:0]               pes_beats;
+  logic                     pes_fit;
+  logic                     pes_slot;
+  logic                     pes_keep;
+  logic                     pes_open;
+  logic                     pes_write;
+  logic                     pes_queue_wait;
+  logic [AUX_QUEUE_BITS:0]  aux_alloc_pointer;
+  logic                     aux_match;
+
+  always_comb begin
+    pes_word = '0;
+    for (int entry = 0; entry < CACHE_ENTRIES; entry++) begin
+      pes_hit[entry] = cache_valid[entry] && (cache_index[entry] == pes_desc.index);
+      pes_word       = pes_word | (pes_hit[entry] ? cache_word[entry] : 32'd0);
+    end
+  end
+
+  assign pes_slot     = pes_valid && pes_first;
+  assign pes_beats    = record_beats(pes_desc.length);
+  assign pes_fit      = {6'd0, pes_beats} <= ring_space(pes_word, size_mask);
+  assign pes_alloc    = pes_slot && pes_fit;
+  assign pes_word_new = {pes_word[31:16], (pes_word[15:0] + {6'd0, pes_beats}) & size_mask};
+  assign pes_write    = pes_alloc || (pes_valid && !pes_first && pes_keep);
+  assign pes_queue_wait = aux_match;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pes_keep <= 1'b0;
+      pes_open <= 1'b0;
+    end else begin
+      if (pes_slot) begin
+        pes_keep <= pes_fit;
+      end
+      if (pes_valid) begin
+        pes_open <= !pes_last;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Section, status and read offset commands
+  // ----------------------------------------------------------------------------
+
+  typedef enum logic [2:0] {
+    AUX_IDLE,
+    AUX_READ,
+    AUX_WAIT,
+    AUX_DECIDE,
+    AUX_PAYLOAD,
+    AUX_DISCARD
+  } aux_state_t;
+
+  typedef enum logic [1:0] {
+    SOURCE_SECTION,
+    SOURCE_STATUS,
+    SOURCE_COMMAND
+  } aux_source_t;
+
+  aux_state_t   aux_state;
+  aux_source_t  aux_source;
+  logic [31:0]  aux_word;
+  logic [15:0]  aux_offset;
+  record_desc_t aux_desc;
+  logic [9:0]   aux_beats;
+  logic         aux_fit;
+  logic         aux_alloc;
+  logic         aux_drop;
+  logic         aux_valid;
+  logic         aux_last;
+  logic [63:0]  aux_data;
+  logic         aux_take;
+  logic         aux_space;
+  logic         aux_room;
+  logic         aux_queue_full;
+  logic         settings_idle;
+  logic         ring_done_q;
+  logic         command_write;
+  logic         record_start;
+  logic         start_command;
+  logic         start_status;
+  logic         start_section;
+  logic [PES_QUEUE_BITS:0] pes_alloc_pointer;
+  logic                    pes_match;
+
+  assign aux_desc  = (aux_source == SOURCE_STATUS) ? status_desc : section_desc;
+  assign aux_valid = (aux_source == SOURCE_STATUS) ? status_valid : section_valid;
+  assign aux_last  = (aux_source == SOURCE_STATUS) ? status_last : section_last;
+  assign aux_data  = (aux_source == SOURCE_STATUS) ? status_data : section_data;
+  assign aux_beats = record_beats(aux_desc.length);
+  assign aux_fit   = {6'd0, aux_beats} <= ring_space(aux_word, size_mask);
+
+  assign aux_read      = (aux_state == AUX_READ);
+  assign command_write = (aux_state == AUX_DECIDE) && (aux_source == SOURCE_COMMAND) && !pes_alloc;
+  assign aux_alloc     = (aux_state == AUX_DECIDE) && (aux_source != SOURCE_COMMAND) && aux_fit
+                         && !pes_alloc && !pes_write && aux_room && !aux_queue_full;
+  assign aux_drop      = (aux_state == AUX_DECIDE) && (aux_source != SOURCE_COMMAND) && !aux_fit;
+  assign aux_write     = command_write || aux_alloc;
+  assign aux_word_new  = command_write ? {aux_offset, aux_word[15:0]}
+                                       : {aux_word[31:16], (aux_word[15:0] + {6'd0, aux_beats}) & size_mask};
+
+  // Payload beats take the write port only when the PES source leaves it free.
+  assign aux_space = (aux_state == AUX_PAYLOAD) && !pes_write && aux_room;
+  assign aux_take  = aux_valid && (aux_space || (aux_state == AUX_DISCARD));
+
+  assign section_ready = (aux_source == SOURCE_SECTION) && (aux_space || (aux_state == AUX_DISCARD));
+  assign status_ready  = (aux_source == SOURCE_STATUS) && (aux_space || (aux_state == AUX_DISCARD));
+
+  // Ring setup and pointer base wait until no record holds old settings.
+  assign record_start       = (aux_state == AUX_IDLE) && init_done && !(ring_valid && !ring_done_q);
+  assign start_command      = (aux_state == AUX_IDLE) && init_done && ring_valid && !ring_done_q
+                              && (ring_op == RING_READ_OFFSET);
+  assign start_status       = record_start && status_valid && status_first;
+  assign start_section      = record_start && !start_status && section_valid && section_first;
+  assign apply_setup        = (aux_state == AUX_IDLE) && ring_valid && !ring_done_q
+                              && (ring_op == RING_SETUP) && settings_idle;
+  assign apply_pointer_base = (aux_state == AUX_IDLE) && ring_valid && !ring_done_q
+                              && (ring_op == RING_POINTER_BASE) && settings_idle;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aux_state   <= AUX_IDLE;
+      aux_source  <= SOURCE_SECTION;
+      ring_done_q <= 1'b0;
+    end else begin
+      ring_done_q <= apply_setup || apply_pointer_base || command_write;
+      case (aux_state)
+        AUX_IDLE: begin
+          if (start_command) begin
+            aux_source <= SOURCE_COMMAND;
+            aux_state  <= AUX_READ;
+          end else if (start_status) begin
+            aux_source <= SOURCE_STATUS;
+            aux_state  <= AUX_READ;
+          end else if (start_section) begin
+            aux_source <= SOURCE_SECTION;
+            aux_state  <= AUX_READ;
+          end
+        end
+        AUX_READ: begin
+          if (!prefetch_read) begin
+            aux_state <= AUX_WAIT;
+          end
+        end
+        AUX_WAIT: begin
+          if (read_valid[3] && read_aux[3]) begin
+            aux_state <= AUX_DECIDE;
+          end
+        end
+        AUX_DECIDE: begin
+          if (command_write) begin
+            aux_state <= AUX_IDLE;
+          end else if (aux_alloc) begin
+            aux_state <= AUX_PAYLOAD;
+          end else if (aux_drop) begin
+            aux_state <= AUX_DISCARD;
+          end
+        end
+        AUX_PAYLOAD, AUX_DISCARD: begin
+          if (aux_take && aux_last) begin
+            aux_state <= AUX_IDLE;
+          end
+        end
+        default: begin
+          aux_state <= AUX_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_command) begin
+      aux_index  <= ring_index;
+      aux_offset <= ring_offset;
+    end else if (start_status) begin
+      aux_index <= status_desc.index;
+    end else if (start_section) begin
+      aux_index <= section_desc.index;
+    end
+    if (read_valid[3] && read_aux[3]) begin
+      aux_word <= read_result;
+    end else if (ctx_write && ctx_write_index == aux_index) begin
+      aux_word <= ctx_write_word;
+    end
+  end
+
+  assign ring_done = ring_done_q;
+
+  // ----------------------------------------------------------------------------
+  // Burst buffer writes, applied at the macros one cycle later
+  // ----------------------------------------------------------------------------
+
+  logic [8:0]  write_pointer [2];
+  logic [8:0]  issue_pointer [2];
+  logic [8:0]  free_pointer  [2];
+  logic [8:0]  region_used   [2];
+  logic        axb_write;
+  logic        axb_region;
+  logic [63:0] axb_word;
+  logic [8:0]  axb_address_q;
+  logic [63:0] axb_word_q;
+  logic        axb_enable_q;
+
+  assign axb_write  = pes_write || aux_alloc || (aux_take && aux_space);
+  assign axb_region = pes_write ? PES_REGION : AUX_REGION;
+
+  always_comb begin
+    if (pes_slot) begin
+      axb_word = header_word(pes_desc);
+    end else if (pes_write) begin
+      axb_word = pes_data;
+    end else if (aux_alloc) begin
+      axb_word = header_word(aux_desc);
+    end else begin
+      axb_word = aux_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      axb_enable_q <= 1'b0;
+    end else begin
+      axb_enable_q <= axb_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    axb_address_q <= {axb_region, write_pointer[axb_region][7:0]};
+    axb_word_q    <= axb_word;
+  end
+
+  assign axb0_a_enable  = axb_enable_q;
+  assign axb0_a_write   = axb_enable_q;
+  assign axb0_a_address = axb_address_q;
+  assign axb0_a_data    = axb_word_q[31:0];
+  assign axb1_a_enable  = axb_enable_q;
+  assign axb1_a_write   = axb_enable_q;
+  assign axb1_a_address = axb_address_q;
+  assign axb1_a_data    = axb_word_q[63:32];
+
+  // ----------------------------------------------------------------------------
+  // Record queues
+  // ----------------------------------------------------------------------------
+
+  logic                    queue_issue_valid [2];
+  logic [7:0]              queue_issue_index [2];
+  logic [15:0]             queue_issue_start [2];
+  logic [9:0]              queue_issue_beats [2];
+  logic                    queue_issue_take  [2];
+  logic                    queue_complete    [2];
+  logic                    queue_head_ready  [2];
+  logic                    queue_head_covered [2];
+  logic [7:0]              queue_head_index  [2];
+  logic [15:0]             queue_head_start  [2];
+  logic [9:0]              queue_head_beats  [2];
+  logic                    queue_retire      [2];
+  logic [PES_QUEUE_BITS:0] pes_count;
+  logic [AUX_QUEUE_BITS:0] aux_count;
+  logic [PES_QUEUE_BITS:0] pes_retire_pointer;
+  logic [AUX_QUEUE_BITS:0] aux_retire_pointer;
+
+  ring_record_queue #(
+    .DEPTH_BITS (PES_QUEUE_BITS),
+    .OTHER_BITS (AUX_QUEUE_BITS)
+  ) u_pes_queue (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .push                 (pes_alloc),
+    .push_index           (pes_desc.index),
+    .push_start           (pes_word[15:0]),
+    .push_beats           (pes_beats),
+    .push_wait            (pes_queue_wait),
+    .push_wait_pointer    (aux_alloc_pointer),
+    .alloc_pointer        (pes_alloc_pointer),
+    .count                (pes_count),
+    .issue_valid          (queue_issue_valid[0]),
+    .issue_index          (queue_issue_index[0]),
+    .issue_start          (queue_issue_start[0]),
+    .issue_beats          (queue_issue_beats[0]),
+    .issue_take           (queue_issue_take[0]),
+    .complete             (queue_complete[0]),
+    .head_ready           (queue_head_ready[0]),
+    .head_covered         (queue_head_covered[0]),
+    .head_index           (queue_head_index[0]),
+    .head_start           (queue_head_start[0]),
+    .head_beats           (queue_head_beats[0]),
+    .retire               (queue_retire[0]),
+    .retire_pointer       (pes_retire_pointer),
+    .other_retire_pointer (aux_retire_pointer),
+    .match_index          (aux_index),
+    .match                (pes_match)
+  );
+
+  ring_record_queue #(
+    .DEPTH_BITS (AUX_QUEUE_BITS),
+    .OTHER_BITS (PES_QUEUE_BITS)
+  ) u_aux_queue (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .push                 (aux_alloc),
+    .push_index           (aux_index),
+    .push_start           (aux_word[15:0]),
+    .push_beats           (aux_beats),
+    .push_wait            (pes_match),
+    .push_wait_pointer    (pes_alloc_pointer),
+    .alloc_pointer        (aux_alloc_pointer),
+    .count                (aux_count),
+    .issue_valid          (queue_issue_valid[1]),
+    .issue_index          (queue_issue_index[1]),
+    .issue_start          (queue_issue_start[1]),
+    .issue_beats          (queue_issue_beats[1]),
+    .issue_take           (queue_issue_take[1]),
+    .complete             (queue_complete[1]),
+    .head_ready           (queue_head_ready[1]),
+    .head_covered         (queue_head_covered[1]),
+    .head_index           (queue_head_index[1]),
+    .head_start           (queue_head_start[1]),
+    .head_beats           (queue_head_beats[1]),
+    .retire               (queue_retire[1]),
+    .retire_pointer       (aux_retire_pointer),
+    .other_retire_pointer (pes_retire_pointer),
+    .match_index          (pes_desc.index),
+    .match                (aux_match)
+  );
+
+  assign aux_queue_full = aux_count[AUX_QUEUE_BITS];
+  assign aux_room       = region_used[1] != 9'd256;
+
+  // ----------------------------------------------------------------------------
+  // Burst engines, one a region
+  // ----------------------------------------------------------------------------
+
+  logic        engine_active [2];
+  logic [7:0]  engine_index  [2];
+  logic [15:0] engine_offset [2];
+  logic [9:0]  engine_left   [2];
+  logic [4:0]  engine_length [2];
+  logic        engine_ready  [2];
+  logic [31:0] engine_address [2];
+  logic        engine_grant  [2];
+  logic        engine_turn;
+
+  logic [4:0] to_line [2];
+
+  always_comb begin
+    for (int region = 0; region < 2; region++) begin
+      // Bursts stop at every 128-byte line, and so at the end of the ring.
+      to_line[region]        = 5'd16 - {1'b0, engine_offset[region][3:0]};
+      engine_length[region]  = ({5'd0, to_line[region]} < engine_left[region]) ? to_line[region]
+                                                                               : engine_left[region][4:0];
+      engine_ready[region]   = engine_active[region]
+                               && ((write_pointer[region] - issue_pointer[region]) >= {4'd0, engine_length[region]});
+      engine_address[region] = ring_base
+                               | ({24'd0, engine_index[region]} << (5'd12 + {2'd0, size_code}))
+                               | {13'd0, engine_offset[region], 3'd0};
+      queue_issue_take[region] = !engine_active[region] && queue_issue_valid[region];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      engine_turn <= 1'b0;
+      for (int region = 0; region < 2; region++) begin
+        engine_active[region] <= 1'b0;
+        issue_pointer[region] <= '0;
+      end
+    end else begin
+      if (engine_grant[0] || engine_grant[1]) begin
+        engine_turn <= engine_grant[0];
+      end
+      for (int region = 0; region < 2; region++) begin
+        if (queue_issue_take[region]) begin
+          engine_active[region] <= 1'b1;
+        end else if (engine_grant[region] && engine_left[region] == {5'd0, engine_length[region]}) begin
+          engine_active[region] <= 1'b0;
+        end
+        if (engine_grant[region]) begin
+          issue_pointer[region] <= issue_pointer[region] + {4'd0, engine_length[region]};
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int region = 0; region < 2; region++) begin
+      if (queue_issue_take[region]) begin
+        engine_index[region]  <= queue_issue_index[region];
+        engine_offset[region] <= queue_issue_start[region];
+        engine_left[region]   <= queue_issue_beats[region];
+      end else if (engine_grant[region]) begin
+        engine_offset[region] <= (engine_offset[region] + {11'd0, engine_length[region]}) & size_mask;
+        engine_left[region]   <= engine_left[region] - {5'd0, engine_length[region]};
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Request arbitration: pointer writes first, then the two regions in turn
+  // ----------------------------------------------------------------------------
+
+  logic        request_valid;
+  logic        request_ready;
+  logic [31:0] request_address;
+  logic [3:0]  request_length;
+  logic        publish_any;
+  logic        publish_region;
+  logic        publish_grant;
+  logic [7:0]  publish_index;
+  logic [15:0] publish_offset;
+  logic        burst_region;
+  logic        record_end;
+
+  assign publish_any    = (queue_head_ready[0] && !queue_head_covered[0])
+                          || (queue_head_ready[1] && !queue_head_covered[1]);
+  assign publish_region = !(queue_head_ready[0] && !queue_head_covered[0]);
+  assign publish_index  = queue_head_index[publish_region];
+  assign publish_offset = (queue_head_start[publish_region] + {6'd0, queue_head_beats[publish_region]}) & size_mask;
+  assign burst_region   = engine_ready[1] && (!engine_ready[0] || engine_turn);
+
+  always_comb begin
+    request_valid   = publish_any || engine_ready[0] || engine_ready[1];
+    publish_grant   = request_ready && publish_any;
+    engine_grant[0] = request_ready && !publish_any && engine_ready[0] && !burst_region;
+    engine_grant[1] = request_ready && !publish_any && burst_region;
+    if (publish_any) begin
+      request_address = pointer_base + {21'd0, publish_index, 3'd0};
+      request_length  = 4'd0;
+    end else begin
+      request_address = engine_address[burst_region];
+      request_length  = 4'(engine_length[burst_region] - 5'd1);
+    end
+    record_end = engine_left[burst_region] == {5'd0, engine_length[burst_region]};
+    for (int region = 0; region < 2; region++) begin
+      queue_retire[region] = (queue_head_ready[region] && queue_head_covered[region])
+                             || (publish_grant && publish_region == 1'(region));
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Issued bursts: data read order and response order
+  // ----------------------------------------------------------------------------
+
+  logic        track_pointer [TRACK_DEPTH];
+  logic        track_region  [TRACK_DEPTH];
+  logic        track_end     [TRACK_DEPTH];
+  logic [15:0] track_value   [TRACK_DEPTH];
+  logic [1:0]  track_tail;
+  logic [1:0]  read_head;
+  logic [1:0]  response_head;
+  logic [2:0]  read_count;
+  logic        request_take;
+  logic        response_valid;
+  logic        response_error;
+
+  assign request_take = request_valid && request_ready;
+
+  always_ff @(posedge clk) begin
+    if (request_take) begin
+      track_pointer[track_tail] <= publish_any;
+      track_region[track_tail]  <= publish_any ? publish_region : burst_region;
+      track_end[track_tail]     <= !publish_any && record_end;
+      track_value[track_tail]   <= publish_any ? publish_offset
+                                               : {4'd0, issue_pointer[burst_region][7:0], request_length};
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Burst buffer reads into the data FIFO
+  // ----------------------------------------------------------------------------
+
+  logic        fetch_go;
+  logic        fetch_last;
+  logic        fetch_credit;
+  logic [3:0]  fetch_beat;
+  logic        fetch_valid [1:2];
+  logic        fetch_pointer [1:2];
+  logic [15:0] fetch_value [1:2];
+  logic [63:0] fifo_word [FIFO_DEPTH];
+  logic [1:0]  fifo_head;
+  logic [1:0]  fifo_tail;
+  logic [2:0]  fifo_count;
+  logic        fifo_pop;
+  logic        fetch_region;
+  logic [15:0] fetch_track;
+
+  assign fetch_region = track_region[read_head];
+  assign fetch_track  = track_value[read_head];
+  assign fetch_credit = (fifo_count + 3'(fetch_valid[1]) + 3'(fetch_valid[2])) < 3'(FIFO_DEPTH);
+  assign fetch_go     = (read_count != 3'd0) && fetch_credit;
+  assign fetch_last   = track_pointer[read_head] || (fetch_beat == fetch_track[3:0]);
+
+  assign axb0_b_enable  = fetch_go && !track_pointer[read_head];
+  assign axb0_b_address = {fetch_region, fetch_track[11:4] + {4'd0, fetch_beat}};
+  assign axb1_b_enable  = axb0_b_enable;
+  assign axb1_b_address = axb0_b_address;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      track_tail     <= '0;
+      read_head      <= '0;
+      response_head  <= '0;
+      read_count     <= '0;
+      fetch_beat     <= '0;
+      fetch_valid[1] <= 1'b0;
+      fetch_valid[2] <= 1'b0;
+      fifo_head      <= '0;
+      fifo_tail      <= '0;
+      fifo_count     <= '0;
+      write_pointer[0] <= '0;
+      write_pointer[1] <= '0;
+      free_pointer[0]  <= '0;
+      free_pointer[1]  <= '0;
+    end else begin
+      track_tail    <= track_tail + 2'(request_take);
+      read_head     <= read_head + 2'(fetch_go && fetch_last);
+      response_head <= response_head + 2'(response_valid);
+      read_count    <= read_count + 3'(request_take) - 3'(fetch_go && fetch_last);
+      if (fetch_go) begin
+        fetch_beat <= fetch_last ? 4'd0 : fetch_beat + 4'd1;
+      end
+      fetch_valid[1] <= fetch_go;
+      fetch_valid[2] <= fetch_valid[1];
+      fifo_tail  <= fifo_tail + 2'(fetch_valid[2]);
+      fifo_head  <= fifo_head + 2'(fifo_pop);
+      fifo_count <= fifo_count + 3'(fetch_valid[2]) - 3'(fifo_pop);
+      for (int region = 0; region < 2; region++) begin
+        if (axb_write && axb_region == 1'(region)) begin
+          write_pointer[region] <= write_pointer[region] + 9'd1;
+        end
+        if (axb0_b_enable && fetch_region == 1'(region)) begin
+          free_pointer[region] <= free_pointer[region] + 9'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fetch_pointer[1] <= track_pointer[read_head];
+    fetch_value[1]   <= fetch_track;
+    fetch_pointer[2] <= fetch_pointer[1];
+    fetch_value[2]   <= fetch_value[1];
+    if (fetch_valid[2]) begin
+      fifo_word[fifo_tail] <= fetch_pointer[2] ? {45'd0, fetch_value[2], 3'd0} : {axb1_b_q, axb0_b_q};
+    end
+  end
+
+  always_comb begin
+    for (int region = 0; region < 2; region++) begin
+      region_used[region] = write_pointer[region] - free_pointer[region];
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // AXI write master
+  // ----------------------------------------------------------------------------
+
+  axi_write_master u_axi_write_master (
+    .clk             (clk),
+    .hard_rst_n      (hard_rst_n),
+    .drain_request   (drain_request),
+    .drain_done      (drain_done),
+    .request_valid   (request_valid),
+    .request_ready   (request_ready),
+    .request_address (request_address),
+    .request_length  (request_length),
+    .data_valid      (fifo_count != 3'd0),
+    .data_ready      (fifo_pop),
+    .data            (fifo_word[fifo_head]),
+    .response_valid  (response_valid),
+    .response_error  (response_error),
+    .axi_awid        (axi_awid),
+    .axi_awaddr      (axi_awaddr),
+    .axi_awlen       (axi_awlen),
+    .axi_awsize      (axi_awsize),
+    .axi_awburst     (axi_awburst),
+    .axi_awvalid     (axi_awvalid),
+    .axi_awready     (axi_awready),
+    .axi_wdata       (axi_wdata),
+    .axi_wstrb       (axi_wstrb),
+    .axi_wlast       (axi_wlast),
+    .axi_wvalid      (axi_wvalid),
+    .axi_wready      (axi_wready),
+    .axi_bid         (axi_bid),
+    .axi_bresp       (axi_bresp),
+    .axi_bvalid      (axi_bvalid),
+    .axi_bready      (axi_bready)
+  );
+
+  // ----------------------------------------------------------------------------
+  // Responses
+  // ----------------------------------------------------------------------------
+
+  always_comb begin
+    for (int region = 0; region < 2; region++) begin
+      queue_complete[region] = response_valid && !track_pointer[response_head]
+                               && track_end[response_head] && (track_region[response_head] == 1'(region));
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Flow control, idle and counters
+  // ----------------------------------------------------------------------------
+
+  logic             path_ready_q;
+  logic             ring_idle_q;
+  count_increment_t drops_q;
+  count_increment_t errors_q;
+  count_increment_t records_q;
+
+  assign settings_idle = (pes_count == '0) && (aux_count == '0) && !pes_open && !pes_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      path_ready_q <= 1'b0;
+      ring_idle_q  <= 1'b0;
+      drops_q      <= '0;
+      errors_q     <= '0;
+      records_q    <= '0;
+    end else begin
+      path_ready_q <= init_done
+                      && ((9'd256 - region_used[0]) >= PACKET_BEATS)
+                      && ((5'd16 - pes_count) >= PACKET_RECORDS);
+      ring_idle_q  <= init_done && settings_idle && (aux_state == AUX_IDLE)
+                      && (response_head == track_tail) && (fifo_count == 3'd0);
+      drops_q      <= 4'(pes_slot && !pes_fit) + 4'(aux_drop);
+      errors_q     <= 4'(response_error);
+      records_q    <= 4'(pes_alloc) + 4'(aux_alloc);
+    end
+  end
+
+  assign path_ready            = path_ready_q;
+  assign ring_idle             = ring_idle_q;
+  assign count_ring_full_drops = drops_q;
+  assign count_axi_errors      = errors_q;
+  assign count_records_written = records_q;
+
+  // ----------------------------------------------------------------------------
+  // Assertions
+  // ----------------------------------------------------------------------------
+
+  a_pes_cached : assert property (@(posedge clk) disable iff (!rst_n)
+    !(pes_slot) || (pes_hit != '0));
+
+  a_pes_room : assert property (@(posedge clk) disable iff (!rst_n)
+    !(pes_write) || (region_used[0] != 9'd256));
+
+  a_pes_records : assert property (@(posedge clk) disable iff (!rst_n)
+    !(pes_alloc) || (pes_count != 5'd16));
+
+  a_read_write_apart : assert property (@(posedge clk) disable iff (!rst_n)
+    !(ctx1_a_enable && ctx1_b_enable) || (ctx1_a_address != ctx1_b_address));
+
+  a_buffer_apart : assert property (@(posedge clk) disable iff (!rst_n)
+    !(axb0_a_enable && axb0_b_enable) || (axb0_a_address != axb0_b_address));
+
+  a_memories_quiet : assert property (@(posedge clk)
+    !(!rst_n) || (!ctx1_a_enable && !ctx1_b_enable && !axb0_a_enable && !axb0_b_enable));
+
+endmodule

@@ -1,0 +1,1413 @@
+// ==============================================================================
+// section_assembler.sv : section reassembly, CRC check and delivery
+// ==============================================================================
+
+module section_assembler
+  import tsd_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // packet stream
+  input  logic         pp_valid,
+  input  logic [31:0]  pp_word,
+  input  logic [5:0]   pp_count,
+  input  logic         pp_first,
+  input  logic         pp_last,
+  input  packet_info_t pp_info,
+  input  logic         next_valid,
+  input  logic [7:0]   next_index,
+
+  // discards from control
+  input  logic         discard_valid,
+  input  logic [7:0]   discard_index,
+
+  // section pages
+  output logic         sec0_enable,
+  output logic         sec0_write,
+  output logic [8:0]   sec0_address,
+  output logic [31:0]  sec0_data,
+  input  logic [31:0]  sec0_q,
+  output logic         sec1_enable,
+  output logic         sec1_write,
+  output logic [8:0]   sec1_address,
+  output logic [31:0]  sec1_data,
+  input  logic [31:0]  sec1_q,
+  output logic         sec2_enable,
+  output logic         sec2_write,
+  output logic [8:0]   sec2_address,
+  output logic [31:0]  sec2_data,
+  input  logic [31:0]  sec2_q,
+  output logic         sec3_enable,
+  output logic         sec3_write,
+  output logic [8:0]   sec3_address,
+  output logic [31:0]  sec3_data,
+  input  logic [31:0]  sec3_q,
+
+  // filter match
+  output logic         match_valid,
+  input  logic         match_ready,
+  output logic [63:0]  match_header,
+  output logic [5:0]   match_first,
+  output logic [5:0]   match_last,
+  output logic [4:0]   match_tag,
+  input  logic         result_valid,
+  input  logic [4:0]   result_tag,
+  input  logic         result_match,
+  input  logic [5:0]   result_filter,
+
+  // section records
+  output logic         section_valid,
+  input  logic         section_ready,
+  output logic [63:0]  section_data,
+  output logic         section_first,
+  output logic         section_last,
+  output record_desc_t section_desc,
+
+  output logic         path_ready,
+  output logic         sections_idle,
+  output logic         init_done,
+  output count_increment_t count_crc_errors,
+  output count_increment_t count_section_drops,
+  output count_increment_t count_sections_delivered
+);
+
+  // ----------------------------------------------------------------------------
+  // Sizes
+  // ----------------------------------------------------------------------------
+
+  localparam int ENTRIES      = OPEN_SECTIONS;
+  localparam int PAGES        = SECTION_PAGES;
+  localparam int BEAT_DEPTH   = 2;
+
+  // Sections loaded into the comparators and not yet taken by the delivery,
+  // so the result queue never overflows.
+  localparam int RESULT_DEPTH = FILTER_COMPARATORS + 2;
+  localparam int RESULT_BITS  = $clog2(RESULT_DEPTH);
+
+  // A packet is taken while at most this many pages hold complete sections.
+  // The 18 pages left cover a packet of sections of 11 bytes or more. Shorter
+  // sections can find no page and are dropped when the delivery falls behind.
+  localparam int COMPLETE_PAGE_LIMIT = PAGES - 18;
+
+  localparam logic [12:0] PACKET_END       = 13'd188;
+  localparam logic [11:0] LENGTH_FIELD_MIN = 12'd4;
+  localparam logic [11:0] LENGTH_FIELD_MAX = 12'(SECTION_MAX - 3);
+
+  // CRC registers that reach the initial value 0xFFFFFFFF after 0 to 3 zero
+  // bytes, so a section starting in lane L is checked over the whole word with
+  // its leading lanes cleared.
+  localparam logic [31:0] CRC_SEED [4] = '{32'hFFFF_FFFF, 32'h9BF1_A90F, 32'h09B9_3859, 32'h8164_74C5};
+
+  typedef struct packed {
+    logic [7:0]  index;
+    logic [12:0] count;
+    logic [11:0] length_field;
+    logic        skip;
+    logic [23:0] assembly;
+    logic [31:0] crc;
+    logic [4:0]  first_page;
+    logic [4:0]  page;
+  } entry_t;
+
+  typedef struct packed {
+    logic [7:0] index;
+    logic [2:0] port;
+    logic [5:0] filter_first;
+    logic [5:0] filter_last;
+  } record_t;
+
+  // ----------------------------------------------------------------------------
+  // Input register
+  // ----------------------------------------------------------------------------
+
+  logic        s0_valid;
+  logic [31:0] s0_word;
+  logic [5:0]  s0_count;
+  logic        s0_first;
+  logic        s0_last;
+  logic [2:0]  s0_port;
+  logic [7:0]  s0_index;
+  logic        s0_discontinuity;
+  logic        s0_pusi;
+  logic        s0_has_payload;
+  logic [7:0]  s0_offset;
+  logic [5:0]  s0_filter_first;
+  logic [5:0]  s0_filter_last;
+  logic [3:0]  s0_pointer_limit;
+  logic [3:0]  s0_pointer_start;
+  logic [8:0]  s0_pointer_target;
+
+  // pointer field decoded one word ahead
+  logic [1:0] pp_pointer_lane;
+  logic [7:0] pp_pointer_value;
+  logic [3:0] pp_pointer_limit;
+  logic [3:0] pp_pointer_start;
+
+  assign pp_pointer_lane  = pp_info.payload_offset[1:0];
+  assign pp_pointer_value = pp_word[31 - 8*pp_pointer_lane -: 8];
+
+  always_comb begin
+    logic [1:0] distance;
+    for (int l = 0; l < 4; l++) begin
+      distance            = 2'(l) - pp_pointer_lane;
+      pp_pointer_limit[l] = (2'(l) > pp_pointer_lane) && (8'(distance) <= pp_pointer_value);
+      pp_pointer_start[l] = (2'(l) > pp_pointer_lane) && (8'(distance) == pp_pointer_value + 8'd1);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s0_valid         <= 1'b0;
+      s0_word          <= '0;
+      s0_count         <= '0;
+      s0_first         <= 1'b0;
+      s0_last          <= 1'b0;
+      s0_port          <= '0;
+      s0_index         <= '0;
+      s0_discontinuity <= 1'b0;
+      s0_pusi          <= 1'b0;
+      s0_has_payload   <= 1'b0;
+      s0_offset        <= '0;
+      s0_filter_first  <= '0;
+      s0_filter_last   <= '0;
+      s0_pointer_limit  <= '0;
+      s0_pointer_start  <= '0;
+      s0_pointer_target <= '0;
+    end else begin
+      s0_valid         <= pp_valid && pp_info.deliver && (pp_info.context_word.mode == MODE_SECTION);
+      s0_word          <= pp_word;
+      s0_count         <= pp_count;
+      s0_first         <= pp_first;
+      s0_last          <= pp_last;
+      s0_port          <= pp_info.port;
+      s0_index         <= pp_info.index;
+      s0_discontinuity <= pp_info.discontinuity;
+      s0_pusi          <= pp_info.pusi;
+      s0_has_payload   <= pp_info.has_payload;
+      s0_offset        <= pp_info.payload_offset;
+      s0_filter_first  <= pp_info.context_word.filter_first;
+      s0_filter_last   <= pp_info.context_word.filter_last;
+      s0_pointer_limit  <= pp_pointer_limit;
+      s0_pointer_start  <= pp_pointer_start;
+      s0_pointer_target <= 9'(pp_info.payload_offset) + 9'(pp_pointer_value) + 9'd1;
+    end
+  end
+
+  logic packet_start;
+  logic parse_word;
+
+  assign packet_start = s0_valid && s0_first;
+  assign parse_word   = s0_valid && !s0_first;
+
+  // ----------------------------------------------------------------------------
+  // State declarations
+  // ----------------------------------------------------------------------------
+
+  // working section
+  logic        a_open;
+  logic        a_skip;
+  logic        a_known;
+  logic [11:0] a_length_field;
+  logic [12:0] a_end;
+  logic [8:0]  a_length_position;
+  logic [8:0]  a_nibble_position;
+  logic        a_nibble_valid;
+  logic [3:0]  a_nibble;
+  logic [10:0] a_word;
+  logic [1:0]  a_pending;
+  logic [23:0] a_assembly;
+  logic [31:0] a_crc;
+  logic [4:0]  a_first_page;
+  logic [4:0]  a_page;
+
+  // packet positions
+  logic [8:0]  from_position;
+  logic        pointer_live;
+  logic [5:0]  pointer_word_index;
+  logic        start_valid;
+  logic [8:0]  start_position;
+  logic        starts_stopped;
+  logic [8:0]  continue_limit;
+  logic        a_new_section;
+
+  // open-section table
+  logic [ENTRIES-1:0] e_valid;
+  entry_t             entry [ENTRIES];
+  logic [ENTRIES-1:0] e_paged;
+
+  // older(i, j) for i < j
+  logic [ENTRIES*(ENTRIES-1)/2-1:0] e_older;
+
+  // pages
+  logic [PAGES-1:0] page_used;
+  logic [PAGES-1:0] page_complete;
+  logic [4:0]       page_owner [PAGES];
+  logic [4:0]       page_link  [PAGES];
+
+  // ----------------------------------------------------------------------------
+  // Entry age
+  // ----------------------------------------------------------------------------
+
+  function automatic int pair(input int i, input int j);
+    return i * ENTRIES - (i * (i + 1)) / 2 + (j - i - 1);
+  endfunction
+
+  function automatic logic older(input int i, input int j, input logic [ENTRIES*(ENTRIES-1)/2-1:0] matrix);
+    if (i < j) begin
+      return matrix[pair(i, j)];
+    end
+    return !matrix[pair(j, i)];
+  endfunction
+
+  function automatic logic [ENTRIES-1:0] oldest(input logic [ENTRIES-1:0] mask, input logic [ENTRIES*(ENTRIES-1)/2-1:0] matrix);
+    logic [ENTRIES-1:0] result;
+    for (int i = 0; i < ENTRIES; i++) begin
+      result[i] = mask[i];
+      for (int j = 0; j < ENTRIES; j++) begin
+        if ((j != i) && mask[j] && !older(i, j, matrix)) begin
+          result[i] = 1'b0;
+        end
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic [ENTRIES-1:0] lowest16(input logic [ENTRIES-1:0] mask);
+    return mask & (~mask + 1'b1);
+  endfunction
+
+  function automatic logic [4:0] first_page_of(input logic [ENTRIES-1:0] onehot, input entry_t table_entry [ENTRIES]);
+    logic [4:0] result;
+    result = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      result = result | (table_entry[e].first_page & {5{onehot[e]}});
+    end
+    return result;
+  endfunction
+
+  // ----------------------------------------------------------------------------
+  // Lane classification
+  // ----------------------------------------------------------------------------
+
+  logic [7:0] lane_byte [4];
+  logic [7:0] lane_position [4];
+  logic       pointer_word;
+  logic [3:0] limit_ok;
+  logic [3:0] start_here;
+  logic [3:0] a_lane;
+  logic       a_any;
+  logic [1:0] a_low;
+  logic [2:0] a_bytes;
+  logic       a_ends;
+  logic       start_any;
+  logic [1:0] start_lane;
+  logic [7:0] table_id;
+  logic       stuffing;
+
+  assign pointer_word  = pointer_live && (s0_count == pointer_word_index);
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      lane_byte[l]     = s0_word[31 - 8*l -: 8];
+      lane_position[l] = {s0_count, 2'(l)};
+    end
+    for (int l = 0; l < 4; l++) begin
+      if (pointer_word) begin
+        limit_ok[l]   = s0_pointer_limit[l];
+        start_here[l] = s0_pointer_start[l];
+      end else begin
+        limit_ok[l]   = a_new_section || ({1'b0, lane_position[l]} < continue_limit);
+        start_here[l] = start_valid && ({1'b0, lane_position[l]} == start_position);
+      end
+      start_here[l] = start_here[l] && !starts_stopped;
+      a_lane[l]     = parse_word && a_open && limit_ok[l] &&
+                      ({1'b0, lane_position[l]} >= from_position) &&
+                      (!a_known || ({5'd0, lane_position[l]} <= a_end));
+    end
+  end
+
+  always_comb begin
+    a_low   = '0;
+    a_bytes = '0;
+    for (int l = 3; l >= 0; l--) begin
+      if (a_lane[l]) begin
+        a_low = 2'(l);
+      end
+    end
+    for (int l = 0; l < 4; l++) begin
+      a_bytes = a_bytes + 3'(a_lane[l]);
+    end
+    start_lane = '0;
+    for (int l = 0; l < 4; l++) begin
+      if (start_here[l]) begin
+        start_lane = 2'(l);
+      end
+    end
+  end
+
+  assign a_any     = (a_lane != '0);
+  assign a_ends    = a_known && (a_end[12:2] == {5'd0, s0_count}) && a_lane[a_end[1:0]];
+  assign start_any = parse_word && (start_here != '0);
+  assign table_id  = lane_byte[start_lane];
+  assign stuffing  = (table_id == 8'hFF);
+
+  // ----------------------------------------------------------------------------
+  // Length fields
+  // ----------------------------------------------------------------------------
+
+  // working section: byte 2 of its header in this word
+  logic        a_length_here;
+  logic [1:0]  a_length_lane;
+  logic [3:0]  a_nibble_now;
+  logic [11:0] a_field;
+  logic        a_short;
+  logic        a_oversize;
+  logic        a_nibble_here;
+
+  assign a_length_lane = a_length_position[1:0];
+  assign a_length_here = !a_known && (a_length_position[8:2] == {1'b0, s0_count}) && a_lane[a_length_lane];
+  assign a_nibble_here = !a_nibble_valid && (a_nibble_position[8:2] == {1'b0, s0_count}) && a_lane[a_nibble_position[1:0]];
+  assign a_nibble_now  = a_nibble_valid ? a_nibble : lane_byte[a_length_lane - 2'd1][3:0];
+  assign a_field       = {a_nibble_now, lane_byte[a_length_lane]};
+  assign a_short       = a_length_here && (a_field < LENGTH_FIELD_MIN);
+  assign a_oversize    = a_length_here && (a_field > LENGTH_FIELD_MAX);
+
+  // new section: byte 2 in this word when it starts in lane 0 or 1
+  logic        start_go;
+  logic        n_known;
+  logic [11:0] n_field;
+  logic        n_short;
+  logic        n_oversize;
+  logic [7:0]  start_at;
+
+  assign start_go   = start_any && !stuffing && !a_short;
+  assign start_at   = lane_position[start_lane];
+  assign n_known    = (start_lane <= 2'd1);
+  assign n_field    = {lane_byte[start_lane + 2'd1][3:0], lane_byte[start_lane + 2'd2]};
+  assign n_short    = start_go && n_known && (n_field < LENGTH_FIELD_MIN);
+  assign n_oversize = start_go && n_known && (n_field > LENGTH_FIELD_MAX);
+
+  logic drop_old;
+
+  // A start while the working section is incomplete discards it.
+  assign drop_old = start_go && a_open && !a_ends;
+
+  // ----------------------------------------------------------------------------
+  // Segment data and CRC
+  // ----------------------------------------------------------------------------
+
+  logic [31:0] a_data;
+  logic [31:0] n_data;
+  logic [31:0] a_crc_out;
+  logic [31:0] n_crc_out;
+
+  always_comb begin
+    a_data = s0_word << (8 * a_low);
+    case (a_bytes)
+      3'd1:    a_data = a_data & 32'hFF00_0000;
+      3'd2:    a_data = a_data & 32'hFFFF_0000;
+      3'd3:    a_data = a_data & 32'hFFFF_FF00;
+      default: a_data = a_data;
+    endcase
+    n_data = s0_word & (32'hFFFF_FFFF >> (8 * start_lane));
+  end
+
+  crc32_word u_crc_continue (
+    .crc_in  (a_crc),
+    .data    (a_data),
+    .size    (2'(a_bytes - 3'd1)),
+    .crc_out (a_crc_out)
+  );
+
+  crc32_word u_crc_start (
+    .crc_in  (CRC_SEED[start_lane]),
+    .data    (n_data),
+    .size    (2'd3),
+    .crc_out (n_crc_out)
+  );
+
+  // ----------------------------------------------------------------------------
+  // Word assembly and page writes
+  // ----------------------------------------------------------------------------
+
+  logic [63:0] merged;
+  logic [3:0]  total;
+  logic        full;
+  logic [31:0] rest;
+  logic [5:0]  tail_word;
+  logic        a_writes;
+  logic        x_request;
+  logic        y_request;
+  logic        n_request;
+  logic        need_page;
+  logic        need_first;
+  logic        free_any;
+  logic [4:0]  free_page;
+  logic [ENTRIES-1:0] page_victim;
+  logic        victim_any;
+  logic        page_evict;
+  logic        lost;
+  logic        a_lost;
+  logic        n_lost;
+  logic [4:0]  new_page;
+  logic [4:0]  x_page;
+  logic [4:0]  y_page;
+  logic        x_write;
+  logic        y_write;
+
+  assign merged    = {a_assembly, 40'd0} | ({a_data, 32'd0} >> (8 * a_pending));
+  assign total     = 4'(a_pending) + 4'(a_bytes);
+  assign full      = (total >= 4'd4);
+  assign rest      = full ? merged[31:0] : merged[63:32];
+  assign tail_word = a_word[5:0] + 6'(full);
+
+  // The working section stores only while it is kept: not skipped, not
+  // replaced by a new start and with a valid length field.
+  assign a_writes  = a_any && !a_skip && !drop_old && !a_short && !a_oversize;
+  assign x_request = a_writes && full;
+  assign y_request = a_writes && a_ends && (total[1:0] != 2'd0);
+  assign n_request = start_go && (start_lane == 2'd0) && !n_short && !n_oversize;
+
+  // Two writes in a cycle are consecutive words of one section, so they are
+  // always in different banks.
+  assign need_page  = (x_request && (a_word[5:0] == 6'd0)) || (y_request && (tail_word == 6'd0)) || n_request;
+  assign need_first = n_request || (x_request && (a_word == 11'd0));
+
+  always_comb begin
+    free_any  = 1'b0;
+    free_page = '0;
+    for (int p = PAGES - 1; p >= 0; p--) begin
+      if (!page_used[p]) begin
+        free_any  = 1'b1;
+        free_page = 5'(p);
+      end
+    end
+  end
+
+  assign page_victim = oldest(e_valid & e_paged, e_older);
+  assign victim_any  = (page_victim != '0);
+  assign page_evict  = need_page && !free_any && victim_any;
+  assign lost        = need_page && !free_any && !victim_any;
+  assign a_lost      = lost && !n_request;
+  assign n_lost      = lost && n_request;
+  assign new_page    = free_any ? free_page : first_page_of(page_victim, entry);
+  assign x_page      = (a_word[5:0] == 6'd0) ? new_page : a_page;
+  assign y_page      = (tail_word == 6'd0) ? new_page : x_page;
+  assign x_write     = (x_request || n_request) && !lost;
+  assign y_write     = y_request && !lost;
+
+  // ----------------------------------------------------------------------------
+  // Completion
+  // ----------------------------------------------------------------------------
+
+  logic       completes;
+  logic [4:0] complete_tag;
+
+  assign completes    = a_ends && a_writes && !lost;
+  assign complete_tag = (x_request && need_first) ? new_page : a_first_page;
+
+  // ----------------------------------------------------------------------------
+  // Load of the open section at packet start
+  // ----------------------------------------------------------------------------
+
+  logic [ENTRIES-1:0] load_select;
+  logic [7:0]         load_index;
+  logic               writeback;
+  logic [7:0]         writeback_index;
+  logic               chain;
+  logic [ENTRIES-1:0] writeback_free;
+  logic [ENTRIES-1:0] writeback_victim;
+  logic [ENTRIES-1:0] writeback_target;
+  logic               writeback_evict;
+  logic [ENTRIES-1:0] load_live;
+  logic               load_hit;
+  logic               discontinuity_drop;
+  entry_t             loaded;
+  entry_t             working;
+
+  assign working = '{
+    index:        writeback_index,
+    count:        {a_word, a_pending},
+    length_field: a_length_field,
+    skip:         a_skip,
+    assembly:     a_assembly,
+    crc:          a_crc,
+    first_page:   a_first_page,
+    page:         a_page
+  };
+
+  // The entry written back in this cycle is the one loaded when the next
+  // packet has the same index, so it bypasses the table.
+  assign chain            = writeback && packet_start && (writeback_index == load_index);
+  assign writeback_free   = ~e_valid;
+  assign writeback_victim = oldest(e_valid, e_older);
+  assign writeback_evict  = writeback && (writeback_free == '0);
+  assign writeback_target = (writeback_free == '0) ? writeback_victim : lowest16(writeback_free);
+  assign load_live        = load_select & ~(writeback_evict ? writeback_victim : '0);
+  assign load_hit         = packet_start && (chain || (load_live != '0));
+  assign discontinuity_drop = load_hit && s0_discontinuity;
+
+  always_comb begin
+    loaded = chain ? working : '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (load_live[e]) begin
+        loaded = loaded | entry[e];
+      end
+    end
+  end
+
+  // positions of the loaded section in this packet
+  logic [8:0]  start_from;
+  logic        loaded_known;
+  logic [12:0] loaded_end;
+
+  assign start_from   = s0_has_payload ? (9'(s0_offset) + 9'(s0_pusi)) : 9'h1FF;
+  assign loaded_known = (loaded.count > 13'd2);
+  assign loaded_end   = 13'(start_from) + 13'(loaded.length_field) + 13'd2 - loaded.count;
+
+  // ----------------------------------------------------------------------------
+  // Working section
+  // ----------------------------------------------------------------------------
+
+  logic        n_open;
+  logic [12:0] n_end;
+  logic [12:0] a_end_found;
+
+  assign n_end       = 13'(start_at) + 13'd2 + 13'(n_field);
+  assign a_end_found = 13'(a_length_position) + 13'(a_field);
+  assign n_open      = !n_short;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_open            <= 1'b0;
+      a_skip            <= 1'b0;
+      a_known           <= 1'b0;
+      a_length_field    <= '0;
+      a_end             <= '0;
+      a_length_position <= '0;
+      a_nibble_position <= '0;
+      a_nibble_valid    <= 1'b0;
+      a_nibble          <= '0;
+      a_word            <= '0;
+      a_pending         <= '0;
+      a_assembly        <= '0;
+      a_crc             <= '0;
+      a_first_page      <= '0;
+      a_page            <= '0;
+    end else if (packet_start) begin
+      a_open            <= load_hit && !s0_discontinuity;
+      a_skip            <= loaded.skip;
+      a_known           <= loaded_known;
+      a_length_field    <= loaded.length_field;
+      a_end             <= loaded_end;
+      a_length_position <= start_from + 9'd2 - 9'(loaded.count);
+      a_nibble_position <= start_from + 9'd1 - 9'(loaded.count);
+      a_nibble_valid    <= (loaded.count > 13'd1);
+      a_nibble          <= loaded.assembly[11:8];
+      a_word            <= loaded.count[12:2];
+      a_pending         <= loaded.count[1:0];
+      a_assembly        <= loaded.assembly;
+      a_crc             <= loaded.crc;
+      a_first_page      <= loaded.first_page;
+      a_page            <= loaded.page;
+    end else if (start_go) begin
+      a_open            <= n_open;
+      a_skip            <= n_oversize || n_lost;
+      a_known           <= n_known;
+      a_length_field    <= n_field;
+      a_end             <= n_end;
+      a_length_position <= 9'(start_at) + 9'd2;
+      a_nibble_position <= 9'(start_at) + 9'd1;
+      a_nibble_valid    <= (start_lane <= 2'd2);
+      a_nibble          <= lane_byte[start_lane + 2'd1][3:0];
+      a_word            <= (start_lane == 2'd0) ? 11'd1 : 11'd0;
+      a_pending         <= 2'd0 - start_lane;
+      a_assembly        <= (start_lane == 2'd0) ? 24'd0 : 24'((n_data << (8 * start_lane)) >> 8);
+      a_crc             <= n_crc_out;
+      a_first_page      <= new_page;
+      a_page            <= new_page;
+    end else if (a_any) begin
+      a_open            <= !a_ends && !a_short;
+      a_skip            <= a_skip || a_oversize || a_lost;
+      a_known           <= a_known || a_length_here;
+      if (a_length_here) begin
+        a_length_field  <= a_field;
+        a_end           <= a_end_found;
+      end
+      if (a_nibble_here) begin
+        a_nibble_valid  <= 1'b1;
+        a_nibble        <= lane_byte[a_nibble_position[1:0]][3:0];
+      end
+      a_word            <= a_word + 11'(full);
+      a_pending         <= total[1:0];
+      a_assembly        <= rest[31:8];
+      a_crc             <= a_crc_out;
+      if (need_page && !lost) begin
+        a_page          <= new_page;
+      end
+      if (need_first && !lost) begin
+        a_first_page    <= new_page;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Packet positions
+  // ----------------------------------------------------------------------------
+
+  logic [8:0] pointer_target;
+
+  assign pointer_target = s0_pointer_target;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      from_position    <= '0;
+      pointer_live     <= 1'b0;
+      pointer_word_index <= '0;
+      start_valid      <= 1'b0;
+      start_position   <= '0;
+      starts_stopped   <= 1'b0;
+      continue_limit   <= '0;
+    end else if (packet_start) begin
+      from_position    <= start_from;
+      pointer_live     <= s0_pusi && s0_has_payload;
+      pointer_word_index <= s0_offset[7:2];
+      start_valid      <= 1'b0;
+      starts_stopped   <= !s0_pusi;
+      continue_limit   <= 9'h1FF;
+    end else if (parse_word) begin
+      if (pointer_word) begin
+        pointer_live   <= 1'b0;
+        continue_limit <= pointer_target;
+      end
+      if (pointer_word && !start_any) begin
+        start_valid    <= (pointer_target < 9'(PACKET_END));
+        start_position <= pointer_target;
+      end
+      if (start_any && stuffing) begin
+        starts_stopped <= 1'b1;
+      end
+      if (a_short || n_short) begin
+        starts_stopped <= 1'b1;
+      end
+      if (start_any) begin
+        start_valid <= 1'b0;
+      end
+      if (start_go && n_known) begin
+        start_valid    <= (n_end < (PACKET_END - 13'd1));
+        start_position <= 9'(n_end) + 9'd1;
+      end
+      if (a_length_here && !a_short && a_new_section) begin
+        start_valid    <= (a_end_found < (PACKET_END - 13'd1));
+        start_position <= 9'(a_end_found) + 9'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_new_section <= 1'b0;
+    end else if (packet_start) begin
+      a_new_section <= 1'b0;
+    end else if (start_go) begin
+      a_new_section <= 1'b1;
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Open-section table
+  // ----------------------------------------------------------------------------
+
+  logic               discard_pending;
+  logic [7:0]         discard_pending_index;
+  logic               discard_now;
+  logic [ENTRIES-1:0] discard_hit;
+  logic [ENTRIES-1:0] notice_hit;
+  logic [7:0]         notice_index;
+  logic               writeback_write;
+
+  assign discard_now     = discard_pending && !s0_valid && !writeback;
+  assign writeback_write = writeback && !chain;
+  assign notice_index    = next_valid ? next_index : load_index;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      discard_hit[e] = e_valid[e] && (entry[e].index == discard_pending_index);
+      notice_hit[e]  = e_valid[e] && (entry[e].index == next_index);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      writeback       <= 1'b0;
+      writeback_index <= '0;
+    end else begin
+      writeback       <= parse_word && s0_last && (start_go ? n_open : (a_open && !(a_any && (a_ends || a_short))));
+      writeback_index <= s0_index;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      e_valid               <= '0;
+      e_paged               <= '0;
+      e_older               <= '0;
+      discard_pending       <= 1'b0;
+      discard_pending_index <= '0;
+      load_select           <= '0;
+      load_index            <= '0;
+    end else begin
+      if (discard_valid) begin
+        discard_pending       <= 1'b1;
+        discard_pending_index <= discard_index;
+      end else if (discard_now) begin
+        discard_pending <= 1'b0;
+      end
+
+      // early notice of the next packet
+      if (next_valid) begin
+        load_index <= next_index;
+      end
+      if (packet_start) begin
+        load_select <= '0;
+      end else begin
+        load_select <= ((next_valid ? notice_hit : load_select) & ~(page_evict ? page_victim : '0) &
+                        ~(discard_now ? discard_hit : '0) & ~(writeback_evict ? writeback_victim : '0)) |
+                       ((writeback_write && (writeback_index == notice_index)) ? writeback_target : '0);
+      end
+
+      e_valid <= (e_valid & ~(page_evict ? page_victim : '0) & ~(discard_now ? discard_hit : '0) &
+                  ~(writeback_evict ? writeback_victim : '0) & ~(packet_start ? load_live : '0)) |
+                 (writeback_write ? writeback_target : '0);
+      if (writeback_write) begin
+        for (int e = 0; e < ENTRIES; e++) begin
+          if (writeback_target[e]) begin
+            e_paged[e] <= !a_skip && (a_word != 11'd0);
+          end
+        end
+        for (int i = 0; i < ENTRIES; i++) begin
+          for (int j = i + 1; j < ENTRIES; j++) begin
+            if (writeback_target[i]) begin
+              e_older[pair(i, j)] <= 1'b0;
+            end
+            if (writeback_target[j]) begin
+              e_older[pair(i, j)] <= 1'b1;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic   entry_clk;
+    entry_t stored;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (writeback_write && writeback_target[e]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stored <= '0;
+      end else begin
+        stored <= working;
+      end
+    end
+
+    assign entry[e] = stored;
+  end
+
+  // ----------------------------------------------------------------------------
+  // Completion stage
+  // ----------------------------------------------------------------------------
+
+  logic        s2_end;
+  logic [31:0] s2_crc;
+  logic [4:0]  s2_tag;
+  record_t     s2_record;
+  logic        s2_good;
+  logic        s2_bad;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_end    <= 1'b0;
+      s2_crc    <= '0;
+      s2_tag    <= '0;
+      s2_record <= '0;
+    end else begin
+      s2_end    <= completes;
+      s2_crc    <= a_crc_out;
+      s2_tag    <= complete_tag;
+      s2_record <= '{
+        index:        s0_index,
+        port:         s0_port,
+        filter_first: s0_filter_first,
+        filter_last:  s0_filter_last
+      };
+    end
+  end
+
+  assign s2_good = s2_end && (s2_crc == 32'd0);
+  assign s2_bad  = s2_end && (s2_crc != 32'd0);
+
+  // ----------------------------------------------------------------------------
+  // Pages
+  // ----------------------------------------------------------------------------
+
+  logic       release_pending;
+  logic [4:0] release_tag;
+  logic       release_now;
+  logic       free_a_valid;
+  logic [4:0] free_a_tag;
+  logic       free_b_valid;
+  logic [4:0] free_b_tag;
+  logic       free_c_valid;
+  logic [4:0] free_c_tag;
+  logic       a_paged;
+
+  assign a_paged      = !a_skip && (a_word != 11'd0);
+  assign release_now  = release_pending && !s2_end;
+  assign free_a_valid = s2_bad || release_now;
+  assign free_a_tag   = s2_end ? s2_tag : release_tag;
+
+  always_comb begin
+    free_b_valid = 1'b0;
+    free_b_tag   = a_first_page;
+    if (discontinuity_drop) begin
+      free_b_valid = (loaded.count > 13'd3) && !loaded.skip;
+      free_b_tag   = loaded.first_page;
+    end else if (discard_now) begin
+      free_b_valid = (discard_hit & e_paged) != '0;
+      free_b_tag   = first_page_of(discard_hit, entry);
+    end else if (drop_old || a_lost) begin
+      free_b_valid = a_paged;
+    end
+    free_c_valid = page_evict || (writeback_evict && ((writeback_victim & e_paged) != '0));
+    free_c_tag   = page_evict ? new_page : first_page_of(writeback_victim, entry);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      page_used     <= '0;
+      page_complete <= '0;
+      page_owner    <= '{default: '0};
+      page_link     <= '{default: '0};
+    end else begin
+      for (int p = 0; p < PAGES; p++) begin
+        if ((free_a_valid && (page_owner[p] == free_a_tag)) ||
+            (free_b_valid && (page_owner[p] == free_b_tag)) ||
+            (free_c_valid && (page_owner[p] == free_c_tag))) begin
+          page_used[p]     <= 1'b0;
+          page_complete[p] <= 1'b0;
+        end
+        if (s2_good && page_used[p] && (page_owner[p] == s2_tag)) begin
+          page_complete[p] <= 1'b1;
+        end
+      end
+      if (need_page && !lost) begin
+        page_used[new_page]  <= 1'b1;
+        page_owner[new_page] <= need_first ? new_page : a_first_page;
+        if (!need_first) begin
+          page_link[a_page] <= new_page;
+        end
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Section records by tag
+  // ----------------------------------------------------------------------------
+
+  record_t record [PAGES];
+
+  for (genvar t = 0; t < PAGES; t++) begin : g_tag
+    logic    tag_clk;
+    record_t stored;
+
+    clock_gate u_tag_gate (
+      .clk         (clk),
+      .enable      (s2_good && (s2_tag == 5'(t))),
+      .test_enable (scan_en),
+      .gated_clk   (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stored <= '0;
+      end else begin
+        stored <= s2_record;
+      end
+    end
+
+    assign record[t] = stored;
+  end
+
+  // ----------------------------------------------------------------------------
+  // Completion order
+  // ----------------------------------------------------------------------------
+
+  logic [4:0] order [PAGES];
+  logic [5:0] order_tail;
+  logic [5:0] order_head;
+  logic [5:0] order_done;
+  logic       order_any;
+  logic [4:0] fetch_tag;
+  logic [4:0] done_tag;
+  logic       results_any;
+
+  assign order_any = (order_head != order_tail);
+  assign fetch_tag = order[order_head[4:0]];
+  assign done_tag  = order[order_done[4:0]];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      order      <= '{default: '0};
+      order_tail <= '0;
+    end else if (s2_good) begin
+      order[order_tail[4:0]] <= s2_tag;
+      order_tail             <= order_tail + 6'd1;
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Page writes
+  // ----------------------------------------------------------------------------
+
+  logic        wx_valid;
+  logic [1:0]  wx_bank;
+  logic [8:0]  wx_address;
+  logic [31:0] wx_data;
+  logic        wy_valid;
+  logic [1:0]  wy_bank;
+  logic [8:0]  wy_address;
+  logic [31:0] wy_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wx_valid   <= 1'b0;
+      wx_bank    <= '0;
+      wx_address <= '0;
+      wx_data    <= '0;
+      wy_valid   <= 1'b0;
+      wy_bank    <= '0;
+      wy_address <= '0;
+      wy_data    <= '0;
+    end else begin
+      wx_valid   <= x_write;
+      wx_bank    <= n_request ? 2'd0 : a_word[1:0];
+      wx_address <= n_request ? {new_page, 4'd0} : {x_page, a_word[5:2]};
+      wx_data    <= n_request ? s0_word : merged[63:32];
+      wy_valid   <= y_write;
+      wy_bank    <= tail_word[1:0];
+      wy_address <= {y_page, tail_word[5:2]};
+      wy_data    <= rest;
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Page reads
+  // ----------------------------------------------------------------------------
+
+  logic [3:0]  bank_written;
+  logic        fetch_issue;
+  logic        deliver_issue;
+  logic [8:0]  deliver_address;
+  logic [8:0]  d_beat;
+  logic        result_pop;
+  logic [3:0]  bank_read;
+  logic [8:0]  read_address [4];
+  logic        bank_enable [4];
+  logic        bank_write [4];
+  logic [8:0]  bank_address [4];
+  logic [31:0] bank_data [4];
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      bank_written[b] = (wx_valid && (wx_bank == 2'(b))) || (wy_valid && (wy_bank == 2'(b)));
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      bank_read[b]    = (fetch_issue && (b < 2)) || (deliver_issue && ((b >> 1) == int'(d_beat[0])));
+      read_address[b] = (fetch_issue && (b < 2)) ? {fetch_tag, 4'd0} : deliver_address;
+      bank_write[b]   = bank_written[b];
+      bank_enable[b]  = bank_written[b] || bank_read[b];
+      bank_address[b] = (wx_valid && (wx_bank == 2'(b))) ? wx_address :
+                        (wy_valid && (wy_bank == 2'(b))) ? wy_address : read_address[b];
+      bank_data[b]    = (wx_valid && (wx_bank == 2'(b))) ? wx_data : wy_data;
+    end
+  end
+
+  assign sec0_enable  = bank_enable[0];
+  assign sec0_write   = bank_write[0];
+  assign sec0_address = bank_address[0];
+  assign sec0_data    = bank_data[0];
+  assign sec1_enable  = bank_enable[1];
+  assign sec1_write   = bank_write[1];
+  assign sec1_address = bank_address[1];
+  assign sec1_data    = bank_data[1];
+  assign sec2_enable  = bank_enable[2];
+  assign sec2_write   = bank_write[2];
+  assign sec2_address = bank_address[2];
+  assign sec2_data    = bank_data[2];
+  assign sec3_enable  = bank_enable[3];
+  assign sec3_write   = bank_write[3];
+  assign sec3_address = bank_address[3];
+  assign sec3_data    = bank_data[3];
+
+  logic [31:0] bank_q [4];
+
+  assign bank_q[0] = sec0_q;
+  assign bank_q[1] = sec1_q;
+  assign bank_q[2] = sec2_q;
+  assign bank_q[3] = sec3_q;
+
+  // ----------------------------------------------------------------------------
+  // Header fetch
+  // ----------------------------------------------------------------------------
+
+  logic [1:0]  fetch_pipe;
+  logic [4:0]  fetch_pipe_tag [2];
+  logic        hold_valid;
+  logic [63:0] hold_header;
+  logic [4:0]  hold_tag;
+  logic        head_valid;
+  logic [63:0] head_header;
+  logic [4:0]  head_tag;
+  logic [4:0]  flight;
+  logic        take;
+  logic        fetched;
+  logic [2:0]  fetch_room;
+
+  assign take       = match_valid && match_ready;
+  assign fetched    = fetch_pipe[1];
+  assign fetch_room = 3'(head_valid) + 3'(hold_valid) + 3'(fetch_pipe[0]) + 3'(fetch_pipe[1]);
+
+  assign fetch_issue = order_any && !bank_written[0] && !bank_written[1] && ((fetch_room - 3'(take)) < 3'd2);
+
+  assign match_valid  = head_valid && (32'(flight) < RESULT_DEPTH);
+  assign match_header = head_header;
+  assign match_tag    = head_tag;
+  assign match_first  = record[head_tag].filter_first;
+  assign match_last   = record[head_tag].filter_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_pipe     <= '0;
+      fetch_pipe_tag <= '{default: '0};
+      order_head     <= '0;
+      order_done     <= '0;
+      hold_valid     <= 1'b0;
+      hold_header    <= '0;
+      hold_tag       <= '0;
+      head_valid     <= 1'b0;
+      head_header    <= '0;
+      head_tag       <= '0;
+    end else begin
+      fetch_pipe        <= {fetch_pipe[0], fetch_issue};
+      fetch_pipe_tag[0] <= fetch_tag;
+      fetch_pipe_tag[1] <= fetch_pipe_tag[0];
+      if (fetch_issue) begin
+        order_head <= order_head + 6'd1;
+      end
+      if (result_pop) begin
+        order_done <= order_done + 6'd1;
+      end
+
+      if (!head_valid || take) begin
+        if (hold_valid) begin
+          head_valid  <= 1'b1;
+          head_header <= hold_header;
+          head_tag    <= hold_tag;
+          hold_valid  <= fetched;
+          hold_header <= {bank_q[0], bank_q[1]};
+          hold_tag    <= fetch_pipe_tag[1];
+        end else begin
+          head_valid  <= fetched;
+          head_header <= {bank_q[0], bank_q[1]};
+          head_tag    <= fetch_pipe_tag[1];
+        end
+      end else if (fetched) begin
+        hold_valid  <= 1'b1;
+        hold_header <= {bank_q[0], bank_q[1]};
+        hold_tag    <= fetch_pipe_tag[1];
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Filter results
+  // ----------------------------------------------------------------------------
+
+  logic                 rq_match  [RESULT_DEPTH];
+  logic [5:0]           rq_filter [RESULT_DEPTH];
+  logic [RESULT_BITS-1:0] rq_head;
+  logic [RESULT_BITS-1:0] rq_tail;
+  logic [RESULT_BITS:0]   rq_fill;
+
+  function automatic logic [RESULT_BITS-1:0] rq_next(input logic [RESULT_BITS-1:0] position);
+    return (32'(position) == RESULT_DEPTH - 1) ? '0 : position + 1'b1;
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rq_match  <= '{default: 1'b0};
+      rq_filter <= '{default: '0};
+      rq_head   <= '0;
+      rq_tail   <= '0;
+      rq_fill   <= '0;
+      flight    <= '0;
+    end else begin
+      if (result_valid) begin
+        rq_match[rq_tail]  <= result_match;
+        rq_filter[rq_tail] <= result_filter;
+        rq_tail            <= rq_next(rq_tail);
+      end
+      if (result_pop) begin
+        rq_head <= rq_next(rq_head);
+      end
+      rq_fill <= rq_fill + (RESULT_BITS+1)'(result_valid) - (RESULT_BITS+1)'(result_pop);
+      flight  <= flight + 5'(take) - 5'(result_pop);
+    end
+  end
+
+  // Comparators finish in the order of their loads, so a result belongs to the
+  // first section without one.
+  always_ff @(posedge clk) begin
+    if (result_valid) begin
+      assert (result_tag == order[5'(order_done + 6'(rq_fill))])
+        else $error("filter result out of order");
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Delivery
+  // ----------------------------------------------------------------------------
+
+  logic        d_busy;
+  logic [4:0]  d_tag;
+  logic [5:0]  d_filter;
+  logic [7:0]  d_index;
+  logic [2:0]  d_port;
+  logic [4:0]  d_page;
+  logic        d_known;
+  logic [12:0] d_length;
+  logic [9:0]  d_beats;
+  logic        d_issued_all;
+  logic        start_delivery;
+  logic        start_release;
+  logic        beat_pop;
+  logic        last_pop;
+  logic [2:0]  beat_fill;
+  logic [1:0]  beat_owed;
+
+  // Results return in the order of the loads, which is the order of completion.
+  assign results_any    = (rq_fill != '0) && (!release_pending || release_now);
+  assign start_delivery = results_any && (!d_busy || last_pop) && rq_match[rq_head];
+  assign start_release  = results_any && !d_busy && !rq_match[rq_head];
+  assign result_pop     = start_delivery || start_release;
+
+  // Beats 0 and 1 are read before the length is known; a section has at least 7 bytes.
+  assign d_issued_all    = d_known ? ({1'b0, d_beat} >= d_beats) : (d_beat >= 9'd2);
+  assign deliver_address = {d_page, d_beat[4:1]};
+  assign deliver_issue   = d_busy && !d_issued_all && !(fetch_issue && !d_beat[0]) &&
+                           !bank_written[{d_beat[0], 1'b0}] && !bank_written[{d_beat[0], 1'b1}] &&
+                           ((32'(beat_fill) + 32'(beat_owed)) < BEAT_DEPTH);
+
+  // read returns
+  logic [1:0] deliver_pipe;
+  logic [8:0] deliver_pipe_beat [2];
+  logic [31:0] even_q;
+  logic [31:0] odd_q;
+  logic [12:0] q_length;
+  logic [12:0] beat_length;
+  logic        beat_first;
+  logic [9:0]  beat_count;
+  logic        beat_keep;
+  logic        beat_last;
+  logic [63:0] beat_data;
+
+  assign even_q      = deliver_pipe_beat[1][0] ? bank_q[2] : bank_q[0];
+  assign odd_q       = deliver_pipe_beat[1][0] ? bank_q[3] : bank_q[1];
+  assign q_length    = 13'd3 + 13'({bank_q[0][19:16], bank_q[0][15:8]});
+  // Beat 0 is always kept, and it is the last one for sections of 8 bytes or less.
+  assign beat_first  = (deliver_pipe_beat[1] == 9'd0);
+  assign beat_length = d_length;
+  assign beat_count  = 10'((q_length + 13'd7) >> 3);
+  assign beat_keep   = deliver_pipe[1] && (beat_first || ({1'b0, deliver_pipe_beat[1]} < d_beats));
+  assign beat_last   = beat_first ? ({bank_q[0][19:16], bank_q[0][15:8]} <= 12'd5) :
+                                    ({1'b0, deliver_pipe_beat[1]} == d_beats - 10'd1);
+
+  function automatic logic [31:0] swap_bytes(input logic [31:0] word);
+    return {word[7:0], word[15:8], word[23:16], word[31:24]};
+  endfunction
+
+  // words past the end of the section are cleared
+  always_comb begin
+    logic [12:0] word_start;
+    word_start = {2'd0, deliver_pipe_beat[1], 2'd0} << 1;
+    beat_data  = {(beat_first || ((word_start + 13'd4) < beat_length)) ? swap_bytes(odd_q) : 32'd0, swap_bytes(even_q)};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      deliver_pipe      <= '0;
+      deliver_pipe_beat <= '{default: '0};
+      d_busy            <= 1'b0;
+      d_tag             <= '0;
+      d_filter          <= '0;
+      d_index           <= '0;
+      d_port            <= '0;
+      d_beat            <= '0;
+      d_page            <= '0;
+      d_known           <= 1'b0;
+      d_length          <= '0;
+      d_beats           <= '0;
+    end else begin
+      deliver_pipe         <= {deliver_pipe[0], deliver_issue};
+      deliver_pipe_beat[0] <= d_beat;
+      deliver_pipe_beat[1] <= deliver_pipe_beat[0];
+      if (start_delivery) begin
+        d_busy   <= 1'b1;
+        d_tag    <= done_tag;
+        d_filter <= rq_filter[rq_head];
+        d_index  <= record[done_tag].index;
+        d_port   <= record[done_tag].port;
+        d_beat   <= '0;
+        d_page   <= done_tag;
+        d_known  <= 1'b0;
+      end else begin
+        if (deliver_issue) begin
+          d_beat <= d_beat + 9'd1;
+          if (d_beat[4:0] == 5'd31) begin
+            d_page <= page_link[d_page];
+          end
+        end
+        if (deliver_pipe[1] && beat_first) begin
+          d_known  <= 1'b1;
+          d_length <= q_length;
+          d_beats  <= beat_count;
+        end
+        if (last_pop) begin
+          d_busy <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Beat queue
+  // ----------------------------------------------------------------------------
+
+  logic [63:0] bq_data  [BEAT_DEPTH];
+  logic        bq_first [BEAT_DEPTH];
+  logic        bq_last  [BEAT_DEPTH];
+  logic        bq_head;
+  logic        bq_tail;
+
+  assign beat_pop = section_valid && section_ready;
+  assign last_pop = beat_pop && section_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bq_data   <= '{default: '0};
+      bq_first  <= '{default: 1'b0};
+      bq_last   <= '{default: 1'b0};
+      bq_head   <= 1'b0;
+      bq_tail   <= 1'b0;
+      beat_fill <= '0;
+      beat_owed <= '0;
+    end else begin
+      if (beat_keep) begin
+        bq_data[bq_tail]  <= beat_data;
+        bq_first[bq_tail] <= beat_first;
+        bq_last[bq_tail]  <= beat_last;
+        bq_tail           <= !bq_tail;
+      end
+      if (beat_pop) begin
+        bq_head <= !bq_head;
+      end
+      beat_fill <= beat_fill + 3'(beat_keep) - 3'(beat_pop);
+      beat_owed <= beat_owed + 2'(deliver_issue) - 2'(deliver_pipe[1]);
+    end
+  end
+
+  assign section_valid = (beat_fill != 3'd0);
+  assign section_data  = bq_data[bq_head];
+  assign section_first = bq_first[bq_head];
+  assign section_last  = bq_last[bq_head];
+
+  always_comb begin
+    section_desc             = '0;
+    section_desc.record_type = RECORD_SECTION;
+    section_desc.port        = d_port;
+    section_desc.index       = d_index;
+    section_desc.length      = 16'(d_length);
+    section_desc.info        = 32'(d_filter);
+  end
+
+  // ----------------------------------------------------------------------------
+  // Release
+  // ----------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_pending <= 1'b0;
+      release_tag     <= '0;
+    end else begin
+      if (last_pop) begin
+        release_pending <= 1'b1;
+        release_tag     <= d_tag;
+      end else if (start_release) begin
+        release_pending <= 1'b1;
+        release_tag     <= done_tag;
+      end else if (release_now) begin
+        release_pending <= 1'b0;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Status and counters
+  // ----------------------------------------------------------------------------
+
+  logic [3:0] section_drops;
+  logic [5:0] complete_pages;
+
+  always_comb begin
+    section_drops = 4'(drop_old) + 4'(a_short) + 4'(a_oversize) + 4'(n_short) + 4'(n_oversize) +
+                    4'(lost) + 4'(page_evict) + 4'(discontinuity_drop) + 4'(writeback_evict);
+    complete_pages = '0;
+    for (int p = 0; p < PAGES; p++) begin
+      complete_pages = complete_pages + 6'(page_complete[p]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_crc_errors         <= '0;
+      count_section_drops      <= '0;
+      count_sections_delivered <= '0;
+      path_ready               <= 1'b0;
+      sections_idle            <= 1'b0;
+      init_done                <= 1'b0;
+    end else begin
+      count_crc_errors         <= 4'(s2_bad);
+      count_section_drops      <= section_drops;
+      count_sections_delivered <= 4'(last_pop);
+      path_ready               <= (32'(complete_pages) <= COMPLETE_PAGE_LIMIT);
+      sections_idle            <= !s0_valid && !s2_end && !wx_valid && !wy_valid && !order_any &&
+                                  (fetch_pipe == 2'd0) && !head_valid && !hold_valid && (flight == 5'd0) &&
+                                  (rq_fill == '0) && !d_busy && !release_pending;
+      init_done                <= 1'b1;
+    end
+  end
+
+endmodule
