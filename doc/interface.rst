@@ -375,7 +375,8 @@ the index's open section, and a new section starts after them. When
 PUSI is clear the whole payload continues the open section. Bytes that
 continue no open section are discarded. Within a packet, sections
 follow each other. A table_id of 0xFF is stuffing and ends the packet's
-sections. A section's length is 3 + section_length (the 12 bits after
+sections. A section_length below 4 leaves no room for the CRC, so such a
+header also ends the packet's sections and is counted in section_drops. A section's length is 3 + section_length (the 12 bits after
 table_id). A new section that starts while the open section of its
 index is incomplete discards the open section, counted in
 section_drops.
