@@ -1,0 +1,548 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# check_floorplan.py : placed design against the floorplan and scan targets
+# ==============================================================================
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+
+UTILIZATION_BELOW = 0.05       # the clock tree and hold repair are still to come
+UTILIZATION_ABOVE = 0.03
+ASPECT_TOLERANCE = 0.01
+TAP_EDGE_DEPTH_UM = 30.0
+TAP_SPACING_UM = 5.0
+TOP1_PITCH_UM = 2.28
+
+ROWS = [
+    ("north", "N",  ["u_ipb0", "u_ctx0", "channel", "u_axb0"]),
+    ("band A", "FS", ["u_ipb1", "u_ctx1", "channel", "u_axb1"]),
+    ("band B", "N",  ["u_sec0", "u_sec1", "u_hash0", "channel", "u_flt0"]),
+    ("south", "FS", ["u_sec2", "u_sec3", "u_hash1", "channel", "u_flt1"]),
+]
+
+PIN_SIDES = [
+    (r"ts_(data|valid|start|error)\[\d+\]", "west", "band A"),
+    (r"axi_\w+(\[\d+\])?", "east", "band A"),
+    (r"vbus_in\[\d+\]", "north", "channel"),
+    (r"(core_clk|core_rst_n|vbus_clk|vbus_rst_n)", "north", "channel"),
+    (r"vbus_out\[\d+\]", "south", "channel"),
+    (r"(bist_start|bist_done|bist_fail|scan_en|test_mode)", "south", "channel"),
+    (r"scan_(in|out)\[\d+\]", "south", "channel"),
+]
+
+SETTINGS = {
+    "FLOORPLAN_UTILIZATION": lambda value: float(value) == 0.52,
+    "FLOORPLAN_ASPECT": lambda value: float(value) == 1.5,
+    "MACRO_HALO": lambda value: float(value) >= 20,
+    "MIN_ROUTING_LAYER": lambda value: value == "Metal2",
+    "MAX_ROUTING_LAYER": lambda value: value == "TopMetal1",
+    "SCAN_CHAINS": lambda value: int(value) == 16,
+    "SCAN_VBUS_CHAIN": lambda value: int(value) == 15,
+    "BUS_CORRIDOR_TRACKS": lambda value: int(value) >= 144,
+}
+
+failures = []
+
+
+def fail(message):
+    failures.append(message)
+    print("FAIL: " + message)
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+# ------------------------------------------------------------------------------
+# Readers
+# ------------------------------------------------------------------------------
+
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        found = re.match(r"\s*export\s+(\w+)\s*[?:]?=\s*(.*?)\s*$", line)
+        if found:
+            settings[found.group(1)] = found.group(2)
+    return settings
+
+
+def read_lef(paths):
+    sizes, outputs, inputs = {}, defaultdict(set), defaultdict(set)
+    for path in paths:
+        macro = pin = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+            elif words[0] == "SIZE" and macro:
+                sizes[macro] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN" and macro:
+                pin = words[1]
+            elif words[0] == "DIRECTION" and macro and pin:
+                (outputs if words[1] == "OUTPUT" else inputs)[macro].add(pin)
+            elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                macro = pin = None
+    return sizes, outputs, inputs
+
+
+def def_sections(path):
+    """Statements of each DEF section, split at ';'."""
+    sections = defaultdict(list)
+    header = []
+    section = None
+    statement = []
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if section is None:
+            if words[0] in ("COMPONENTS", "PINS", "SPECIALNETS", "NETS", "BLOCKAGES"):
+                section = words[0]
+                continue
+            header.append(words)
+            continue
+        if words[0] == "END" and len(words) > 1 and words[1] == section:
+            section = None
+            continue
+        statement.extend(words)
+        if words[-1] == ";":
+            sections[section].append(statement[:-1])
+            statement = []
+    return header, sections
+
+
+def points(words):
+    """Coordinates of the '( x y )' groups in a list of words; '*' repeats."""
+    found = []
+    index = 0
+    while index < len(words):
+        if words[index] == "(":
+            x, y = words[index + 1], words[index + 2]
+            last = found[-1] if found else (0, 0)
+            found.append((last[0] if x == "*" else int(x), last[1] if y == "*" else int(y)))
+            index += 4
+        else:
+            index += 1
+    return found
+
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+
+def load(def_path, lef_paths):
+    sizes, outputs, inputs = read_lef(lef_paths)
+    header, sections = def_sections(def_path)
+    design = {"dbu": 1000, "rows": [], "components": {}, "pins": {}, "special": [], "nets": {}}
+    for words in header:
+        if words[:2] == ["UNITS", "DISTANCE"]:
+            design["dbu"] = int(words[3])
+        elif words[0] == "DIEAREA":
+            coordinates = points(words)
+            design["die"] = (coordinates[0][0], coordinates[0][1], coordinates[1][0], coordinates[1][1])
+        elif words[0] == "ROW":
+            x, y = int(words[3]), int(words[4])
+            count = int(words[7]) if words[6] == "BY" else int(words[7])
+            step = int(words[11]) if "STEP" in words else 0
+            count = int(words[words.index("DO") + 1])
+            design["rows"].append((x, y, x + count * step, words[2]))
+    dbu = design["dbu"]
+    for words in sections["COMPONENTS"]:
+        name, master = unescape(words[1]), words[2]
+        status = next((word for word in words if word in ("PLACED", "FIXED", "COVER", "UNPLACED")), "UNPLACED")
+        location = points(words)
+        orient = words[words.index(status) + 5] if status != "UNPLACED" else "N"
+        width, height = sizes.get(master, (0.0, 0.0))
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        x, y = location[0] if location else (0, 0)
+        design["components"][name] = {
+            "master": master, "status": status, "orient": orient,
+            "box": (x, y, x + round(width * dbu), y + round(height * dbu)),
+        }
+    for words in sections["PINS"]:
+        name = unescape(words[1])
+        layers, shapes, placed = [], [], None
+        index = 0
+        while index < len(words):
+            if words[index] == "LAYER":
+                layers.append(words[index + 1])
+                (x1, y1), (x2, y2) = points(words[index + 2:index + 10])[:2]
+                shapes.append((x1, y1, x2, y2))
+            if words[index] in ("PLACED", "FIXED", "FIRM", "COVER"):
+                placed = (int(words[index + 2]), int(words[index + 3]), words[index + 5])
+            index += 1
+        box = None
+        if placed and shapes:
+            x, y, orient = placed
+            x1, y1, x2, y2 = shapes[0]
+            if orient in ("E", "W", "FE", "FW"):
+                x1, y1, x2, y2 = -y2, x1, -y1, x2
+            box = (x + min(x1, x2), y + min(y1, y2), x + max(x1, x2), y + max(y1, y2))
+        use = words[words.index("USE") + 1] if "USE" in words else "SIGNAL"
+        design["pins"][name] = {"layers": layers, "at": placed, "box": box, "use": use, "words": words}
+    for words in sections["SPECIALNETS"]:
+        net = unescape(words[1])
+        index = 0
+        while index < len(words):
+            if words[index] in ("ROUTED", "NEW", "FIXED", "COVER", "SHIELD") and index + 2 < len(words) \
+                    and words[index + 2].lstrip("-").isdigit():
+                layer, width = words[index + 1], int(words[index + 2])
+                end = index + 3
+                while end < len(words) and words[end] != "NEW" and \
+                        not (words[end] == "+" and end + 1 < len(words) and words[end + 1] in ("ROUTED", "FIXED", "COVER", "USE")):
+                    end += 1
+                corners = points(words[index + 3:end])
+                if width > 0 and len(corners) == 2:
+                    half = width // 2
+                    (x1, y1), (x2, y2) = corners
+                    box = (min(x1, x2) - (half if x1 == x2 else 0), min(y1, y2) - (half if y1 == y2 else 0),
+                           max(x1, x2) + (half if x1 == x2 else 0), max(y1, y2) + (half if y1 == y2 else 0))
+                    design["special"].append((net, layer, box))
+                index = end
+            elif words[index] == "RECT" and index + 10 <= len(words):
+                (x1, y1), (x2, y2) = points(words[index + 2:index + 10])[:2]
+                design["special"].append((net, words[index + 1], (x1, y1, x2, y2)))
+                index += 10
+            else:
+                index += 1
+    for words in sections["NETS"]:
+        name = unescape(words[1])
+        members, routed = [], []
+        index = 2
+        while index < len(words) and words[index] == "(":
+            members.append((unescape(words[index + 1]), words[index + 2]))
+            index += 4
+        for position, word in enumerate(words):
+            if word in ("ROUTED", "NEW", "FIXED", "COVER") and position + 1 < len(words):
+                routed.append(words[position + 1])
+        design["nets"][name] = {"members": members, "layers": routed}
+    design["outputs"], design["inputs"] = outputs, inputs
+    return design
+
+
+def um(value, design):
+    return value / design["dbu"]
+
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+def check_settings(settings, fastroute):
+    for key, accept in SETTINGS.items():
+        if key not in settings:
+            fail(f"setting {key} is missing from the flow configuration")
+        elif not accept(settings[key]):
+            fail(f"setting {key} = {settings[key]} is off target")
+    text = open(fastroute).read()
+    if not re.search(r"set_routing_layers\s+-signal\s+Metal2-TopMetal1\b", text):
+        fail("global routing does not keep signals on Metal2 to TopMetal1")
+
+
+def core_of(design):
+    rows = design["rows"]
+    height = min(abs(b[1] - a[1]) for a, b in zip(sorted(rows, key=lambda row: row[1]),
+                                                      sorted(rows, key=lambda row: row[1])[1:]) if b[1] != a[1])
+    return (min(row[0] for row in rows), min(row[1] for row in rows),
+            max(row[2] for row in rows), max(row[1] for row in rows) + height)
+
+
+def check_outline(design, settings):
+    core = core_of(design)
+    width, height = core[2] - core[0], core[3] - core[1]
+    aspect = width / height
+    print(f"core {um(width, design):.2f} x {um(height, design):.2f} um, aspect {aspect:.3f}")
+    target = float(settings.get("FLOORPLAN_ASPECT", 1.5))
+    if abs(aspect - target) > ASPECT_TOLERANCE * target:
+        fail(f"core aspect {aspect:.3f} is not {target}")
+    area = 0
+    for component in design["components"].values():
+        if component["master"].startswith(("sg13g2_fill", "sg13g2_decap")):
+            continue
+        box = component["box"]
+        area += (box[2] - box[0]) * (box[3] - box[1])
+    utilization = area / (width * height)
+    target = float(settings.get("FLOORPLAN_UTILIZATION", 0.52))
+    print(f"utilization {100 * utilization:.1f}% (target {100 * target:.0f}%)")
+    if not target - UTILIZATION_BELOW <= utilization <= target + UTILIZATION_ABOVE:
+        fail(f"utilization {100 * utilization:.1f}% is not near {100 * target:.0f}%")
+    return core
+
+
+def macro_of(design, wrapper):
+    return design["components"].get(wrapper + ".u_macro") or design["components"].get(wrapper + "/u_macro")
+
+
+def check_macros(design, settings, core):
+    halo = round(float(settings.get("MACRO_HALO", 20)) * design["dbu"])
+    macros = {}
+    for row, orient, names in ROWS:
+        for name in names:
+            if name == "channel":
+                continue
+            macro = macro_of(design, name)
+            if macro is None:
+                fail(f"macro {name}/u_macro is missing")
+                continue
+            macros[name] = macro
+            if macro["status"] != "FIXED":
+                fail(f"macro {name} is {macro['status']}, not fixed")
+            if macro["orient"] != orient:
+                fail(f"macro {name} in row {row} has orientation {macro['orient']}, not {orient}")
+            box = macro["box"]
+            if box[0] < core[0] or box[1] < core[1] or box[2] > core[2] or box[3] > core[3]:
+                fail(f"macro {name} lies outside the core")
+    if len(macros) != 14:
+        return None
+
+    # rows north to south, macros west to east, channel between the groups
+    west_edge, east_edge = core[0], core[2]
+    for (row, orient, names), (lower, _, lower_names) in zip(ROWS, ROWS[1:]):
+        if min(macros[name]["box"][1] for name in names if name != "channel") < \
+           max(macros[name]["box"][3] for name in lower_names if name != "channel"):
+            fail(f"row {row} is not above row {lower}")
+    for row, orient, names in ROWS:
+        placed = [name for name in names if name != "channel"]
+        for west, east in zip(placed, placed[1:]):
+            if macros[west]["box"][2] > macros[east]["box"][0]:
+                fail(f"macro {west} is not west of {east} in row {row}")
+        split = names.index("channel")
+        west_edge = max(west_edge, max(macros[name]["box"][2] for name in names[:split]))
+        east_edge = min(east_edge, min(macros[name]["box"][0] for name in names[split + 1:]))
+    if east_edge - west_edge < 2 * halo:
+        fail(f"no macro-free channel from north to south ({um(east_edge - west_edge, design):.1f} um)")
+    print(f"channel {um(west_edge, design):.2f} to {um(east_edge, design):.2f} um")
+
+    # halos: macro to macro and cell to macro
+    names = sorted(macros)
+    for index, first in enumerate(names):
+        for second in names[index + 1:]:
+            a, b = macros[first]["box"], macros[second]["box"]
+            apart = max(b[0] - a[2], a[0] - b[2], b[1] - a[3], a[1] - b[3])
+            if apart < halo:
+                fail(f"macros {first} and {second} are {um(apart, design):.2f} um apart")
+    crowded = defaultdict(int)
+    for name, component in design["components"].items():
+        if component["master"].startswith("RM_IHPSG13") or component["status"] == "UNPLACED":
+            continue
+        cell = component["box"]
+        for macro_name, macro in macros.items():
+            box = macro["box"]
+            if cell[0] < box[2] + halo and cell[2] > box[0] - halo and cell[1] < box[3] + halo and cell[3] > box[1] - halo:
+                crowded[macro_name] += 1
+    for macro_name, count in sorted(crowded.items()):
+        fail(f"{count} cells lie within the halo of macro {macro_name}")
+
+    band_a = (max(macros[name]["box"][3] for name in ROWS[1][2] if name != "channel"),
+              min(macros[name]["box"][1] for name in ROWS[0][2] if name != "channel"))
+    return {"channel": (west_edge, east_edge), "band A": band_a}
+
+
+def check_pins(design, places):
+    die = design["die"]
+    for name, pin in sorted(design["pins"].items()):
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        if pin["at"] is None:
+            fail(f"pin {name} is not placed")
+            continue
+        for layer in pin["layers"]:
+            if layer not in ("Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"):
+                fail(f"pin {name} is on {layer}")
+        box = pin["box"]
+        x, y = (box[0] + box[2]) // 2, (box[1] + box[3]) // 2
+        side = ("west" if box[0] <= die[0] else "east" if box[2] >= die[2] else
+                "south" if box[1] <= die[1] else "north" if box[3] >= die[3] else None)
+        if side is None:
+            fail(f"pin {name} is not on the die edge")
+            continue
+        expected = next(((wanted, stretch) for pattern, wanted, stretch in PIN_SIDES
+                         if re.fullmatch(pattern, name)), None)
+        if expected is None:
+            fail(f"pin {name} belongs to no interface")
+            continue
+        wanted, stretch = expected
+        if side != wanted:
+            fail(f"pin {name} is on the {side} edge, not the {wanted}")
+            continue
+        if places is None:
+            continue
+        low, high = places[stretch]
+        along = x if side in ("north", "south") else y
+        if not low <= along <= high:
+            fail(f"pin {name} lies outside the {stretch} ({um(along, design):.2f} um)")
+
+
+def check_layers(design, places):
+    die = design["die"]
+    depth = TAP_EDGE_DEPTH_UM * design["dbu"]
+    for name, net in design["nets"].items():
+        if "TopMetal2" in net["layers"]:
+            fail(f"signal net {name} is routed on TopMetal2")
+    bars = defaultdict(list)
+    for net, layer, box in design["special"]:
+        if layer != "TopMetal2":
+            continue
+        if net not in ("VDD", "VSS"):
+            fail(f"net {net} uses TopMetal2")
+        elif box[3] >= die[3] - depth:
+            bars[(net, "north")].append(box)
+        elif box[1] <= die[1] + depth:
+            bars[(net, "south")].append(box)
+        else:
+            fail(f"{net} has TopMetal2 away from the north and south edges")
+    for net in ("VDD", "VSS"):
+        for edge in ("north", "south"):
+            count = len(bars[(net, edge)])
+            if count != 3:
+                fail(f"{net} has {count} TopMetal2 taps on the {edge} edge, not 3")
+        layers = design["pins"].get(net, {"layers": []})["layers"]
+        if layers.count("TopMetal2") != 6 or len(layers) != 6:
+            fail(f"supply pin {net} has {len(layers)} shapes, {layers.count('TopMetal2')} of them on TopMetal2, not 6 taps")
+    spacing = TAP_SPACING_UM * design["dbu"]
+    for edge in ("north", "south"):
+        for power in bars[("VDD", edge)]:
+            for ground in bars[("VSS", edge)]:
+                overlap = min(power[2], ground[2]) - max(power[0], ground[0])
+                gap = max(ground[1] - power[3], power[1] - ground[3])
+                wide = max(power[3] - power[1], ground[3] - ground[1]) > spacing
+                if overlap > 50 * design["dbu"] and wide and gap < spacing:
+                    fail(f"VDD and VSS taps on the {edge} edge are {um(gap, design):.2f} um apart")
+
+    if places is None:
+        return
+    west, east = places["channel"]
+    middle = (west + east) // 2
+    straps = sorted((box[0], box[2]) for net, layer, box in design["special"] if layer == "TopMetal1")
+    left, right = die[0], die[2]
+    for low, high in straps:
+        if high <= middle:
+            left = max(left, high)
+        elif low >= middle:
+            right = min(right, low)
+        else:
+            left = right = middle
+    pitch = round(TOP1_PITCH_UM * design["dbu"])
+    tracks = max(0, (right - left) // pitch - 1)
+    print(f"TopMetal1 corridor {um(left, design):.2f} to {um(right, design):.2f} um, {tracks} free tracks")
+    if tracks < int(read_settings_cache.get("BUS_CORRIDOR_TRACKS", 144)):
+        fail(f"TopMetal1 corridor over the channel has {tracks} free tracks")
+
+
+def clock_root(design, members_of, driver_of, net):
+    seen = set()
+    while net and net not in seen:
+        seen.add(net)
+        ports = [pin for inst, pin in members_of[net] if inst == "PIN"]
+        if ports:
+            return ports[0]
+        driver = driver_of.get(net)
+        if driver is None:
+            return None
+        master = design["components"][driver]["master"]
+        inputs = design["inputs"][master]
+        follow = "CLK" if "CLK" in inputs else "A" if "A" in inputs else None
+        if follow is None:
+            return None
+        net = design["net_of"].get((driver, follow))
+    return None
+
+
+def check_scan(design, settings):
+    members_of = {name: net["members"] for name, net in design["nets"].items()}
+    net_of, driver_of = {}, {}
+    for name, members in members_of.items():
+        for inst, pin in members:
+            net_of[(inst, pin)] = name
+            if inst != "PIN" and pin in design["outputs"].get(design["components"].get(inst, {}).get("master"), ()):
+                driver_of[name] = inst
+    design["net_of"] = net_of
+    flops = {name for name, component in design["components"].items() if component["master"].startswith("sg13g2_sdf")}
+    chains = int(settings.get("SCAN_CHAINS", 16))
+    bus_chain = int(settings.get("SCAN_VBUS_CHAIN", 15))
+    stitched = set()
+    def next_stops(net):
+        """Scan inputs and scan outputs that a net reaches through buffers."""
+        stops, nets = [], [net]
+        while nets:
+            current = nets.pop()
+            for inst, pin in members_of.get(current, ()):
+                if inst == "PIN" and pin.startswith("scan_out["):
+                    stops.append((inst, pin))
+                elif pin == "SCD" and inst in flops:
+                    stops.append((inst, pin))
+                elif inst != "PIN" and pin == "A" and re.match(r"sg13g2_buf_", design["components"][inst]["master"]):
+                    nets.append(net_of.get((inst, "X")))
+        return stops
+
+    for chain in range(chains):
+        net = net_of.get(("PIN", f"scan_in[{chain}]"))
+        members = []
+        while net is not None:
+            stops = next_stops(net)
+            if stops == [("PIN", f"scan_out[{chain}]")]:
+                break
+            if len(stops) != 1 or stops[0][0] == "PIN":
+                net = None
+                break
+            members.append(stops[0][0])
+            net = net_of.get((stops[0][0], "Q"))
+        if net is None or not members:
+            fail(f"scan chain {chain} does not run from scan_in[{chain}] to scan_out[{chain}]")
+            continue
+        stitched.update(members)
+        roots = {clock_root(design, members_of, driver_of, net_of.get((inst, "CLK"))) for inst in members}
+        wanted = "vbus_clk" if chain == bus_chain else "core_clk"
+        if roots != {wanted}:
+            fail(f"scan chain {chain} is clocked by {sorted(str(root) for root in roots)}, not only {wanted}")
+        if re.search(r"(^|[./])meta(\[\d+\])?($|\$)", members[-1]):
+            fail(f"scan chain {chain} ends on synchronizer stage {members[-1]}")
+        print(f"scan chain {chain}: {len(members)} flip-flops on {'/'.join(sorted(str(root) for root in roots))}")
+    missing = flops - stitched
+    if missing:
+        fail(f"{len(missing)} scan flip-flops are in no chain, such as {sorted(missing)[0]}")
+    plain = [name for name, component in design["components"].items() if re.match(r"sg13g2_dfrbp", component["master"])]
+    if plain:
+        fail(f"{len(plain)} flip-flops are not scan flip-flops, such as {plain[0]}")
+
+
+read_settings_cache = {}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Checks a placed DEF and the flow settings against the floorplan and scan targets.")
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--fastroute", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    arguments = parser.parse_args()
+
+    settings = read_settings(arguments.config)
+    read_settings_cache.update(settings)
+    design = load(arguments.def_path, arguments.lef)
+
+    check_settings(settings, arguments.fastroute)
+    core = check_outline(design, settings)
+    places = check_macros(design, settings, core)
+    check_pins(design, places)
+    check_layers(design, places)
+    check_scan(design, settings)
+
+    if failures:
+        print(f"FLOORPLAN CHECK FAILED: {len(failures)} problems")
+        return 1
+    print("FLOORPLAN CHECK PASSED")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

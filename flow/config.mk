@@ -1,0 +1,83 @@
+# ==============================================================================
+# config.mk : layout flow settings of the tsd block
+# ==============================================================================
+
+TSD_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export DESIGN_NAME     = tsd
+export DESIGN_NICKNAME = tsd
+export PLATFORM        = ihp-sg13g2
+
+# ------------------------------------------------------------------------------
+# Design and libraries
+# ------------------------------------------------------------------------------
+
+SRAM_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist \
+              RM_IHPSG13_2P_256x32_c2_bm_bist \
+              RM_IHPSG13_1P_256x32_c2_bm_bist \
+              RM_IHPSG13_1P_64x64_c2_bm_bist \
+              RM_IHPSG13_1P_512x32_c2_bm_bist
+
+export SDC_FILE        = $(TSD_ROOT)/constraints/tsd_func.sdc
+export SCAN_EN_FREE    = 1
+
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS  = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                         $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                         $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES   = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                         $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+export LIB_FILES       = $(TYP_LIB_FILES)
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+export PRE_FLOORPLAN_TCL      = $(TSD_ROOT)/flow/floorplan.tcl
+export FLOORPLAN_UTILIZATION  = 0.52
+export FLOORPLAN_ASPECT       = 1.5
+export FLOORPLAN_CELL_GROWTH  = 1.15
+export FLOORPLAN_CORE_MARGIN  = 10.0
+export POST_FLOORPLAN_TCL     = $(TSD_ROOT)/flow/scan.tcl
+
+export MACRO_PLACEMENT_TCL    = $(TSD_ROOT)/flow/macros.tcl
+export MACRO_HALO             = 20
+export MACRO_PLACE_HALO       = 20 20
+export POST_MACRO_PLACE_TCL   = $(TSD_ROOT)/flow/pins.tcl
+
+export MAKE_TRACKS            = $(TSD_ROOT)/flow/tracks.tcl
+export FASTROUTE_TCL          = $(TSD_ROOT)/flow/fastroute.tcl
+
+export PDN_TCL                = $(TSD_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL           = $(TSD_ROOT)/flow/pdn_post.tcl
+export BUS_CORRIDOR_TRACKS    = 144
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(TSD_ROOT)/flow/scan.tcl
+export SCAN_CHAINS            = 16
+export SCAN_VBUS_CHAIN        = 15
+
+# ------------------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER      = Metal2
+export MAX_ROUTING_LAYER      = TopMetal1
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+export HOLD_SLACK_MARGIN      = 0.1
+export OR_SEED                = 1
