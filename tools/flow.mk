@@ -1,0 +1,81 @@
+# ==============================================================================
+# flow.mk : synthesis, layout and equivalence tool steps
+# ==============================================================================
+
+LAYPNR    := /usr/local/bin/laypnr
+SRAM_DIR  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
+               RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist \
+               RM_IHPSG13_1P_512x32_c2_bm_bist
+SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+
+ORFS_WORK := $(abspath $(BUILD))/orfs
+RESULTS   := $(ORFS_WORK)/results/ihp-sg13g2/tsd/base
+ORFS      := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+             WORK_HOME=$(ORFS_WORK) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
+
+SYNTH_NETLIST := $(BUILD)/synth/tsd.v
+PLACED_DEF    := $(BUILD)/place/tsd.def
+PLACED_NET    := $(BUILD)/place/tsd.v
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+synth:
+	$(call stage,synth,$(RTL) tools/synth.tcl constraints/tsd_func.sdc,$(SYNTH_NETLIST), \
+	    mkdir -p $(BUILD)/synth && \
+	    gatesyn tools/synth.tcl $(BUILD)/synth $(RTL) > $(BUILD)/synth/synth.log 2>&1 && \
+	    grep -h 'FLOW-040' $(BUILD)/synth/synth.log)
+
+# ------------------------------------------------------------------------------
+# Layout flow
+# ------------------------------------------------------------------------------
+
+floorplan: synth
+	$(call stage,floorplan,$(STAMPS)/synth $(FLOW_SCRIPTS) constraints/tsd_func.sdc,$(RESULTS)/2_floorplan.odb, \
+	    mkdir -p $(RESULTS) && \
+	    cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v && \
+	    cp constraints/tsd_func.sdc $(RESULTS)/1_2_yosys.sdc && \
+	    $(ORFS) do-1_synth do-floorplan)
+
+place: floorplan
+	$(call stage,place,$(STAMPS)/floorplan $(FLOW_SCRIPTS) flow/export.tcl,$(PLACED_DEF) $(PLACED_NET), \
+	    $(ORFS) do-place && \
+	    mkdir -p $(BUILD)/place && \
+	    STAGE_ODB=$(RESULTS)/3_place.odb STAGE_DEF=$(PLACED_DEF) STAGE_NETLIST=$(PLACED_NET) \
+	    $(LAYPNR) -threads $(THREADS) -exit flow/export.tcl > $(BUILD)/place/export.log 2>&1)
+
+check-place: place
+	$(call stage,check-place,$(STAMPS)/place flow/check_place.tcl $(SDC),$(BUILD)/place/check_func.log, \
+	    for mode in func scan_shift; do \
+	        STAGE_ODB=$(RESULTS)/3_place.odb STAGE_SDC=constraints/tsd_$$mode.sdc SLOW_LIB_FILES="$(SLOW_LIBS)" \
+	        MACRO_HALO=20 $(LAYPNR) -threads $(THREADS) -exit flow/check_place.tcl > $(BUILD)/place/check_$$mode.log 2>&1 \
+	        || { grep -h 'FAIL' $(BUILD)/place/check_$$mode.log; exit 1; }; \
+	        grep -h -A1 'PLACE CHECK\|worst slack\|^tns' $(BUILD)/place/check_$$mode.log; \
+	    done)
+
+# ------------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ------------------------------------------------------------------------------
+
+# eqcheck refuses paths through a link, so it runs in the real build folder.
+EQ_DIR = $(realpath $(BUILD))/eqcheck
+
+equivalence: place
+	$(call stage,eqcheck,$(STAMPS)/place $(RTL) tools/eqcheck.job,$(BUILD)/eqcheck/eqcheck.log, \
+	    rm -rf $(BUILD)/eqcheck && mkdir -p $(BUILD)/eqcheck/in && \
+	    gatesyn ref --top tsd $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out --threads $(THREADS) \
+	        -o $(BUILD)/eqcheck/in/ref.v $(RTL) > $(BUILD)/eqcheck/ref.log 2>&1 && \
+	    STAGE_ODB=$(RESULTS)/3_place.odb STAGE_NETLIST=$(BUILD)/eqcheck/in/tsd.v \
+	    $(LAYPNR) -exit tools/eqcheck_netlist.tcl > $(BUILD)/eqcheck/netlist.log 2>&1 && \
+	    cp -r $(BUILD)/synth/stages $(BUILD)/eqcheck/in/stages && \
+	    sed -e 's|@LIBS@|$(EQ_LIBS)|' -e 's|@THREADS@|$(THREADS)|' tools/eqcheck.job > $(BUILD)/eqcheck/job.yaml && \
+	    { (cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1) || status=$$?; } && \
+	    tail -5 $(BUILD)/eqcheck/eqcheck.log && test "$${status:-0}" = 0)
+
+empty   :=
+comma   := ,
+EQ_LIBS := $(subst $(empty) $(empty),$(comma) ,$(strip $(SLOW_LIBS)))
