@@ -150,11 +150,19 @@ module axi_write_master (
     end
   end
 
+  // wlast is a control output, so it is known from reset on
+  always_ff @(posedge clk or negedge hard_rst_n) begin
+    if (!hard_rst_n) begin
+      wlast_q <= 1'b0;
+    end else if (w_load) begin
+      wlast_q <= w_final;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (w_load) begin
       wdata_q <= drain_request ? 64'd0 : data;
       wstrb_q <= drain_request ? 8'h00 : 8'hFF;
-      wlast_q <= w_final;
     end
   end
 
