@@ -445,8 +445,11 @@ little-endian 64-bit words. Word 0 holds the tag in bits 7:0, the last
 insert result in bits 15:8, the lock state of ports 0 to 7 in bits 23:16
 and the time counter in bits 63:32. Word k, for k from 1 to 8, holds
 counter 2k - 2 in bits 31:0 and counter 2k - 1 in bits 63:32. The
-counters are read when the record is built, after every command before
-it has taken effect.
+counters are read as the record is sent, after every command before it
+has taken effect. The status record counts itself, in records_written
+when it fits its ring and in ring_full_drops when it does not. A status
+request does not wait for traffic, so packets read before it may or may
+not be counted yet, unless the packet path was idle when it was read.
 
 9. Resets
 =========
