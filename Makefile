@@ -21,11 +21,15 @@ RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.
 SDC := constraints/tsd_func.sdc constraints/tsd_scan_shift.sdc
 
 FLOW_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/tracks.tcl \
-                flow/fastroute.tcl flow/pdn.tcl flow/pdn_post.tcl flow/scan.tcl
+                flow/fastroute.tcl flow/pdn.tcl flow/pdn_post.tcl flow/scan.tcl flow/place_post.tcl \
+                flow/vbus_stages.tcl
+CTS_SCRIPTS   := flow/clock_root.tcl flow/cts_post.tcl
+ROUTE_SCRIPTS := flow/route_pre.tcl
 
 export FLOW_HOME PDK_ROOT PLATFORM_DIR
 
-.PHONY: all ci-flow synth floorplan place check-place equivalence early check-floorplan check-floorplan-test
+.PHONY: all ci-flow synth floorplan place check-place equivalence early check-floorplan check-floorplan-test \
+        cts global-route route finish picture
 all: ci-flow equivalence check-floorplan
 
 # $(call stage,NAME,INPUT FILES,OUTPUT FILES,COMMANDS)
@@ -42,6 +46,17 @@ define stage
 endef
 
 include tools/flow.mk
+
+# ------------------------------------------------------------------------------
+# Layout picture
+# ------------------------------------------------------------------------------
+
+PICTURE := $(BUILD)/pictures/final.png
+
+picture: finish
+	@mkdir -p $(BUILD)/pictures
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(PICTURE) PICTURE_RESOLUTION=2.0 \
+	    openroad -exit flow/picture.tcl > $(BUILD)/pictures/final.log 2>&1
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -72,3 +87,205 @@ check-floorplan-test: place
 	    echo "check-floorplan-test: the checker failed for another reason"; exit 1; \
 	fi
 	@echo "check-floorplan-test: the checker caught the misplaced pin"
+
+# ==============================================================================
+# Own checks of the final layout, after the sign-off run
+# ==============================================================================
+#
+# Each check-* target runs one script on the final layout and prints its
+# figure and a PASS or FAIL line. Each test-* target runs the same script on
+# a bad copy made by tests/cases and passes only when the script fails on it.
+# The inputs can be overridden, for example with the placed design:
+#   make own-checks FINAL_DEF=build/tsd/place/tsd.def FINAL_NET=build/tsd/place/tsd.v FINAL_GDS=...
+
+FINAL_DEF    ?= $(BUILD)/final/tsd.def
+FINAL_NET    ?= $(BUILD)/final/tsd.v
+FINAL_GDS    ?= $(BUILD)/final/tsd.gds
+SIGNOFF_OUT  ?= build/signoff/tsd
+FINAL_SPEF   ?= $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef
+IR_DIR       ?= $(SIGNOFF_OUT)/ir
+OWN          := build/owncheck
+KLAYOUT_PY   := $(or $(PYTHON_EXE),$(PYTHON))
+
+KIT_REF      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_LEFS    := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
+TYP_LIBS     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+SRAM_MODELS  := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                $(foreach macro,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(macro).v)
+CELL_MODELS  := $(OWN)/models/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
+STUCK_MACRO  := RM_IHPSG13_1P_64x64_c2_bm_bist
+
+OWN_CHECKS := check-scan-shift check-reset-x check-bist check-utilization check-clock-tree check-tm2 check-ir-clock
+OWN_TESTS  := $(subst check-,test-,$(OWN_CHECKS))
+
+.PHONY: signoff own-checks own-tests own-models $(OWN_CHECKS) $(OWN_TESTS)
+
+signoff:
+	status=0; signoff run signoff/tsd.toml || status=$$?; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# $(call own_summary,TARGETS)
+define own_summary
+	@passed=0; failed=0; for target in $(1); do \
+	    if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "$$target: failed"; fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; test $$failed = 0
+endef
+
+own-checks:
+	$(call own_summary,$(OWN_CHECKS))
+
+own-tests:
+	$(call own_summary,$(OWN_TESTS))
+
+# Zero-delay flip-flops lose bits behind a buffered clock, so the copy of the
+# kit's cell models gives each flip-flop and latch output 0.1 ns.
+own-models:
+	@mkdir -p $(OWN)/models
+	sed -e 's/^\(\s*\)buf (Q\(_N\)\?, /\1buf #(0.1) (Q\2, /' \
+	    $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v > $(OWN)/models/sg13g2_stdcell.v
+	@test "$$(grep -c 'buf #(0.1) (Q' $(OWN)/models/sg13g2_stdcell.v)" -gt 10
+
+# ------------------------------------------------------------------------------
+# Scan shift through every chain
+# ------------------------------------------------------------------------------
+
+# $(call scan_shift,NETLIST,FOLDER)
+define scan_shift
+	@mkdir -p $(2)
+	$(PYTHON) scripts/scan_chains.py $(1) $(2)/chains.svh | tee $(2)/chains.log
+	$(GATE_SIM) --top scan_shift_tb -I $(2) $(CELL_MODELS) $(SRAM_MODELS) $(1) scripts/scan_shift_tb.sv \
+	    > $(2)/scan_shift.log 2>&1 || true
+	@grep -h '^chain\|^FAIL\|^scan_shift:' $(2)/scan_shift.log
+	@grep -q '^scan_shift: PASS' $(2)/scan_shift.log
+endef
+
+check-scan-shift: own-models
+	$(call scan_shift,$(FINAL_NET),$(OWN)/scan)
+
+test-scan-shift: own-models
+	@mkdir -p $(OWN)/cases
+	$(PYTHON) tests/cases/netlist_edit.py scan-enable $(FINAL_NET) $(OWN)/cases/scan_enable.v
+	@if $(MAKE) --no-print-directory check-scan-shift FINAL_NET=$(OWN)/cases/scan_enable.v OWN=$(OWN)/cases > $(OWN)/cases/scan_enable.log 2>&1; then \
+	    echo "test-scan-shift: the check passed a chain whose first flip-flop never shifts"; exit 1; fi
+	@grep '^FAIL' $(OWN)/cases/scan_enable.log
+	@test "$$(grep -c '^FAIL: chain' $(OWN)/cases/scan_enable.log)" = 1 && grep -q '^FAIL: chain  3:' $(OWN)/cases/scan_enable.log
+	@echo "test-scan-shift: the check caught the broken chain 3"
+
+# ------------------------------------------------------------------------------
+# Control outputs after reset, BIST
+# ------------------------------------------------------------------------------
+
+# $(call gate_run,TEST,NETLIST,MODELS,LOG)
+define gate_run
+	@mkdir -p $(dir $(4))
+	$(GATE_SIM) --top gate_tb $(CELL_MODELS) $(3) $(2) scripts/gate_tb.sv +test=$(1) > $(4) 2>&1 || true
+	@grep -h '^FAIL\|^FIGURE\|^$(1):' $(4) | head -30
+	@grep -q '^$(1): PASS' $(4)
+endef
+
+check-reset-x: own-models
+	$(call gate_run,reset,$(FINAL_NET),$(SRAM_MODELS),$(OWN)/gate/reset.log)
+
+check-bist: own-models
+	$(call gate_run,bist,$(FINAL_NET),$(SRAM_MODELS),$(OWN)/gate/bist.log)
+
+test-reset-x: own-models
+	@mkdir -p $(OWN)/cases
+	$(PYTHON) tests/cases/netlist_edit.py undriven $(FINAL_NET) $(OWN)/cases/undriven.v
+	@if $(MAKE) --no-print-directory check-reset-x FINAL_NET=$(OWN)/cases/undriven.v OWN=$(OWN)/cases > $(OWN)/cases/undriven.log 2>&1; then \
+	    echo "test-reset-x: the check passed an undriven bist_done"; exit 1; fi
+	@grep '^FAIL' $(OWN)/cases/undriven.log
+	@grep -q '^FAIL: bist_done unknown in 400 of 400 cycles' $(OWN)/cases/undriven.log
+	@echo "test-reset-x: the check caught the unknown bist_done"
+
+test-bist: own-models
+	@mkdir -p $(OWN)/cases/stuck
+	$(PYTHON) tests/cases/sram_stuck_bit.py $(KIT_REF)/sg13g2_sram/verilog/$(STUCK_MACRO).v $(OWN)/cases/stuck/$(STUCK_MACRO).v
+	@if $(MAKE) --no-print-directory check-bist OWN=$(OWN)/cases \
+	        SRAM_MODELS="$(filter-out %/$(STUCK_MACRO).v,$(SRAM_MODELS)) $(OWN)/cases/stuck/$(STUCK_MACRO).v" \
+	        CELL_MODELS="$(CELL_MODELS)" > $(OWN)/cases/stuck.log 2>&1; then \
+	    echo "test-bist: the BIST passed a macro with a stuck output bit"; exit 1; fi
+	@grep '^FIGURE\|^FAIL' $(OWN)/cases/stuck.log
+	@grep -q '^FAIL: bist_fail is 1' $(OWN)/cases/stuck.log
+	@echo "test-bist: the BIST found the stuck bit"
+
+# ------------------------------------------------------------------------------
+# Utilization, clock tree
+# ------------------------------------------------------------------------------
+
+UTILIZATION = LAYOUT_DEF=$(1) TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef CELL_LEFS="$(CELL_LEFS)" \
+              UTILIZATION_LIMIT=52 openroad -exit -no_init scripts/utilization.tcl
+
+check-utilization:
+	@mkdir -p $(OWN)
+	$(call UTILIZATION,$(FINAL_DEF)) > $(OWN)/utilization.log 2>&1 || true
+	@grep -h '^core\|^standard\|^FIGURE\|^FAIL\|^utilization:' $(OWN)/utilization.log
+	@grep -q '^utilization: PASS' $(OWN)/utilization.log
+
+test-utilization:
+	@mkdir -p $(OWN)/cases
+	$(PYTHON) tests/cases/def_extra_macros.py $(FINAL_DEF) $(OWN)/cases/extra_macros.def
+	@if $(MAKE) --no-print-directory check-utilization FINAL_DEF=$(OWN)/cases/extra_macros.def OWN=$(OWN)/cases; then \
+	    echo "test-utilization: the check passed a core holding every macro twice"; exit 1; fi
+	@grep -q '^utilization: FAIL, .* is over 52%' $(OWN)/cases/utilization.log
+	@echo "test-utilization: the check caught the overfull core"
+
+CLOCK_TREE = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(1) TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+             CELL_LEFS="$(CELL_LEFS)" LIB_FILES="$(TYP_LIBS)" SDC_FILE=constraints/tsd_func.sdc \
+             SPEF_FILE=$(2) CLOCKS="core_clk vbus_clk" openroad -exit -no_init -threads 4 scripts/clock_tree.tcl
+
+check-clock-tree:
+	@mkdir -p $(OWN)
+	$(call CLOCK_TREE,$(FINAL_DEF),$(FINAL_SPEF)) > $(OWN)/clock_tree.log 2>&1 || true
+	@grep -h '^note\|^core_clk\|^vbus_clk\|^FIGURE\|^FAIL\|^clock_tree:' $(OWN)/clock_tree.log | head -30
+	@grep -q '^clock_tree: PASS' $(OWN)/clock_tree.log
+
+test-clock-tree:
+	@mkdir -p $(OWN)/cases
+	$(PYTHON) tests/cases/def_clock_cut.py $(FINAL_DEF) $(OWN)/cases/clock_cut.def
+	@if $(MAKE) --no-print-directory check-clock-tree FINAL_DEF=$(OWN)/cases/clock_cut.def OWN=$(OWN)/cases; then \
+	    echo "test-clock-tree: the check passed a flip-flop without a clock"; exit 1; fi
+	@grep -q '^FAIL: .*/CLK is reached by 0 clocks' $(OWN)/cases/clock_tree.log
+	@echo "test-clock-tree: the check caught the unclocked flip-flop"
+
+# ------------------------------------------------------------------------------
+# TopMetal2 spacing, IR drop at the clock tree
+# ------------------------------------------------------------------------------
+
+check-tm2:
+	@mkdir -p $(OWN)
+	$(KLAYOUT_PY) scripts/tm2_spacing.py $(FINAL_GDS) > $(OWN)/tm2.log 2>&1 || true
+	@cat $(OWN)/tm2.log
+	@grep -q '^tm2_spacing: PASS' $(OWN)/tm2.log
+
+test-tm2:
+	@mkdir -p $(OWN)/cases
+	$(KLAYOUT_PY) tests/cases/gds_tm2_close.py $(FINAL_GDS) $(OWN)/cases/tm2_close.gds
+	@if $(MAKE) --no-print-directory check-tm2 FINAL_GDS=$(OWN)/cases/tm2_close.gds OWN=$(OWN)/cases; then \
+	    echo "test-tm2: the check passed a wide line 3 um from a tap bar"; exit 1; fi
+	@grep -q '^FAIL: 3.000 um between TopMetal2 lines' $(OWN)/cases/tm2.log
+	@echo "test-tm2: the check caught the close line"
+
+check-ir-clock:
+	@mkdir -p $(OWN)
+	$(PYTHON) scripts/ir_clock.py $(FINAL_NET) $(IR_DIR)/VDD.voltage.csv $(IR_DIR)/VSS.voltage.csv \
+	    --supply 1.2 --limit 1.2 > $(OWN)/ir_clock.log 2>&1 || true
+	@cat $(OWN)/ir_clock.log
+	@grep -q '^ir_clock: PASS' $(OWN)/ir_clock.log
+
+# The voltage reports here are synthetic: the parser and the limit are tested,
+# not the sign-off report's own layout.
+test-ir-clock:
+	@mkdir -p $(OWN)/cases
+	$(PYTHON) tests/cases/ir_voltage_synthetic.py $(FINAL_NET) $(OWN)/cases/ir_good
+	$(PYTHON) tests/cases/ir_voltage_synthetic.py $(FINAL_NET) $(OWN)/cases/ir_hot --hot-mv 20
+	$(MAKE) --no-print-directory check-ir-clock IR_DIR=$(OWN)/cases/ir_good OWN=$(OWN)/cases/good
+	@if $(MAKE) --no-print-directory check-ir-clock IR_DIR=$(OWN)/cases/ir_hot OWN=$(OWN)/cases/hot; then \
+	    echo "test-ir-clock: the check passed a clock gate 20 mV below VDD"; exit 1; fi
+	@grep -q '^FAIL: VDD: 20.00 mV' $(OWN)/cases/hot/ir_clock.log
+	@echo "test-ir-clock: the check caught the hot clock gate"

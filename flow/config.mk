@@ -64,20 +64,56 @@ export BUS_CORRIDOR_TRACKS    = 144
 export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(TSD_ROOT)/flow/scan.tcl
+export POST_GLOBAL_PLACE_TCL  = $(TSD_ROOT)/flow/place_post.tcl
 export SCAN_CHAINS            = 16
 export SCAN_VBUS_CHAIN        = 15
 
 # ------------------------------------------------------------------------------
-# Routing layers
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The cells' fanout limit of 8 holds on the tree too. The tree builder keeps
+# it on every level from set_max_fanout, so no buffer distance is given: in
+# run 2 a distance of 300 um took the core tree from 12 to 27 levels and its
+# latency from 1.8 to 2.6 ns, and one of 160 um to 42 levels and 3.5 ns.
+# Skew is bounded at 200 ps, since the builder otherwise spends up to 1 ns of
+# it on data paths.
+export PRE_CTS_TCL            = $(TSD_ROOT)/flow/clock_root.tcl
+export CTS_CLUSTER_SIZE       = 8
+export CTS_MAX_SKEW           = 0.2
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew $(CTS_MAX_SKEW)
+
+# Timing is repaired only once the constraints are read again against the
+# built tree (port budgets follow its mean arrival).
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TSD_ROOT)/flow/cts_post.tcl
+export TSD_SDC_FILE           = $(TSD_ROOT)/constraints/tsd_func.sdc
+
+# ------------------------------------------------------------------------------
+# Routing
 # ------------------------------------------------------------------------------
 
 export MIN_ROUTING_LAYER      = Metal2
 export MAX_ROUTING_LAYER      = TopMetal1
 
+export PRE_GLOBAL_ROUTE_TCL   = $(TSD_ROOT)/flow/route_pre.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
+# Hold into the SRAM inputs reads about 0.07 ns better here than at sign-off
+# (run 2: 0.1 ns kept in the flow, 0.029 ns left at the fast corner).
 export HOLD_SLACK_MARGIN      = 0.1
 export OR_SEED                = 1
+
+# ------------------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------------------
+
+# Decap cells break the kit's Metal1 spacing rule (M1.b), so the rows are
+# filled with plain fill cells only.
+export FILL_CELLS             = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

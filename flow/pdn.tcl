@@ -110,10 +110,13 @@ foreach name {VDD VSS} {
     $bterm setSpecial
     dict set taps $name [list $net $bterm [odb::dbSWire_create $net ROUTED]]
 }
+# Bar ends lie on the manufacturing grid, which a quarter of the core width
+# misses.
+set grid [$tech getManufacturingGrid]
 foreach {name south north} $bar_lines {
     lassign [dict get $taps $name] net bterm wire
     foreach span $bar_spans {
-        lassign [lmap value [concat $span $south $north] { expr {round($value * $dbu)} }] x1 x2 y1 y2
+        lassign [lmap value [concat $span $south $north] { expr {round($value * $dbu / $grid) * $grid} }] x1 x2 y1 y2
         odb::dbSBox_create $wire $top2 $x1 $y1 $x2 $y2 STRIPE
         set pin [odb::dbBPin_create $bterm]
         odb::dbBox_create $pin $top2 $x1 $y1 $x2 $y2

@@ -115,9 +115,11 @@ proc clock_root {iterm} {
     return ""
 }
 
-# A flip-flop whose output feeds only the data input of one other flip-flop
-# (the first stage of a synchronizer) stays just ahead of that flip-flop, so
-# the chain neither splits the synchronizer nor ends on its first stage.
+# The first stage of a synchronizer (meta in both wrappers), whose output
+# feeds only the data input of the second, stays just ahead of it, so the
+# chain neither splits the synchronizer nor ends on its first stage. Other
+# register pairs, such as the two bus stages at opposite ends of the channel,
+# are stitched by location alone.
 set flops {}
 foreach inst [$block getInsts] {
     if {[regexp {^sg13g2_sdf} [[$inst getMaster] getName]]} { lappend flops $inst }
@@ -125,6 +127,7 @@ foreach inst [$block getInsts] {
 set follower {}
 set led {}
 foreach inst $flops {
+    if {![regexp {[./]meta(\\?\[[0-9]+\\?\])?\$} [$inst getName]]} continue
     set q [[$inst findITerm Q] getNet]
     if {$q eq "NULL" || [llength [$q getBTerms]]} continue
     set loads [lmap iterm [$q getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]

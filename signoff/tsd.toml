@@ -2,8 +2,9 @@
 # tsd.toml : sign-off configuration of the tsd block
 # ==============================================================================
 
-include = "signoff/tsd.limits.toml"
-design  = "design.json"
+include  = "signoff/tsd.limits.toml"
+design   = "design.json"
+patience = 4                       # 63,000 placed cells on a 5.1 mm2 die
 
 [files]
 synth = "build/tsd/synth/tsd.v"
@@ -86,6 +87,21 @@ reason = "bus reset, asserted asynchronously and released through a two-stage re
 # ------------------------------------------------------------------------------
 
 # The supply enters at the six TopMetal2 taps of each rail, which are the
-# block's supply pins, so the drop analysis feeds each net there.
+# block's supply pins. Each tap is fed at the middle of its bar (um, from the
+# layout): VDD on the bars at the die's north and south edges, VSS on the bars
+# 16 um further in.
 [power]
 mode = "func"
+sources.VDD = [["TopMetal2",  468.890, 1850.98], ["TopMetal2", 1285.980, 1850.98], ["TopMetal2", 2303.590, 1850.98],
+               ["TopMetal2",  468.890,    5.00], ["TopMetal2", 1285.980,    5.00], ["TopMetal2", 2303.590,    5.00]]
+sources.VSS = [["TopMetal2",  468.890, 1834.98], ["TopMetal2", 1285.980, 1834.98], ["TopMetal2", 2303.590, 1834.98],
+               ["TopMetal2",  468.890,   21.00], ["TopMetal2", 1285.980,   21.00], ["TopMetal2", 2303.590,   21.00]]
+
+# ------------------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------------------
+
+# At over 10,000 cells the kit's extra rules run on one core for over an
+# hour on a die of this size, and a release leaves them out as well.
+[decks]
+extra_rules = false

@@ -1,0 +1,26 @@
+.. ==============================================================================
+.. runs.rst : table of layout and sign-off runs
+.. ==============================================================================
+
+====
+Runs
+====
+
+Every run that decided something is listed in the table below. Slacks
+are in ns at the slow corner (hold at the fast corner), from sign-off
+where it ran and from the flow's own timing otherwise. Overflow counts
+the gcell edges over the global router's derated capacity, and the DRC
+count is the router's markers, or sign-off's where it ran.
+
+===== ============================= ============== ====== ===== ====== ======== ======= ======
+Run   State                         Stage reached  WNS    TNS   Hold   Overflow DRC     Area
+===== ============================= ============== ====== ===== ====== ======== ======= ======
+r01   first synthesis, K = 4 to 16  synthesis      n/a    n/a   n/a    n/a      n/a     n/a
+r02a  bus held to TopMetal1         detailed route +0.80  0     +0.10  11       119,754 52%
+r02b  bus free                      GDS            +0.77  0     +0.04  12       32      51%
+r02c  tap bars on the 5 nm grid     sign-off       +0.780 0     +0.029 12       0       51.4%
+===== ============================= ============== ====== ===== ====== ======== ======= ======
+
+All r02 runs are on the working tree of commit 998ac52 with the flow
+changes of run 2. Run records: r01 in the first synthesis record, r02a
+to r02c in the record of the first route.
