@@ -13,6 +13,8 @@ SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 
 ORFS_WORK := $(abspath $(BUILD))/orfs
 RESULTS   := $(ORFS_WORK)/results/ihp-sg13g2/tsd/base
+LOGS      := $(ORFS_WORK)/logs/ihp-sg13g2/tsd/base
+REPORTS   := $(ORFS_WORK)/reports/ihp-sg13g2/tsd/base
 ORFS      := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
              WORK_HOME=$(ORFS_WORK) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
 
@@ -57,6 +59,41 @@ check-place: place
 	        grep -h -A1 'PLACE CHECK\|worst slack\|^tns' $(BUILD)/place/check_$$mode.log; \
 	    done)
 
+cts: place
+	$(call stage,cts,$(STAMPS)/place $(CTS_SCRIPTS) $(SDC),$(RESULTS)/4_cts.odb, \
+	    $(ORFS) do-cts && \
+	    mkdir -p $(BUILD)/cts && \
+	    grep -h -A3 '^Clock root\|clock skew\|^worst slack\|^tns' $(LOGS)/4_1_cts.log | tee $(BUILD)/cts/summary.txt)
+
+# Global routing is its own stage, so that congestion and timing are judged
+# before the long detailed route.
+global-route: cts
+	$(call stage,global-route,$(STAMPS)/cts $(ROUTE_SCRIPTS),$(RESULTS)/5_1_grt.odb, \
+	    $(ORFS) do-5_1_grt && \
+	    mkdir -p $(BUILD)/route && \
+	    cp $(REPORTS)/congestion.rpt $(BUILD)/route/congestion.rpt && \
+	    grep -h 'overflow\|^Antenna cells\|Total wirelength' $(LOGS)/5_1_grt.log | tail -20 | tee $(BUILD)/route/global_route.txt)
+
+route: global-route
+	$(call stage,route,$(STAMPS)/global-route,$(RESULTS)/5_2_route.odb, \
+	    $(ORFS) do-5_2_route && \
+	    grep -h 'violation\|antenna\|Antenna' $(LOGS)/5_2_route.log | tail -20 | tee $(BUILD)/route/detailed_route.txt)
+
+# Fill, final database, DEF, netlist and the merged GDS
+FINAL_DEF := $(BUILD)/final/tsd.def
+FINAL_GDS := $(BUILD)/final/tsd.gds
+FINAL_NET := $(BUILD)/final/tsd.v
+
+finish: route
+	$(call stage,finish,$(STAMPS)/route,$(FINAL_DEF) $(FINAL_GDS) $(FINAL_NET), \
+	    $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish && \
+	    $(ORFS) do-gds && \
+	    mkdir -p $(BUILD)/final && \
+	    cp $(RESULTS)/6_final.def $(FINAL_DEF) && \
+	    cp $(RESULTS)/6_final.gds $(FINAL_GDS) && \
+	    cp $(RESULTS)/6_final.v $(FINAL_NET) && \
+	    cp $(RESULTS)/6_final.sdc $(BUILD)/final/tsd.sdc)
+
 # ------------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL
 # ------------------------------------------------------------------------------
@@ -79,3 +116,9 @@ equivalence: place
 empty   :=
 comma   := ,
 EQ_LIBS := $(subst $(empty) $(empty),$(comma) ,$(strip $(SLOW_LIBS)))
+
+# ------------------------------------------------------------------------------
+# Gate-level simulation of the own checks
+# ------------------------------------------------------------------------------
+
+GATE_SIM = poppy sim +define+FUNCTIONAL -nospecify --threads 4 --seed 1
