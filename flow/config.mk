@@ -110,6 +110,13 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export HOLD_SLACK_MARGIN      = 0.1
 export OR_SEED                = 1
 
+# Sign-off's extraction reads long nets slower than the flow's estimate, so
+# repairs stop 20% short of each limit. A weak gate's 1.2 mm net read 1.78 ns
+# in the flow and 2.37 at sign-off against 2.507 (run 3). A 35% margin
+# buffered that net but left a TopMetal1 spacing marker (run 3b).
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
+
 # ------------------------------------------------------------------------------
 # Finish
 # ------------------------------------------------------------------------------

@@ -19,8 +19,13 @@ r01   first synthesis, K = 4 to 16  synthesis      n/a    n/a   n/a    n/a      
 r02a  bus held to TopMetal1         detailed route +0.80  0     +0.10  11       119,754 52%
 r02b  bus free                      GDS            +0.77  0     +0.04  12       32      51%
 r02c  tap bars on the 5 nm grid     sign-off       +0.780 0     +0.029 12       0       51.4%
+r03a  slew margin 20%, test ports   sign-off, part +0.685 0     +0.007 11       0       51.4%
+r03b  slew margin 35%, test ports   GDS            n/a    n/a   n/a    n/a      1       n/a
 ===== ============================= ============== ====== ===== ====== ======== ======= ======
 
 All r02 runs are on the working tree of commit 998ac52 with the flow
-changes of run 2. Run records: r01 in the first synthesis record, r02a
-to r02c in the record of the first route.
+changes of run 2, and the r03 runs on commit 868b7f1 with those of run
+3. r03a was judged by sign-off on slack, electrical, structure and clocks
+only. Run records: r01 in the first synthesis record, r02a to r02c in the
+record of the first route, r03a and r03b in the record of the layout
+items.

@@ -53,6 +53,25 @@ stage  = "layout"
 reason = "flip-flops become scan flip-flops after the floorplan and are stitched into 16 chains after the first global placement; scan_out is tied low in the RTL"
 
 # ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_awid", "axi_awsize", "axi_awburst"]
+reason = "the interface specification, section 2, fixes the write ID at 0, the beat size at 3 (8 bytes) and the burst type at 1 (INCR)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]"]
+reason = "bursts are 1 to 16 beats, so the beat count less one (0 to 15, interface specification, section 2) leaves the upper four bits at 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_bid"]
+reason = "the interface specification, section 2, ignores the response ID, since every write uses ID 0"
+
+# ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------
 
