@@ -73,8 +73,19 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke"
-    ]
+      "+test=workload",
+      "+test=stream",
+      "+test=continuity",
+      "+test=sections",
+      "+test=ring",
+      "+test=axi",
+      "+test=reset",
+      "+test=drain",
+      "+test=bist",
+      "+test=hash",
+      "+test=commands"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/tsd_model.sv",

@@ -530,6 +530,11 @@ are 0, and the chains exist only in the netlist after scan insertion.
 
 The reader reads a packet in 47 cycles when the packet path is not
 stalled. The section path completes a section every 64 / K cycles with
-K comparators (K is 8), so short sections can stall the packet path.
+K comparators (K is 4), so short sections can stall the packet path.
+Every section takes at least one page, and the reader starts a packet
+only while at most 14 pages hold complete sections. A packet that starts
+more than 18 sections while the comparators are behind can therefore run
+out of pages, and its last sections are dropped and counted as section
+7.1 says. This happens only with sections shorter than 11 bytes.
 The AXI master has at most 4 bursts outstanding, bursts never cross a
 128-byte boundary, and a burst never holds bytes of two rings.
