@@ -16,9 +16,10 @@ third recomputed the budgets. Each finding has a failing case that was
 worked through the plan, and its fix stands in the specification or the
 interface specification.
 
-The testbench is being written, so no covering run has been made yet.
-Every check below is planned, and the testbench runs are named by their
-plusarg (+test=NAME).
+The testbench runs are named by their plusarg (+test=NAME). Every run
+passed on the RTL in the sign-off bench check at commit 4bd022e. Layout
+figures come from run r03a (the runs table), unless another run is
+named.
 
 The findings are listed in the table below. R marks a serious finding and
 M a minor one.
@@ -44,7 +45,8 @@ M a minor one.
        own their per-ID state and take the next index at C3, and the
        reader waits after a command packet until its commands have taken
        effect (the specification, sections 3.2 and 3.3).
-     - +test=sections, +test=continuity, +test=commands (planned)
+     - +test=continuity (back-to-back packets of one key with a spanning
+       section), +test=commands: pass
    * - R2
      - Ports 0 and 1 both carry PID 0. With a key of the PID alone they
        share one context, so every packet fails the continuity check and
@@ -52,15 +54,15 @@ M a minor one.
      - serious
      - The key is the port and the PID, 16 bits (the interface
        specification, section 4.2).
-     - +test=continuity, same PID on two ports with other modes and
-       counters (planned)
+     - +test=continuity, one PID on three ports with other modes and
+       counters: passes
    * - R3
      - Without relocation, inserting 128 keys into two banks of 256
        entries fails at least once with 75% probability.
      - serious
      - An insert looks for the key in both choices, then relocates up to
        64 times (the interface specification, section 6.3).
-     - +test=hash, 192 keys with removals and re-inserts (planned)
+     - +test=hash, 192 keys with removals and re-inserts: passes
    * - R4
      - With the HASH macros in band B and a register on each side of
        every channel crossing, the context loop takes nine cycles against
@@ -68,7 +70,8 @@ M a minor one.
      - serious
      - C1 and C3 cross the channel in one cycle and are binding paths
        (the specification, sections 3.2 and 12.4).
-     - Placed timing of both paths at the slow corner (planned)
+     - Sign-off timing of r03a: no setup failure at the slow corner
+       (worst +0.685 ns)
    * - R5
      - A power virus of 12-byte sections needs 15 sections a packet, 120
        cycles at K = 8, so the packet rate reads 120 cycles against 47
@@ -77,7 +80,8 @@ M a minor one.
      - The virus uses sections of at least 128/K bytes. The packet rate
        is measured while a packet-mode backlog drains, and the section
        rate has its own goal (the specification, section 12.2).
-     - +test=workload, both phases (planned)
+     - +test=workload: packet_cycles 47.0 meets its goal; section_cycles
+       16.01 at K = 4 misses 64 by 0.04 (open)
    * - R6
      - A core reset falls after 6 of 16 beats of a burst. The
        interconnect takes the next burst's beats as the rest of the old
@@ -86,8 +90,8 @@ M a minor one.
      - The AXI master drains before the core enters reset and publishes
        no pointer for abandoned data (the interface specification, section
        9.1).
-     - +test=resets at every beat and with responses outstanding,
-       +test=axi with the protocol checker (planned)
+     - +test=drain, a core reset at each of the 16 beats with responses
+       outstanding, and +test=axi with the protocol checker: pass
    * - R7
      - bist_start rises mid-packet and mid-burst. The macros forbid an
        access one cycle either side of a BIST_EN change, no Liberty arc
@@ -96,8 +100,8 @@ M a minor one.
      - BIST quiesces the block, holds it in reset with MEN low, changes
        BIST_EN between idle cycles and ends in the initialization pass
        (the specification, section 9.3).
-     - +test=bist in mid-traffic, on RTL and on the final netlist
-       (planned)
+     - +test=bist in mid-burst: passes on the RTL. The project's BIST
+       simulation passes on the final netlist of r03a
    * - R8
      - A PCR stamped after the packet buffer waits up to 708 cycles for
        the rest of its packet and 329 for the reader, so its stamp varies
@@ -105,7 +109,7 @@ M a minor one.
      - serious
      - The front end stamps the arrival of the PCR's last byte and keeps
        it in a spare slot word (the interface specification, section 3.4).
-     - +test=pes, PCRs on several ports under different loads (planned)
+     - +test=stream, PCR stamps at light and aligned load: passes
    * - R9
      - The channel is 167 um wide. The bus, payload, sections, lookup,
        commands and BIST wiring need about 523 wires against about 500
@@ -114,8 +118,9 @@ M a minor one.
      - The bus runs on TopMetal1 and each band has its own BIST engine
        (the specification, section 10). The remaining count is re-derived in
        section 3, point P2.
-     - Global route overflow and congestion map at the trial placement
-       (planned)
+     - Global route of r03a: 11 gcell edges over the derated capacity,
+       none over the real tracks. The bus runs in the channel on Metal2
+       and Metal4 (decision D4)
    * - R10
      - The instance budget had no row for the clock, scan enable and
        reset trees, port buffers, tie cells and hold cells, about 2,400 to
@@ -123,44 +128,45 @@ M a minor one.
      - serious
      - A fixed overhead row of 4,400 instances. K is still set after the
        first synthesis within 4 to 16 (the specification, section 12.1).
-     - Placed instance count by unit at the first synthesis (planned)
+     - Run r01: 46,896 synthesized cells at K = 4, against 31,000 (open)
    * - M1
      - A filter write at sweep index 17 hides filter 17 from every busy
        comparator, so a section matching only filter 17 is lost.
      - minor
      - A filter write waits until no comparator is busy (the interface
        specification, section 6.4).
-     - +test=sections, a filter write while every comparator is busy
-       (planned)
+     - +test=workload, filter writes while every comparator is busy:
+       passes
    * - M2
      - Insert X while Y holds h0(X), remove Y and insert X again. X is
        then in both banks, and a later remove leaves a live copy.
      - minor
      - An insert looks for the key in both choices first (the interface
        specification, section 6.3).
-     - +test=hash (planned)
+     - +test=hash: passes
    * - M3
      - Filters are not cleared by a reset and are unknown after power-up
        and BIST, so old or unknown filters can match.
      - minor
      - The initialization pass writes every filter with a value that
        never matches (the specification, section 3.3).
-     - +test=sections and +test=resets, a filter range not rewritten
-       after reset (planned)
+     - +test=reset and +test=bist, a filter range not rewritten after
+       a reset and after BIST: pass
    * - M4
      - Round robin over slots can read a port's newer slot before its
        older one.
      - minor
      - Round robin over ports, and each port's slots in arrival order
        (the specification, section 3.1).
-     - +test=workload, an AXI stall that fills both slots of a port
-       (planned)
+     - +test=axi, a held write channel that fills both slots of every
+       port: passes
    * - M5
      - After a bus reset the output stays zero for four bus cycles, not
        two, because the synchronizer adds two.
      - minor
      - The interface specification, section 9.3, counts from the ports.
-     - +test=vbus, a bus reset alone in mid-traffic (planned)
+     - +test=reset, a bus reset alone with the first word checked:
+       passes
    * - M6
      - The read access column gave the Liberty table minimum, so the
        macro read paths looked faster than they are.
@@ -168,14 +174,16 @@ M a minor one.
      - The specification, section 5, gives the whole range of the kit's
        slow table. The two-port 512x32 takes 6.45 to 6.86 ns, 7.21 ns
        with the 5% derate.
-     - Placed timing of every macro read path (planned)
+     - Sign-off timing of r02c: the worst core path is a macro read
+       (u_axb1 B_DOUT to its capture flop), +0.780 ns
    * - M7
      - The channel cannot be next to both CTX and HASH, whose east edges
        differ by 138 um.
      - minor
      - The hash bank logic is placed at the channel's west side, with
        HASH as close as the rows allow (the specification, section 10.3).
-     - Floorplan picture of the first placement (planned)
+     - The layout picture (doc/layout.png): HASH0 and HASH1 end at the
+       channel's west side
 
 2. Second reading
 =================
@@ -201,7 +209,7 @@ settled in the interface specification.
      - Settled. The command waits only for packets already read and
        sections already complete, and discards the open section without
        a count (the interface specification, section 6.4).
-     - +test=commands, with a partly received section open (planned)
+     - +test=commands, with sections half received: passes
    * - S2
      - The only core reset drained the AXI master, so nothing could
        initialize the master at power-up or after a system reset shared
@@ -209,7 +217,8 @@ settled in the interface specification.
      - serious
      - Settled. A new hard reset port, axi_rst_n, clears the whole core
        domain without a drain (the interface specification, section 9.2).
-     - +test=resets, power-up and axi_rst_n in mid-burst (planned)
+     - +test=reset, power-up at minimum lengths and the hard reset
+       alone in traffic: passes
    * - S3
      - An asynchronous core reset clears the ring writer at once while
        the AXI master still runs, so the master's requests change under
@@ -218,14 +227,15 @@ settled in the interface specification.
      - Settled. core_rst_n is sampled by a synchronizer, so the core's
        reset asserts synchronously, and the master ignores its requests
        from the cycle before (the interface specification, section 9.1).
-     - +test=resets and +test=axi (planned)
+     - +test=reset and +test=drain: pass
    * - S4
      - A hash insert that failed after 64 moves left the last evicted key
        out of the table, and so silently deleted another active ID.
      - serious
      - Settled. Every move is undone in reverse order and the table is
        left as before (the interface specification, section 6.3).
-     - +test=hash, a full table and a failing insert (planned)
+     - +test=hash, a failing insert leaves the table unchanged:
+       passes
    * - S5
      - Full-ring behaviour was undefined. A stall on a full ring stops
        the packet path, which also carries the host's read offset update,
@@ -234,14 +244,14 @@ settled in the interface specification.
      - Settled. A record that does not fit is dropped whole and counted,
        and the packet path never stalls on a ring (the interface
        specification, section 5.1).
-     - +test=ring (planned)
+     - +test=ring: passes
    * - S6
      - Sections whose packets stop arriving hold their pages and entries
        forever, and after enough of them every new section is dropped.
      - serious
      - Settled. The open section that has gone longest without a packet
        is evicted and counted (the interface specification, section 7.1).
-     - +test=sections (planned)
+     - +test=sections, page exhaustion with stale eviction: passes
 
 The design decisions that deviate from the plan or refine it are listed
 in the table below.
@@ -260,17 +270,52 @@ in the table below.
        truncated flag set.
      - It removes per-ID state from the parser, and with it the hazards
        of R1 (the interface specification, section 5.3).
-     - +test=pes (planned)
+     - +test=stream, PES parsing and truncation: passes
    * - D2
      - A new top-level port, axi_rst_n, at the east edge.
      - The hard reset of S2 (the interface specification, section 9.2).
-     - +test=resets (planned)
+     - +test=reset: passes
    * - D3
      - A port locks after 3 good packets in a row and unlocks after 3 bad
        ones.
      - The plan named lock and loss counts without values (the interface
        specification, section 3.2).
-     - +test=sync (planned)
+     - +test=stream, sync loss and relock: passes
+   * - D4
+     - The bus runs between its two register stages in the channel on
+       Metal2 and Metal4, not on TopMetal1.
+     - With its 289 nets held to TopMetal1, detailed routing diverged
+       (violations rose from 35,000 to 120,000), because TopMetal1's via
+       pitch is wider than its track pitch. The requirements allow the
+       bus in the channels (run r02a).
+     - Routing and DRC of r02c and r03a: clean
+   * - D5
+     - A section_length below 4 ends the packet's sections and counts in
+       section_drops (the interface specification, section 7.1).
+     - Such a section has no room for its CRC. The rule lets at most one
+       section start in a packet word, which shortens the parse path.
+     - +test=sections: passes
+   * - D6
+     - A status record counts itself in records_written, or in
+       ring_full_drops when it does not fit (the interface
+       specification, section 8.2).
+     - The counters are read as the record is sent, after the ring
+       writer has placed it.
+     - Every run that requests status: passes
+   * - D7
+     - The comparator count K is 4.
+     - Every K from 4 to 16 synthesizes above the planned 31,000 cells,
+       and 4 comes nearest (run r01).
+     - Run r01
+   * - D8
+     - Every section takes at least one 256-byte page, so a packet of
+       sections under 11 bytes can run out of pages behind busy
+       comparators, and its last sections are dropped and counted.
+     - The reader waits while more than 14 pages hold complete sections.
+       A limit of 5 would never drop, but section_cycles then read 17.66
+       against 16.01, because the comparators starve while a packet is
+       fetched.
+     - +test=workload, section rate phase
 
 3. Points found while deriving the specification
 ================================================
@@ -296,7 +341,8 @@ by a run.
      - None yet. The requirements ask for the forward, so it is kept.
        Its select logic leaves surviving mutants unless a check shows it
        unreachable (the specification, section 13).
-     - Mutant run of the testbench (planned)
+     - Mutant run r04: the forward holds no drawn survivor; 25 of 30
+       mutants over all modules were caught
    * - P2
      - The channel crossings derived from the internal interfaces come to
        about 416 wires, not 230. They take 68% of the 613 tracks of
@@ -304,7 +350,8 @@ by a run.
      - serious
      - None yet. The filter write (136 wires) is narrowed first if the
        global route overflows (the specification, section 10.3).
-     - Global route of the trial placement (planned)
+     - Global route of r03a: 11 gcell edges over the derated capacity,
+       none over the real tracks
    * - P3
      - The plan gave 6.6 to 7.2 ns for the two-port 512x32 read. The
        kit's slow table gives 6.45 to 6.86 ns, so 7.2 ns already held the
@@ -312,11 +359,12 @@ by a run.
      - minor
      - The specification, sections 5 and 12.3, uses the Liberty range
        and applies the derate once. The slack is 0.49 ns.
-     - Placed timing of every macro read path (planned)
+     - Sign-off timing of r02c: the worst core path is a macro read
+       (u_axb1 B_DOUT to its capture flop), +0.780 ns
    * - P4
      - The BIST limit of 12,000 cycles includes the AXI drain, whose
        length depends on the interconnect's response time.
      - minor
      - None yet. The engines take 10,240 cycles, which leaves about 1,760
        for quiescing and the drain (the specification, section 9.3).
-     - +test=bist (planned)
+     - +test=bist: 10,260 cycles from bist_start to bist_done

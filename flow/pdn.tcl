@@ -139,7 +139,12 @@ set channel_strap_pitch [on_grid [expr {($channel_east - $channel_west - 2 * $ha
 add_pdn_stripe -grid core -layer Metal4 -width 2.0 -pitch $channel_strap_pitch \
     -offset [on_grid [expr {$channel_west + $halo + $channel_strap_pitch / 4 - $core_west}]] -number_of_straps 2
 
-add_pdn_stripe -grid core -layer Metal5 -width 2.0 -pitch 40.32 -offset 10.0 -extend_to_boundary
+# Metal5 runs parallel to the Metal1 rails, so a strap over a rail of the
+# other net blocks every via stack from that rail up to TopMetal1. The straps
+# sit halfway between two rails, at a pitch of ten rows, to keep clear of all.
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+add_pdn_stripe -grid core -layer Metal5 -width 2.0 -pitch [expr {10 * $row_height}] \
+    -offset [expr {2.5 * $row_height}] -extend_to_boundary
 
 # TopMetal1 straps west and east of the corridor, out to the die edges where
 # the taps lie.

@@ -21,11 +21,16 @@ r02b  bus free                      GDS            +0.77  0     +0.04  12       
 r02c  tap bars on the 5 nm grid     sign-off       +0.780 0     +0.029 12       0       51.4%
 r03a  slew margin 20%, test ports   sign-off, part +0.685 0     +0.007 11       0       51.4%
 r03b  slew margin 35%, test ports   GDS            n/a    n/a   n/a    n/a      1       n/a
+r04   whole sign-off of r03a        sign-off       +0.685 0     +0.007 11       0       51.4%
+r05   Metal5 between the rails      sign-off, part +0.759 0     +0.029 n/a      1       51.4%
 ===== ============================= ============== ====== ===== ====== ======== ======= ======
 
 All r02 runs are on the working tree of commit 998ac52 with the flow
 changes of run 2, and the r03 runs on commit 868b7f1 with those of run
 3. r03a was judged by sign-off on slack, electrical, structure and clocks
-only. Run records: r01 in the first synthesis record, r02a to r02c in the
+only. r04 is the whole sign-off of the r03a layout at commit a69220c. r05
+is the r03a flow with the Metal5 straps between the rails, judged on
+slack, power, drop and routing only; its drop is 0.55% against 4.40% in
+r04. Run records: r01 in the first synthesis record, r02a to r02c in the
 record of the first route, r03a and r03b in the record of the layout
-items.
+items, r04 and r05 in records of their own.

@@ -76,7 +76,8 @@ def read_voltages(path):
             continue
         if len(row) != len(header):
             stop(f"{path}:{number}: {len(row)} fields where the header has {len(header)}")
-        instance = row[instance_column].strip()
+        # the report escapes brackets in instance names as the DEF does
+        instance = row[instance_column].strip().replace("\\", "")
         try:
             voltage = float(row[voltage_column])
         except ValueError:
