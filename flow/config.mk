@@ -98,6 +98,7 @@ export MIN_ROUTING_LAYER      = Metal2
 export MAX_ROUTING_LAYER      = TopMetal1
 
 export PRE_GLOBAL_ROUTE_TCL   = $(TSD_ROOT)/flow/route_pre.tcl
+export POST_DETAIL_ROUTE_TCL  = $(TSD_ROOT)/flow/route_eco.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
