@@ -23,6 +23,7 @@ r03a  slew margin 20%, test ports   sign-off, part +0.685 0     +0.007 11       
 r03b  slew margin 35%, test ports   GDS            n/a    n/a   n/a    n/a      1       n/a
 r04   whole sign-off of r03a        sign-off       +0.685 0     +0.007 11       0       51.4%
 r05   Metal5 between the rails      sign-off, part +0.759 0     +0.029 n/a      1       51.4%
+r06   route ECO after r05           sign-off       +0.759 0     +0.029 n/a      0       51.4%
 ===== ============================= ============== ====== ===== ====== ======== ======= ======
 
 All r02 runs are on the working tree of commit 998ac52 with the flow
@@ -33,4 +34,5 @@ is the r03a flow with the Metal5 straps between the rails, judged on
 slack, power, drop and routing only; its drop is 0.55% against 4.40% in
 r04. Run records: r01 in the first synthesis record, r02a to r02c in the
 record of the first route, r03a and r03b in the record of the layout
-items, r04 and r05 in records of their own.
+items, r04 to r06 in records of their own. r06 is the whole sign-off at
+commit e5fc220.
