@@ -65,6 +65,8 @@ cts: place
 	    mkdir -p $(BUILD)/cts && \
 	    grep -h -A3 '^Clock root\|clock skew\|^worst slack\|^tns' $(LOGS)/4_1_cts.log | tee $(BUILD)/cts/summary.txt)
 
+GRT_DEF := $(BUILD)/route/tsd_grt.def
+
 # Global routing is its own stage, so that congestion and timing are judged
 # before the long detailed route.
 global-route: cts
@@ -72,7 +74,9 @@ global-route: cts
 	    $(ORFS) do-5_1_grt && \
 	    mkdir -p $(BUILD)/route && \
 	    cp $(REPORTS)/congestion.rpt $(BUILD)/route/congestion.rpt && \
-	    grep -h 'overflow\|^Antenna cells\|Total wirelength' $(LOGS)/5_1_grt.log | tail -20 | tee $(BUILD)/route/global_route.txt)
+	    STAGE_ODB=$(RESULTS)/5_1_grt.odb STAGE_DEF=$(GRT_DEF) STAGE_NETLIST=$(BUILD)/route/tsd_grt.v \
+	    $(LAYPNR) -threads $(THREADS) -exit flow/export.tcl > $(BUILD)/route/export.log 2>&1 && \
+	    grep -h -B12 'overflow\|^Antenna cells\|Total wirelength' $(LOGS)/5_1_grt.log | tail -32 | tee $(BUILD)/route/global_route.txt)
 
 route: global-route
 	$(call stage,route,$(STAMPS)/global-route,$(RESULTS)/5_2_route.odb, \
