@@ -29,7 +29,7 @@ ROUTE_SCRIPTS := flow/route_pre.tcl flow/route_eco.tcl
 export FLOW_HOME PDK_ROOT PLATFORM_DIR
 
 .PHONY: all ci-flow synth floorplan place check-place equivalence early check-floorplan check-floorplan-test \
-        cts global-route route finish picture
+        cts global-route route finish picture congestion
 all: ci-flow equivalence check-floorplan
 
 # $(call stage,NAME,INPUT FILES,OUTPUT FILES,COMMANDS)
@@ -57,6 +57,19 @@ picture: finish
 	@mkdir -p $(BUILD)/pictures
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(PICTURE) PICTURE_RESOLUTION=2.0 \
 	    openroad -exit flow/picture.tcl > $(BUILD)/pictures/final.log 2>&1
+
+# Congestion map of the global route: the router's database is exported as a
+# DEF by the global-route stage, and global routing runs again on it here with
+# the same layer adjustments, for its heat map (flow/congestion.tcl).
+CONGESTION := $(BUILD)/pictures/congestion.png
+
+congestion: global-route
+	@mkdir -p $(BUILD)/pictures
+	QT_QPA_PLATFORM=offscreen CONGESTION_DEF=$(GRT_DEF) CONGESTION_PNG=$(CONGESTION) CONGESTION_WIDTH=1600 \
+	    CONGESTION_RPT=$(BUILD)/pictures/congestion.rpt \
+	    openroad -threads $(THREADS) -gui flow/congestion.tcl > $(BUILD)/pictures/congestion.log 2>&1
+	@grep -A10 'Final congestion report' $(BUILD)/pictures/congestion.log
+	@test -s $(CONGESTION)
 
 # ------------------------------------------------------------------------------
 # Checks
