@@ -6,10 +6,14 @@ include  = "signoff/tsd.limits.toml"
 design   = "design.json"
 patience = 4                       # 63,000 placed cells on a 5.1 mm2 die
 
+# The layout under judgement; another build folder with -D build=FOLDER
+[vars]
+build = "build/tsd"
+
 [files]
-synth = "build/tsd/synth/tsd.v"
-def   = "build/tsd/final/tsd.def"
-gds   = "build/tsd/final/tsd.gds"
+synth = "$build/synth/tsd.v"
+def   = "$build/final/tsd.def"
+gds   = "$build/final/tsd.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
