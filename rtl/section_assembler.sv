@@ -1073,11 +1073,21 @@ module section_assembler
   // Header fetch
   // ----------------------------------------------------------------------------
 
+  // Headers are read from banks 0 and 1 only in cycles without a page write
+  // to either, and a packet of short sections writes them for most of its 47
+  // cycles. So HEADER_QUEUE headers wait behind the head: at K = 4 the
+  // comparators take one every 16 cycles, and with one header queued they ran
+  // empty for 3 cycles a packet (section_cycles 16.01 against 16).
+  localparam int HEADER_QUEUE = 4;
+
   logic [1:0]  fetch_pipe;
   logic [4:0]  fetch_pipe_tag [2];
-  logic        hold_valid;
-  logic [63:0] hold_header;
-  logic [4:0]  hold_tag;
+  logic [63:0] queue_header [HEADER_QUEUE];
+  logic [4:0]  queue_tag [HEADER_QUEUE];
+  logic [2:0]  queue_fill;
+  logic        queue_pop;
+  logic        queue_push;
+  logic [2:0]  queue_slot;
   logic        head_valid;
   logic [63:0] head_header;
   logic [4:0]  head_tag;
@@ -1088,9 +1098,18 @@ module section_assembler
 
   assign take       = match_valid && match_ready;
   assign fetched    = fetch_pipe[1];
-  assign fetch_room = 3'(head_valid) + 3'(hold_valid) + 3'(fetch_pipe[0]) + 3'(fetch_pipe[1]);
+  assign fetch_room = 3'(head_valid) + queue_fill + 3'(fetch_pipe[0]) + 3'(fetch_pipe[1]);
 
-  assign fetch_issue = order_any && !bank_written[0] && !bank_written[1] && ((fetch_room - 3'(take)) < 3'd2);
+  // A read is issued only while the head and the queue have room for it and
+  // for every read in flight.
+  assign fetch_issue = order_any && !bank_written[0] && !bank_written[1] &&
+                       (32'(fetch_room - 3'(take)) < HEADER_QUEUE + 1);
+
+  // The head takes the oldest queued header; a fetched header goes straight
+  // to the head only when the queue is empty.
+  assign queue_pop  = (!head_valid || take) && (queue_fill != '0);
+  assign queue_push = fetched && !((!head_valid || take) && (queue_fill == '0));
+  assign queue_slot = queue_fill - 3'(queue_pop);
 
   assign match_valid  = head_valid && (32'(flight) < RESULT_DEPTH);
   assign match_header = head_header;
@@ -1104,9 +1123,9 @@ module section_assembler
       fetch_pipe_tag <= '{default: '0};
       order_head     <= '0;
       order_done     <= '0;
-      hold_valid     <= 1'b0;
-      hold_header    <= '0;
-      hold_tag       <= '0;
+      queue_header   <= '{default: '0};
+      queue_tag      <= '{default: '0};
+      queue_fill     <= '0;
       head_valid     <= 1'b0;
       head_header    <= '0;
       head_tag       <= '0;
@@ -1122,23 +1141,28 @@ module section_assembler
       end
 
       if (!head_valid || take) begin
-        if (hold_valid) begin
+        if (queue_fill != '0) begin
           head_valid  <= 1'b1;
-          head_header <= hold_header;
-          head_tag    <= hold_tag;
-          hold_valid  <= fetched;
-          hold_header <= {bank_q[0], bank_q[1]};
-          hold_tag    <= fetch_pipe_tag[1];
+          head_header <= queue_header[0];
+          head_tag    <= queue_tag[0];
         end else begin
           head_valid  <= fetched;
           head_header <= {bank_q[0], bank_q[1]};
           head_tag    <= fetch_pipe_tag[1];
         end
-      end else if (fetched) begin
-        hold_valid  <= 1'b1;
-        hold_header <= {bank_q[0], bank_q[1]};
-        hold_tag    <= fetch_pipe_tag[1];
       end
+
+      if (queue_pop) begin
+        for (int i = 0; i < HEADER_QUEUE - 1; i++) begin
+          queue_header[i] <= queue_header[i + 1];
+          queue_tag[i]    <= queue_tag[i + 1];
+        end
+      end
+      if (queue_push) begin
+        queue_header[queue_slot] <= {bank_q[0], bank_q[1]};
+        queue_tag[queue_slot]    <= fetch_pipe_tag[1];
+      end
+      queue_fill <= queue_fill + 3'(queue_push) - 3'(queue_pop);
     end
   end
 
@@ -1175,6 +1199,14 @@ module section_assembler
       end
       rq_fill <= rq_fill + (RESULT_BITS+1)'(result_valid) - (RESULT_BITS+1)'(result_pop);
       flight  <= flight + 5'(take) - 5'(result_pop);
+    end
+  end
+
+  // The fetch condition leaves room for every header in flight.
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      assert (32'(queue_slot) < HEADER_QUEUE)
+        else $error("header queue overflow");
     end
   end
 
@@ -1404,7 +1436,7 @@ module section_assembler
       count_sections_delivered <= 4'(last_pop);
       path_ready               <= (32'(complete_pages) <= COMPLETE_PAGE_LIMIT);
       sections_idle            <= !s0_valid && !s2_end && !wx_valid && !wy_valid && !order_any &&
-                                  (fetch_pipe == 2'd0) && !head_valid && !hold_valid && (flight == 5'd0) &&
+                                  (fetch_pipe == 2'd0) && !head_valid && (queue_fill == '0) && (flight == 5'd0) &&
                                   (rq_fill == '0) && !d_busy && !release_pending;
       init_done                <= 1'b1;
     end
