@@ -45,6 +45,7 @@ export FLOORPLAN_CELL_GROWTH  = 1.15
 export FLOORPLAN_CORE_MARGIN  = 10.0
 export POST_FLOORPLAN_TCL     = $(TSD_ROOT)/flow/scan.tcl
 
+
 export MACRO_PLACEMENT_TCL    = $(TSD_ROOT)/flow/macros.tcl
 export MACRO_HALO             = 20
 export MACRO_PLACE_HALO       = 20 20
@@ -112,11 +113,14 @@ export HOLD_SLACK_MARGIN      = 0.1
 export OR_SEED                = 1
 
 # Sign-off's extraction reads long nets slower than the flow's estimate, so
-# repairs stop 20% short of each limit. A weak gate's 1.2 mm net read 1.78 ns
-# in the flow and 2.37 at sign-off against 2.507 (run 3). A 35% margin
-# buffered that net but left a TopMetal1 spacing marker (run 3b).
-export SLEW_MARGIN            = 20
-export CAP_MARGIN             = 20
+# repairs stop 35% short of each limit. A weak gate's 1.2 mm net read 1.78 ns
+# in the flow and 2.37 at sign-off against 2.507 (run 3), and at 20% three
+# pins stayed 18 ps over the slew limit (run 6). A 35% slew margin alone
+# left one register output at 313.7 fF against 300 (run 7a); with 35% on
+# both, no pin is over either limit (run 7b). The TopMetal1 spacing marker
+# that a 35% margin left in run 3b is now rerouted by the route ECO.
+export SLEW_MARGIN            = 35
+export CAP_MARGIN             = 35
 
 # ------------------------------------------------------------------------------
 # Finish
