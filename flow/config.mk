@@ -45,6 +45,12 @@ export FLOORPLAN_CELL_GROWTH  = 1.15
 export FLOORPLAN_CORE_MARGIN  = 10.0
 export POST_FLOORPLAN_TCL     = $(TSD_ROOT)/flow/scan.tcl
 
+# Frozen outline: the one that 52% utilization and the 3:2 aspect gave the
+# frozen RTL (core 2764.80 x 1840.86 um, 487 rows of 5760 sites; die
+# 2784.96 x 1863.54 um, 5,189,884 um2). floorplan.tcl holds it and reports
+# the computed one beside it.
+export FLOORPLAN_DIE_AREA     = 0 0 2784.960 1863.540
+export FLOORPLAN_CORE_AREA    = 10.080 11.340 2774.880 1852.200
 
 export MACRO_PLACEMENT_TCL    = $(TSD_ROOT)/flow/macros.tcl
 export MACRO_HALO             = 20

@@ -59,11 +59,31 @@ set margin_y    [expr {ceil($margin / $row_height) * $row_height}]
 set die_width   [expr {$core_width  + 2 * $margin_x}]
 set die_height  [expr {$core_height + 2 * $margin_y}]
 
-set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
-                          [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+set die_area  [format "0 0 %.3f %.3f" $die_width $die_height]
+set core_box  [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
+                   [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 
 puts [format "Floorplan: cells %.0f um2 (x%.2f), macros %.0f um2, target %.0f%%" \
           $cell_area $growth $macro_area [expr {100 * $utilization}]]
 puts [format "Floorplan: core %.2f x %.2f um, %d rows of %d sites, die %.2f x %.2f um" \
           $core_width $core_height $rows $sites $die_width $die_height]
+
+# ------------------------------------------------------------------------------
+# Frozen outline
+# ------------------------------------------------------------------------------
+
+# From the RTL freeze on, the outline is held at the one that the frozen RTL
+# gave (FLOORPLAN_DIE_AREA and FLOORPLAN_CORE_AREA); the outline computed
+# above is only reported beside it.
+if {[info exists ::env(FLOORPLAN_DIE_AREA)] && [info exists ::env(FLOORPLAN_CORE_AREA)]} {
+    lassign $::env(FLOORPLAN_CORE_AREA) x0 y0 x1 y1
+    set frozen_area [expr {($x1 - $x0) * ($y1 - $y0)}]
+    puts [format "Floorplan: frozen outline, die %s, core %s (%.1f%% of the computed core area)" \
+              $::env(FLOORPLAN_DIE_AREA) $::env(FLOORPLAN_CORE_AREA) \
+              [expr {100.0 * $frozen_area / ($core_width * $core_height)}]]
+    set ::env(DIE_AREA)  $::env(FLOORPLAN_DIE_AREA)
+    set ::env(CORE_AREA) $::env(FLOORPLAN_CORE_AREA)
+} else {
+    set ::env(DIE_AREA)  $die_area
+    set ::env(CORE_AREA) $core_box
+}
