@@ -135,8 +135,12 @@ OWN_TESTS  := $(subst check-,test-,$(OWN_CHECKS))
 
 .PHONY: signoff own-checks own-tests own-models $(OWN_CHECKS) $(OWN_TESTS)
 
+# SIGNOFF_ARGS adds options, such as '--record -j 10' for the run whose
+# figures runs/signoff.csv keeps.
+SIGNOFF_ARGS ?=
+
 signoff:
-	status=0; signoff run signoff/tsd.toml || status=$$?; \
+	status=0; signoff run signoff/tsd.toml $(SIGNOFF_ARGS) || status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

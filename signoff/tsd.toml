@@ -115,10 +115,10 @@ reason = "bus reset, asserted asynchronously and released through a two-stage re
 # 16 um further in.
 [power]
 mode = "func"
-sources.VDD = [["TopMetal2",  468.890, 1850.98], ["TopMetal2", 1285.980, 1850.98], ["TopMetal2", 2303.590, 1850.98],
-               ["TopMetal2",  468.890,    5.00], ["TopMetal2", 1285.980,    5.00], ["TopMetal2", 2303.590,    5.00]]
-sources.VSS = [["TopMetal2",  468.890, 1834.98], ["TopMetal2", 1285.980, 1834.98], ["TopMetal2", 2303.590, 1834.98],
-               ["TopMetal2",  468.890,   21.00], ["TopMetal2", 1285.980,   21.00], ["TopMetal2", 2303.590,   21.00]]
+sources.VDD = [["TopMetal2",  470.970, 1858.54], ["TopMetal2", 1291.438, 1858.54], ["TopMetal2", 2313.990, 1858.54],
+               ["TopMetal2",  470.970,    5.00], ["TopMetal2", 1291.438,    5.00], ["TopMetal2", 2313.990,    5.00]]
+sources.VSS = [["TopMetal2",  470.970, 1842.54], ["TopMetal2", 1291.438, 1842.54], ["TopMetal2", 2313.990, 1842.54],
+               ["TopMetal2",  470.970,   21.00], ["TopMetal2", 1291.438,   21.00], ["TopMetal2", 2313.990,   21.00]]
 
 # ------------------------------------------------------------------------------
 # Decks
