@@ -515,28 +515,28 @@ module pes_parser
 
   // The parser keeps no PES state across packets, so a discard, which a command
   // issues only while the parser is idle, has nothing to drop.
-  a_discard_idle : assert property (@(posedge clk) disable iff (!rst_n)
+  a_discard_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(discard_valid) || (pes_idle));
 
-  a_tickets : assert property (@(posedge clk) disable iff (!rst_n)
+  a_tickets : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(take_ticket) || (ticket_count != 2'd2 || ticket_pop));
 
-  a_fifo : assert property (@(posedge clk) disable iff (!rst_n)
+  a_fifo : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(emit) || (fifo_count != (FIFO_BITS+1)'(FIFO_DEPTH) || fifo_pop));
 
-  a_pcr_owner : assert property (@(posedge clk) disable iff (!rst_n)
+  a_pcr_owner : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(step == STEP_PCR && out_valid) || (pcr_parity == head_parity));
 
-  a_header_owner : assert property (@(posedge clk) disable iff (!rst_n)
+  a_header_owner : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(step == STEP_HEADER && out_valid) || (fields_parity[0] == head_parity));
 
-  a_pts_owner : assert property (@(posedge clk) disable iff (!rst_n)
+  a_pts_owner : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(step == STEP_PTS && pts_kept) || (fields_parity[1] == head_parity));
 
-  a_dts_owner : assert property (@(posedge clk) disable iff (!rst_n)
+  a_dts_owner : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(step == STEP_DTS && dts_kept) || (fields_parity[2] == head_parity));
 
-  a_beat_order : assert property (@(posedge clk) disable iff (!rst_n)
+  a_beat_order : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(pp_valid && !pp_first) || (pp_count == $past(pp_count) + 6'd1));
 
 endmodule

@@ -567,11 +567,11 @@ module pid_lookup
   // ----------------------------------------------------------------------------
 
   // The packet fields above are held, not piped.
-  assert property (@(posedge clk) disable iff (!rst_n) !(rd_first && (|stage_first[5:1])));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(rd_first && (|stage_first[5:1])));
 
   // Table commands never meet a header at the hash or CTX0 pins.
-  assert property (@(posedge clk) disable iff (!rst_n) !(stage_first[1] && (hash_write || (state == S_LOOKUP) || moving)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(stage_first[3] && (state == S_CHECK)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(stage_first[5] && context_command));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(stage_first[1] && (hash_write || (state == S_LOOKUP) || moving)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(stage_first[3] && (state == S_CHECK)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(stage_first[5] && context_command));
 
 endmodule

@@ -151,13 +151,13 @@ module ring_record_queue #(
     end
   end
 
-  a_no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+  a_no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(push) || (count != (DEPTH_BITS+1)'(DEPTH)));
 
-  a_issue_order : assert property (@(posedge clk) disable iff (!rst_n)
+  a_issue_order : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(complete) || (complete_pointer != issue_pointer));
 
-  a_retire_order : assert property (@(posedge clk) disable iff (!rst_n)
+  a_retire_order : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(retire) || (head_complete));
 
 endmodule

@@ -970,19 +970,19 @@ module ring_writer
   // Assertions
   // ----------------------------------------------------------------------------
 
-  a_pes_cached : assert property (@(posedge clk) disable iff (!rst_n)
+  a_pes_cached : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(pes_slot) || (pes_hit != '0));
 
-  a_pes_room : assert property (@(posedge clk) disable iff (!rst_n)
+  a_pes_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(pes_write) || (region_used[0] != 9'd256));
 
-  a_pes_records : assert property (@(posedge clk) disable iff (!rst_n)
+  a_pes_records : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(pes_alloc) || (pes_count != 5'd16));
 
-  a_read_write_apart : assert property (@(posedge clk) disable iff (!rst_n)
+  a_read_write_apart : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(ctx1_a_enable && ctx1_b_enable) || (ctx1_a_address != ctx1_b_address));
 
-  a_buffer_apart : assert property (@(posedge clk) disable iff (!rst_n)
+  a_buffer_apart : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(axb0_a_enable && axb0_b_enable) || (axb0_a_address != axb0_b_address));
 
   a_memories_quiet : assert property (@(posedge clk)
