@@ -29,7 +29,7 @@ ROUTE_SCRIPTS := flow/route_pre.tcl flow/route_eco.tcl
 export FLOW_HOME PDK_ROOT PLATFORM_DIR
 
 .PHONY: all ci-flow synth floorplan place check-place equivalence early check-floorplan check-floorplan-test \
-        cts global-route route finish picture congestion
+        cts global-route route finish picture congestion doc-pictures
 all: ci-flow equivalence check-floorplan
 
 # $(call stage,NAME,INPUT FILES,OUTPUT FILES,COMMANDS)
@@ -65,11 +65,17 @@ CONGESTION := $(BUILD)/pictures/congestion.png
 
 congestion: global-route
 	@mkdir -p $(BUILD)/pictures
-	QT_QPA_PLATFORM=offscreen CONGESTION_DEF=$(GRT_DEF) CONGESTION_PNG=$(CONGESTION) CONGESTION_WIDTH=1600 \
+	QT_QPA_PLATFORM=offscreen CONGESTION_DEF=$(GRT_DEF) CONGESTION_PNG=$(CONGESTION) CONGESTION_WIDTH=1100 \
 	    CONGESTION_RPT=$(BUILD)/pictures/congestion.rpt \
 	    openroad -threads $(THREADS) -gui flow/congestion.tcl > $(BUILD)/pictures/congestion.log 2>&1
 	@grep -A10 'Final congestion report' $(BUILD)/pictures/congestion.log
+	convert $(CONGESTION) -colors 64 PNG8:$(CONGESTION)
 	@test -s $(CONGESTION)
+
+# The committed pictures in doc/ are these two, reduced to 64 colours.
+doc-pictures: picture congestion
+	convert $(PICTURE) -colors 64 PNG8:doc/layout.png
+	cp $(CONGESTION) doc/congestion.png
 
 # ------------------------------------------------------------------------------
 # Checks

@@ -20,10 +20,10 @@ read_def $::env(CONGESTION_DEF)
 source [file join [file dirname [info script]] fastroute.tcl]
 global_route -congestion_report_file $::env(CONGESTION_RPT) -verbose
 
-# Heat map over the cell outlines: layers and nets hidden
+# Heat map alone: layers, nets and cells hidden
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/*" visible false
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
 gui::set_heatmap Routing ShowLegend 1
 gui::set_heatmap Routing rebuild
