@@ -368,3 +368,14 @@ by a run.
      - None yet. The engines take 10,240 cycles, which leaves about 1,760
        for quiescing and the drain (the specification, section 9.3).
      - +test=bist: 10,260 cycles from bist_start to bist_done
+   * - P5
+     - A section's header is read from its page only in a cycle with no
+       page write to banks 0 and 1, and a packet of short sections
+       writes them most of its 47 cycles. With one header held ahead,
+       the comparators ran empty for 3 cycles a packet, and
+       section_cycles read 16.01 at K = 4 (64.04 against the goal of 64).
+     - serious
+     - Fixed: four headers queue behind the one offered (the
+       specification, section 4.3). section_cycles is 15.96 (63.84).
+     - +test=workload, section rate phase: 15.96; the whole sign-off of
+       run r08 judges the goal

@@ -189,6 +189,12 @@ after 64 cycles, so with K comparators a section clears every 64/K cycles
 (8 cycles at K = 8). A filter write waits until no comparator is busy, so
 that no sweep sees part of a change.
 
+A section's first 8 bytes are read from its page (banks 0 and 1) only in
+a cycle in which no page write uses either bank. A packet of short
+sections writes them for most of its 47 cycles, so the assembler reads up
+to four headers ahead into a queue behind the header it offers, which
+covers 64 cycles of the comparators' demand at K = 4.
+
 When every comparator is busy, complete sections wait in their pages. The
 section assembler lowers its ready output while it has no room for a
 whole packet's sections, and the reader then holds the next packet in the
