@@ -285,10 +285,12 @@ in the table below.
      - The bus runs between its two register stages in the channel on
        Metal2 and Metal4, not on TopMetal1.
      - With its 289 nets held to TopMetal1, detailed routing diverged
-       (violations rose from 35,000 to 120,000), because TopMetal1's via
-       pitch is wider than its track pitch. The requirements allow the
-       bus in the channels (run r02a).
-     - Routing and DRC of r02c and r03a: clean
+       (violations rose from 35,000 to 120,000), because the LEF's
+       TopMetal1 track pitch of 2.28 um is below the layer's width plus
+       spacing of 3.28 um. The requirements allow the bus in the channels
+       (run r02a). On tracks at 3.28 um the router still took Metal4 or
+       Metal2 for 37 of the 144 wires at best (trials r10a to r10d).
+     - Routing and DRC of r02c, r03a and r09: clean
    * - D5
      - A section_length below 4 ends the packet's sections and counts in
        section_drops (the interface specification, section 7.1).

@@ -2,9 +2,9 @@
 .. r01_first_synthesis.rst : first synthesis and the comparator count
 .. ==============================================================================
 
-=========================================
+===========================================
 Run 1: first synthesis and comparator count
-=========================================
+===========================================
 
 The whole RTL was synthesized at the slow corner with every unit kept as
 its own module, once for each comparator count K of 4, 8 and 16, to set

@@ -24,6 +24,14 @@ r03b  slew margin 35%, test ports   GDS            n/a    n/a   n/a    n/a      
 r04   whole sign-off of r03a        sign-off       +0.685 0     +0.007 11       0       51.4%
 r05   Metal5 between the rails      sign-off, part +0.759 0     +0.029 n/a      1       51.4%
 r06   route ECO after r05           sign-off       +0.759 0     +0.029 n/a      0       51.4%
+r07a  slew margin 35%               sign-off, part +0.699 0     +0.002 n/a      0       n/a
+r07b  slew and load margins 35%     sign-off, part +0.788 0     +0.030 n/a      0       n/a
+r08   header queue, frozen outline  sign-off       +0.806 0     +0.033 24       0       51.5%
+r09   whole sign-off at RTL freeze  sign-off       +0.806 0     +0.033 24       0       51.5%
+r10a  bus trial: channel cut        global route   n/a    n/a   n/a    8,519    n/a     n/a
+r10b  bus trial: guides             GDS            n/a    n/a   n/a    n/a      0       n/a
+r10c  bus trial: guides, diodes     GDS            n/a    n/a   n/a    n/a      0       n/a
+r10d  bus trial: Metal4 closed      GDS            n/a    n/a   n/a    2,621    0       n/a
 ===== ============================= ============== ====== ===== ====== ======== ======= ======
 
 All r02 runs are on the working tree of commit 998ac52 with the flow
@@ -35,4 +43,9 @@ slack, power, drop and routing only; its drop is 0.55% against 4.40% in
 r04. Run records: r01 in the first synthesis record, r02a to r02c in the
 record of the first route, r03a and r03b in the record of the layout
 items, r04 to r06 in records of their own. r06 is the whole sign-off at
-commit e5fc220.
+commit e5fc220. r07a and r07b were judged on slack and electrical only,
+on the RTL of commit 6df4f51 (record of run 7). r08 is the whole
+sign-off at commit 145b220 that wrote runs/signoff.csv, and r09 the
+whole sign-off of the same layout at the RTL freeze, commit 681f8f4
+(SIGNOFF PASS in both). The r10 trials of the bus on TopMetal1 were not
+judged by sign-off (record of run 10).
