@@ -32,6 +32,7 @@ r10a  bus trial: channel cut        global route   n/a    n/a   n/a    8,519    
 r10b  bus trial: guides             GDS            n/a    n/a   n/a    n/a      0       n/a
 r10c  bus trial: guides, diodes     GDS            n/a    n/a   n/a    n/a      0       n/a
 r10d  bus trial: Metal4 closed      GDS            n/a    n/a   n/a    2,621    0       n/a
+r11   whole sign-off, new tests     sign-off       +0.806 0     +0.033 24       0       51.5%
 ===== ============================= ============== ====== ===== ====== ======== ======= ======
 
 All r02 runs are on the working tree of commit 998ac52 with the flow
@@ -48,4 +49,6 @@ on the RTL of commit 6df4f51 (record of run 7). r08 is the whole
 sign-off at commit 145b220 that wrote runs/signoff.csv, and r09 the
 whole sign-off of the same layout at the RTL freeze, commit 681f8f4
 (SIGNOFF PASS in both). The r10 trials of the bus on TopMetal1 were not
-judged by sign-off (record of run 10).
+judged by sign-off (record of run 10). r11 is the whole sign-off of the
+same layout at commit 6530951, after two new tests in the sections run
+(SIGNOFF PASS).
