@@ -22,9 +22,9 @@ SDC := constraints/tsd_func.sdc constraints/tsd_scan_shift.sdc
 
 FLOW_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/tracks.tcl \
                 flow/fastroute.tcl flow/pdn.tcl flow/pdn_post.tcl flow/scan.tcl flow/place_post.tcl \
-                flow/vbus_stages.tcl flow/test_ports.tcl flow/bus_span.tcl
+                flow/vbus_stages.tcl flow/test_ports.tcl
 CTS_SCRIPTS   := flow/clock_root.tcl flow/cts_post.tcl
-ROUTE_SCRIPTS := flow/route_pre.tcl flow/route_eco.tcl flow/vbus_route.tcl tools/route_repair.tcl
+ROUTE_SCRIPTS := flow/route_pre.tcl flow/route_eco.tcl
 
 export FLOW_HOME PDK_ROOT PLATFORM_DIR
 

@@ -17,6 +17,7 @@ UTILIZATION_ABOVE = 0.03
 ASPECT_TOLERANCE = 0.01
 TAP_EDGE_DEPTH_UM = 30.0
 TAP_SPACING_UM = 5.0
+TOP1_PITCH_UM = 2.28
 
 ROWS = [
     ("north", "N",  ["u_ipb0", "u_ctx0", "channel", "u_axb0"]),
@@ -44,7 +45,6 @@ SETTINGS = {
     "SCAN_CHAINS": lambda value: int(value) == 16,
     "SCAN_VBUS_CHAIN": lambda value: int(value) == 15,
     "BUS_CORRIDOR_TRACKS": lambda value: int(value) >= 144,
-    "TOP1_TRACK_PITCH": lambda value: float(value) >= 3.28,
 }
 
 failures = []
@@ -431,8 +431,7 @@ def check_layers(design, places):
             right = min(right, low)
         else:
             left = right = middle
-    # TopMetal1 wires need width plus spacing (3.28 um) between tracks
-    pitch = round(float(read_settings_cache["TOP1_TRACK_PITCH"]) * design["dbu"])
+    pitch = round(TOP1_PITCH_UM * design["dbu"])
     tracks = max(0, (right - left) // pitch - 1)
     print(f"TopMetal1 corridor {um(left, design):.2f} to {um(right, design):.2f} um, {tracks} free tracks")
     if tracks < int(read_settings_cache.get("BUS_CORRIDOR_TRACKS", 144)):

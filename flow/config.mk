@@ -62,18 +62,7 @@ export FASTROUTE_TCL          = $(TSD_ROOT)/flow/fastroute.tcl
 
 export PDN_TCL                = $(TSD_ROOT)/flow/pdn.tcl
 export POST_PDN_TCL           = $(TSD_ROOT)/flow/pdn_post.tcl
-
-# The bus crosses the channel on TopMetal1 (flow/bus_span.tcl,
-# flow/vbus_route.tcl): TopMetal1 tracks at width plus spacing, 170 of
-# them free of straps over the channel, the stage columns 40 um apart, and
-# a span 490 um wide and 105 um short of each core edge with no cells, but
-# in a gap of 30 um at the clock root (run r10g).
-export BUS_CORRIDOR_TRACKS    = 170
-export TOP1_TRACK_PITCH       = 3.28
-export BUS_COLUMN_PITCH       = 40.0
-export BUS_SPAN_END           = 105.0
-export BUS_SPAN_HALF_WIDTH    = 245.0
-export BUS_SPAN_ROOT_GAP      = 30.0
+export BUS_CORRIDOR_TRACKS    = 144
 
 # ------------------------------------------------------------------------------
 # Placement
@@ -116,11 +105,7 @@ export MIN_ROUTING_LAYER      = Metal2
 export MAX_ROUTING_LAYER      = TopMetal1
 
 export PRE_GLOBAL_ROUTE_TCL   = $(TSD_ROOT)/flow/route_pre.tcl
-export PRE_DETAIL_ROUTE_TCL   = $(TSD_ROOT)/flow/vbus_route.tcl
 export POST_DETAIL_ROUTE_TCL  = $(TSD_ROOT)/flow/route_eco.tcl
-# Nets that cross the span can take no repeater inside it; the last setup,
-# hold and load misses are repaired on the routed wires (run r10g).
-export ROUTE_REPAIR_TCL       = $(TSD_ROOT)/tools/route_repair.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

@@ -11,5 +11,4 @@ set_global_routing_layer_adjustment Metal2    0.65
 set_global_routing_layer_adjustment Metal3    0.5
 set_global_routing_layer_adjustment Metal4    0.15
 set_global_routing_layer_adjustment Metal5    0.15
-# TopMetal1's tracks are at width plus spacing, so all of them can be used.
-set_global_routing_layer_adjustment TopMetal1 0.0
+set_global_routing_layer_adjustment TopMetal1 0.15

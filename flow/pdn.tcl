@@ -50,7 +50,7 @@ if {![llength $channel]} { utl::error FLW 30 "No macro-free channel found." }
 lassign [lmap value $channel { um $value }] channel_west channel_east
 set channel_middle [expr {($channel_west + $channel_east) / 2}]
 
-set top1_pitch    $::env(TOP1_TRACK_PITCH)   ;# the track pitch of tracks.tcl
+set top1_pitch    [expr {[[$tech findLayer TopMetal1] getPitch] / double($dbu)}]
 set strap_width   3.0
 set strap_pitch   60.48
 set corridor_half [expr {($::env(BUS_CORRIDOR_TRACKS) + 1) * $top1_pitch / 2 + $strap_width}]

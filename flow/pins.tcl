@@ -74,15 +74,3 @@ foreach bterm [$block getBTerms] {
 
 puts [format "Pins: channel %.2f to %.2f um, band A %.2f to %.2f um" \
           $channel_west $channel_east $band_a_south $band_a_north]
-
-# ------------------------------------------------------------------------------
-# Bus span
-# ------------------------------------------------------------------------------
-
-# No cell is placed in the channel between the bus stages, but in a gap
-# at its middle for the core clock root (bus_span.tcl).
-source [file join [file dirname [info script]] bus_span.tcl]
-foreach part [bus_span_parts] {
-    odb::dbBlockage_create [ord::get_db_block] {*}$part
-}
-puts "Bus span: no cells in [bus_span_parts]"

@@ -45,9 +45,3 @@ if {[llength $nets]} {
     global_route -end_incremental
     detailed_route -output_drc $report -verbose 1
 }
-
-# Repair of timing and limits on the routed wires, where the flow gives a
-# script for it.
-if {[info exists ::env(ROUTE_REPAIR_TCL)]} {
-    source $::env(ROUTE_REPAIR_TCL)
-}

@@ -41,44 +41,6 @@ foreach macro [$block getInsts] {
     }
 }
 
-# Each bus wire runs about 1.6 mm on TopMetal1 into one flip-flop input,
-# whose gate area alone is too small for that much metal (run r10b): a
-# diode beside each south stage's data pin takes the charge. The wire is
-# kept from repair, which also bars new connections, so that is lifted for
-# the diode alone.
-set ::bus_antenna_count 0
-foreach inst [$block getInsts] {
-    if {![regexp {^u_vbus_pipe[./]bus_out} [$inst getName]]} continue
-    set iterm [$inst findITerm D]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    lassign [$iterm getAvgXY] found x y
-    if {$found} {
-        $net setDoNotTouch 0
-        add_diode $block $diode $net $x $y
-        $net setDoNotTouch 1
-        incr ::bus_antenna_count
-    }
-}
-puts "Antenna cells: $::bus_antenna_count at the bus's south stages"
-
-# ------------------------------------------------------------------------------
-# Bus span
-# ------------------------------------------------------------------------------
-
-# Over the cell-free span between the bus stages Metal2 is closed, and Metal4
-# over the whole channel's width, so that no wire can cross the span from
-# north to south but on TopMetal1 (run r10f). The gap at the clock root
-# stays open.
-source [file join [file dirname [info script]] bus_span.tcl]
-foreach part [bus_span_parts] {
-    odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer Metal2] {*}$part
-}
-foreach part [bus_span_parts 1] {
-    odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer Metal4] {*}$part
-}
-puts "Bus span: Metal2 closed over [bus_span_parts], Metal4 over [bus_span_parts 1]"
-
 global_connect
 detailed_placement
 check_placement -verbose

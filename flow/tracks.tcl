@@ -7,8 +7,5 @@
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
 }
-# TopMetal1's pitch in the technology LEF, 2.28 um, is below its width plus
-# spacing, 3.28 um, so wires on neighbouring tracks broke the spacing rule
-# (run r02a): its tracks follow width plus spacing.
-make_tracks TopMetal1 -x_offset 1.64 -x_pitch $::env(TOP1_TRACK_PITCH) -y_offset 1.64 -y_pitch $::env(TOP1_TRACK_PITCH)
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0

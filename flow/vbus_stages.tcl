@@ -97,11 +97,10 @@ set order [lmap entry [lsort -integer -index 1 $order] { lindex $entry 0 }]
 # Each stage fills a block of 12 columns by 12 rows at its end of the channel,
 # on every other site row, and bit k of one stage lies straight above bit k
 # of the other, so the 144 wires between the stages run straight along the
-# channel. The columns stand BUS_COLUMN_PITCH apart, so that the 12 wires of
-# a column find 12 TopMetal1 tracks above it.
+# channel. Rows in between are left to repeaters and clock buffers.
 set flop_width [[[dict get $north 0] getMaster] getWidth]
 set bits_per_column 12
-set column_pitch [expr {round($::env(BUS_COLUMN_PITCH) * $dbu)}]
+set column_pitch [expr {2 * $flop_width}]
 set row_pitch    [expr {2 * $row_height}]
 set block_width  [expr {[llength $order] / $bits_per_column * $column_pitch}]
 set block_west   [expr {$channel_middle - $block_width / 2}]
@@ -137,14 +136,3 @@ foreach bit $order {
 puts [format "Bus stages: 144 bits in %d columns, %.1f to %.1f um" \
           [expr {144 / $bits_per_column}] [expr {$block_west / double($dbu)}] \
           [expr {($block_west + $block_width) / double($dbu)}]]
-
-# ------------------------------------------------------------------------------
-# Drive of the TopMetal1 wires
-# ------------------------------------------------------------------------------
-
-# Each north stage drives its wire across the span with no repeater, so it
-# takes the stronger scan flip-flop.
-set strong [[ord::get_db] findMaster sg13g2_sdfrbpq_2]
-dict for {bit inst} $north {
-    $inst swapMaster $strong
-}

@@ -115,10 +115,10 @@ reason = "bus reset, asserted asynchronously and released through a two-stage re
 # 16 um further in.
 [power]
 mode = "func"
-sources.VDD = [["TopMetal2",  470.970, 1858.54], ["TopMetal2", 1233.868, 1858.54], ["TopMetal2", 2323.663, 1858.54],
-               ["TopMetal2",  470.970,    5.00], ["TopMetal2", 1233.868,    5.00], ["TopMetal2", 2323.663,    5.00]]
-sources.VSS = [["TopMetal2",  470.970, 1842.54], ["TopMetal2", 1233.868, 1842.54], ["TopMetal2", 2323.663, 1842.54],
-               ["TopMetal2",  470.970,   21.00], ["TopMetal2", 1233.868,   21.00], ["TopMetal2", 2323.663,   21.00]]
+sources.VDD = [["TopMetal2",  470.970, 1858.54], ["TopMetal2", 1291.438, 1858.54], ["TopMetal2", 2313.990, 1858.54],
+               ["TopMetal2",  470.970,    5.00], ["TopMetal2", 1291.438,    5.00], ["TopMetal2", 2313.990,    5.00]]
+sources.VSS = [["TopMetal2",  470.970, 1842.54], ["TopMetal2", 1291.438, 1842.54], ["TopMetal2", 2313.990, 1842.54],
+               ["TopMetal2",  470.970,   21.00], ["TopMetal2", 1291.438,   21.00], ["TopMetal2", 2313.990,   21.00]]
 
 # ------------------------------------------------------------------------------
 # Decks
