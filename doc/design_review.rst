@@ -289,7 +289,11 @@ in the table below.
        TopMetal1 track pitch of 2.28 um is below the layer's width plus
        spacing of 3.28 um. The requirements allow the bus in the channels
        (run r02a). On tracks at 3.28 um the router still took Metal4 or
-       Metal2 for 37 of the 144 wires at best (trials r10a to r10d).
+       Metal2 for 37 of the 144 wires at best (trials r10a to r10d). With
+       the channel free of cells over the bus's span and Metal2 and
+       Metal4 closed there, all 144 wires crossed on TopMetal1 and
+       sign-off passed, but the drop at clock-tree cells rose to 1.55%
+       against 1.2% (trial r10g, run r12).
      - Routing and DRC of r02c, r03a and r09: clean
    * - D5
      - A section_length below 4 ends the packet's sections and counts in

@@ -46,6 +46,52 @@ them on TopMetal1 for over 1,500 um. Closing Metal4 over the span in
 r10d raised that to 107, and 23 wires took Metal2 instead, which the
 channel's cells need and cannot be closed.
 
-The bus stays in the channel. Holding all 144 wires to TopMetal1 needs
-wires drawn by a script from stage to stage before detailed routing, or
-a bus span kept free of cells; neither was tried.
+A span free of cells
+====================
+
+Four more trials kept the channel free of cells over a span between the
+stages, closed Metal2 (and Metal4) over it so that nothing can cross it
+from north to south but on TopMetal1, and gave each bus wire guides to a
+track of its own, routed first. They started from commit ef8a4a5, in a
+scratch copy, each from synthesis to GDS.
+
+====== ============================================ ===================== =================================
+Trial  Change                                       Wires on TopMetal1    Sign-off checks run
+====== ============================================ ===================== =================================
+r10e   span 490 um wide, 105 um short of each core  142 of 144 over       slack: -0.739 ns at one endpoint;
+       edge; detailed routing without timing        1,000 um, 2 beside    electrical, clocks, IR, routing,
+                                                    the span on Metal4    antenna pass
+r10e2  span over the channel's whole width          144                   43 pins over the slew limit, 11
+                                                                          over the load limit, setup misses
+r10f   span 490 um, Metal4 closed over the whole    144                   setup -0.049 ns, hold -0.002 ns,
+       width, routing with timing; then a repair                          one pin 336.5 fF; with the repair,
+       on the routed wires                                                setup -0.049, hold -0.0001
+r10g   r10f with a gap of 30 um for the clock root  144, each over        slack, clocks and electrical pass
+       at the channel's centre, the repair aiming   1,337 um
+       0.5 ns above zero for setup
+====== ============================================ ===================== =================================
+
+The routed extraction read the r10f path 0.42 ns earlier than sign-off,
+hence the repair's aim in r10g. Nets that cross the span from east to
+west can take no repeater inside it; in r10e2, with the whole channel
+free of cells, that broke the slew limit at 43 pins.
+
+Run r12 was the whole sign-off of the r10g layout at commit cf5effd,
+with the project's own checks after it:
+
+::
+
+    SIGNOFF PASS tsd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    FIGURE ir_clock_vdd_mv=18.57 ir_clock_vdd_pct=1.547 at clkbuf_7_51__f_core_clock_root21858
+    FIGURE ir_clock_vss_mv=16.80 ir_clock_vss_pct=1.400 at clkbuf_leaf_28_vbus_clk
+    ir_clock: FAIL, 2 rails
+    own checks: 6 passed, 1 failed
+
+Setup was +0.629 ns and hold +0.025 ns, the static drop 1.553% (VDD) and
+1.401% (VSS) against 1.6%, at cells near the stages' ends, where the
+170 TopMetal1 tracks kept free of straps over the channel (567 um) leave
+them far from a strap. core_clk skew rose to 302.4 ps (210.6 in run
+r11). With the drop at clock-tree cells over its 1.2%, the span was
+withdrawn (commit 733d04a), and the bus stays in the channel. The next
+step would be supply straps inside the corridor between groups of bus
+tracks, or denser Metal5 at the stages' ends.

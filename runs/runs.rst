@@ -33,6 +33,11 @@ r10b  bus trial: guides             GDS            n/a    n/a   n/a    n/a      
 r10c  bus trial: guides, diodes     GDS            n/a    n/a   n/a    n/a      0       n/a
 r10d  bus trial: Metal4 closed      GDS            n/a    n/a   n/a    2,621    0       n/a
 r11   whole sign-off, new tests     sign-off       +0.806 0     +0.033 24       0       51.5%
+r10e  bus trial: cell-free span     sign-off, part -0.739 n/a   +0.037 n/a      0       n/a
+r10e2 bus trial: span whole width   sign-off, part miss   n/a   n/a    838      0       n/a
+r10f  bus trial: Metal4 whole width sign-off, part -0.049 n/a   -0.002 1,443    0       n/a
+r10g  bus trial: root gap, repair   sign-off, part +0.544 0     +0.025 n/a      0       n/a
+r12   whole sign-off of r10g        sign-off       +0.629 0     +0.025 n/a      0       51.6%
 ===== ============================= ============== ====== ===== ====== ======== ======= ======
 
 All r02 runs are on the working tree of commit 998ac52 with the flow
@@ -51,4 +56,7 @@ whole sign-off of the same layout at the RTL freeze, commit 681f8f4
 (SIGNOFF PASS in both). The r10 trials of the bus on TopMetal1 were not
 judged by sign-off (record of run 10). r11 is the whole sign-off of the
 same layout at commit 6530951, after two new tests in the sections run
-(SIGNOFF PASS).
+(SIGNOFF PASS). The trials r10e to r10g ran on later commits in a
+scratch copy, and r12 is the whole sign-off of r10g's layout at commit
+cf5effd: SIGNOFF PASS, but the own check of the drop at clock-tree cells
+failed, and that layout was withdrawn (record of run 10).
