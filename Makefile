@@ -29,7 +29,7 @@ ROUTE_SCRIPTS := flow/route_pre.tcl flow/route_eco.tcl
 export FLOW_HOME PDK_ROOT PLATFORM_DIR
 
 .PHONY: all ci-flow synth floorplan place check-place equivalence early check-floorplan check-floorplan-test \
-        cts global-route route finish picture congestion doc-pictures
+        cts global-route route finish picture congestion doc-pictures cell-breakdown
 all: ci-flow equivalence check-floorplan
 
 # $(call stage,NAME,INPUT FILES,OUTPUT FILES,COMMANDS)
@@ -71,6 +71,13 @@ congestion: global-route
 	@grep -A10 'Final congestion report' $(BUILD)/pictures/congestion.log
 	convert $(CONGESTION) -colors 64 PNG8:$(CONGESTION)
 	@test -s $(CONGESTION)
+
+# Cells that the layout adds to the synthesized netlist, by kind
+CELL_BREAKDOWN := $(BUILD)/final/cell_breakdown.txt
+
+cell-breakdown: finish
+	$(PYTHON) scripts/cell_breakdown.py --synth $(SYNTH_NETLIST) --def $(FINAL_DEF) --netlist $(FINAL_NET) \
+	    | tee $(CELL_BREAKDOWN)
 
 # The committed pictures in doc/ are these two, reduced to 64 colours.
 doc-pictures: picture congestion
