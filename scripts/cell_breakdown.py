@@ -116,11 +116,12 @@ def main():
           "  (synthesis buffers removed, gates merged or renamed by repair)")
     print()
     for kind in sorted(count, key=lambda k: -count[k]):
-        if kind in ("synthesized", "fill"):
+        if kind in ("synthesized", "fill", "macros"):
             continue
         print(f"{kind:28s} {count[kind]:7d}")
-    placed = sum(n for k, n in count.items() if k != "fill")
-    print(f"{'placed (no fill)':28s} {placed:7d}")
+    placed = sum(n for k, n in count.items() if k not in ("fill", "macros"))
+    print(f"{'placed (no fill, no macros)':28s} {placed:7d}")
+    print(f"{'macros':28s} {count['macros']:7d}")
     print(f"{'fill':28s} {count['fill']:7d}")
     print()
 
