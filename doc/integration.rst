@@ -1,0 +1,354 @@
+.. ==============================================================================
+.. integration.rst : what the chip needs to place and close the block
+.. ==============================================================================
+
+==============================
+Bardejov-TSD integration notes
+==============================
+
+1. Block
+========
+
+Bardejov-TSD is one flat hard block (top module ``tsd``) in IHP SG13G2. It
+contains 14 SRAM macros of the kit, runs its core on a 120 MHz clock and
+carries the video decoder's 144-bit bus from its north edge to its south
+edge on a second, asynchronous clock. The block routes on Metal1 to
+TopMetal1 and uses TopMetal2 only for its supply taps.
+
+The figures in these notes come from the layout of runs r09 and r11,
+which share one synthesized netlist and one DEF. Each figure names the
+run that measured it. What the block does at its ports
+is given in the interface specification, and its port budgets are in the
+specification, section 7.
+
+2. Outline
+==========
+
+The outline is listed in the table below. Coordinates are in um from the
+die's lower-left corner, which is the block's origin in every view.
+
+============================ ==========================================
+Item                         Value
+============================ ==========================================
+Die                          2784.96 x 1863.54 um (5,189,884 um2)
+Core                         (10.08, 11.34) to (2774.88, 1852.20) um
+Core size                    2764.80 x 1840.86 um
+Rows                         487 rows of 3.78 um, 5760 sites of 0.48 um
+Utilization (run r11)        51.46% of the core, without fill
+============================ ==========================================
+
+The macros are placed in four rows with a macro-free channel from
+x = 1418.51 um to x = 1990.08 um. Their positions are given in the
+specification, section 10.2.
+
+3. Pins
+=======
+
+3.1 Signal pins
+---------------
+
+The signal pins are grouped by interface in the table below, as placed
+in the layout of run r11. The range is that of the pin centres along
+their edge, in x for the north and south edges and in y for the west and
+east edges.
+
+====================================== ===== ====== ================ ====================================
+Group                                  Pins  Edge   Layer            Range (um)
+====================================== ===== ====== ================ ====================================
+ts_data, ts_valid, ts_start, ts_error  88    west   Metal3           y 1117.62 to 1447.74
+axi_* (AXI4 write master)              134   east   Metal3           y 1032.78 to 1626.66
+axi_rst_n                              1     east   Metal3           y 1252.02
+vbus_in                                144   north  Metal2, Metal4   x 1840.80 to 1968.48
+vbus_out                               144   south  Metal2, Metal4   x 1869.60 to 1989.60
+core_clk, core_rst_n                   2     north  Metal4, Metal2   x 1694.88
+vbus_clk, vbus_rst_n                   2     north  Metal4, Metal2   x 1714.08
+bist_start, bist_done, bist_fail       3     south  Metal2, Metal4   x 1419.36 to 1420.32
+scan_en, test_mode                     2     south  Metal2           x 1420.32 and 1527.84
+scan_in                                16    south  Metal2, Metal4   x 1421.28 to 1426.08 (13 pins) and
+                                                                     x 1984.80 to 1985.76 (scan_in[7]
+                                                                     to scan_in[9])
+scan_out                               16    south  Metal2           x 1479.84 to 1512.48
+====================================== ===== ====== ================ ====================================
+
+Where a group uses both vertical layers, vbus_in has 69 pins on Metal2
+and 75 on Metal4, vbus_out 90 and 54, and scan_in 8 on each. bist_done is
+on Metal2, and bist_start and bist_fail are on Metal4.
+
+Every pin is 0.20 um wide and reaches 0.72 um into the die from its edge.
+Pins on one layer are at least two routing tracks apart, 0.96 um on
+Metal2 and Metal4 and 0.84 um on Metal3. A Metal2 and a Metal4 pin can
+share one x position. The clock and reset pins lie at the middle of the
+channel's north end, within 10 um of the core clock root's x position.
+
+3.2 Supply taps
+---------------
+
+Each rail enters the block at six TopMetal2 bars, which are the block's
+supply pins VDD and VSS. The bars are 10 um wide and lie
+along the north and south edges, as listed in the table below (layout of
+run r11).
+
+===== ====== ======================== ==================== ===========
+Rail  Edge   x (um)                   y (um)               Length (um)
+===== ====== ======================== ==================== ===========
+VDD   north  125.370 to 816.570       1853.54 to 1863.54   691.200
+VDD   north  1046.880 to 1535.995     1853.54 to 1863.54   489.115
+VDD   north  1968.390 to 2659.590     1853.54 to 1863.54   691.200
+VSS   north  125.370 to 816.570       1837.54 to 1847.54   691.200
+VSS   north  1046.880 to 1535.995     1837.54 to 1847.54   489.115
+VSS   north  1968.390 to 2659.590     1837.54 to 1847.54   691.200
+VDD   south  125.370 to 816.570       0.00 to 10.00        691.200
+VDD   south  1046.880 to 1535.995     0.00 to 10.00        489.115
+VDD   south  1968.390 to 2659.590     0.00 to 10.00        691.200
+VSS   south  125.370 to 816.570       16.00 to 26.00       691.200
+VSS   south  1046.880 to 1535.995     16.00 to 26.00       489.115
+VSS   south  1968.390 to 2659.590     16.00 to 26.00       691.200
+===== ====== ======================== ==================== ===========
+
+The VDD and VSS bars of an edge are 6.0 um apart. The kit's rule TM2.bR
+asks for 5 um between TopMetal2 lines where one is wider than 5 um and
+they run side by side for over 50 um. The bars are 10 um wide, so every
+TopMetal2 line of the chip that runs beside a bar for over 50 um must keep
+5 um from it. TopMetal2 elsewhere over the block is free to the chip.
+
+The block's own drop analysis feeds each bar at its middle and holds that
+point at the nominal supply. The chip's supply must land on every bar.
+
+4. Hand-off views
+=================
+
+The views are built by ``make views`` from the final layout into
+build/tsd/views/. They are listed in the table below with the corner
+that each is for.
+
+========================= ================== ============= ==========================================
+View                      Corner             Committed     Use at the chip level
+========================= ================== ============= ==========================================
+GDS                       none               no            Merge into the chip's layout
+LEF abstract              none               views/        Placement and routing of the chip
+Final netlist             none               no            Gate-level simulation, flat timing, LVS
+SPEF                      slow, typ, fast    no            Flat timing with the final netlist
+                          (one file each)
+Liberty boundary model    slow, typ, fast    views/        Timing with the block as one cell
+                          (one file each)
+SDC                       func, scan_shift   no            The block's modes and port budgets
+========================= ================== ============= ==========================================
+
+The corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast
+(1.32 V, -40 C for the cells and -55 C for the SRAM macros, as the kit's
+Liberty files are named). Each Liberty model is written in a session
+that loads only its own corner and its own SPEF, so no corner's delays
+reach another's model.
+
+The LEF abstract and the three Liberty models are committed under
+views/, and sign-off's rebuilt check compares them with the ones that
+``make views`` builds again from the layout. Run r11 had no committed
+view, so its rebuilt check had nothing to judge. The views of this
+layout are judged by the next whole sign-off.
+
+5. Clocks and resets
+====================
+
+5.1 Clocks
+----------
+
+The clocks are listed in the table below with the block's clock tree as
+measured by the project's own check of run r11 (typical corner, after
+extraction).
+
+========= ======================== ======================== =========== ========
+Clock     Period                   Reaches                  Insertion   Skew
+========= ======================== ======================== =========== ========
+core_clk  8.333 ns (120 MHz)       the core and the macros  1,097.7 ps  210.6 ps
+vbus_clk  7.5 ns (133 MHz),        both bus stages, the bus 610.0 ps    14.4 ps
+          asynchronous             reset synchronizer and
+                                   scan chain 15
+========= ======================== ======================== =========== ========
+
+The two clocks share no signal. In scan shift both clock ports run at
+40 ns (25 MHz). The core clock enters at the channel's north end and
+drives a root buffer at the centre of the channel, from which the tree
+feeds both logic bands.
+
+5.2 Resets
+----------
+
+The reset ports are listed in the table below. All three are low active
+and asynchronous to the chip.
+
+=========== ============================= ============================= ===================
+Port        Assertion and release         Clears                        Minimum length
+=========== ============================= ============================= ===================
+axi_rst_n   Asynchronous assertion,       The whole core domain with    3 core_clk cycles
+            release through a two-stage   the AXI master, at once and
+            reset synchronizer            without a drain
+core_rst_n  Sampled by a two-stage        The core units, after the     3 core_clk cycles
+            synchronizer                  AXI master has drained
+vbus_rst_n  Asynchronous assertion,       Both bus stages               2 vbus_clk cycles
+            release through a two-stage
+            reset synchronizer
+=========== ============================= ============================= ===================
+
+axi_rst_n must be asserted at power-up and with the reset of the AXI
+interconnect, with core_clk running, so that its synchronizer is cleared
+before the release is sampled. vbus_rst_n needs vbus_clk running in the
+same way. The two domains are independent, and either works while the
+other is in reset.
+
+core_rst_n is the reset for use in operation. The core enters reset in
+the third core_clk cycle after the pin falls. The AXI master first
+finishes its bursts (section 7), and the core leaves reset in the third
+cycle after the pin rises, once the drain has ended. Every unit with
+memories then runs its initialization pass, which takes at most 300
+core_clk cycles. Stream bytes are discarded until it ends, and every
+stream port then starts unlocked.
+
+In test mode (test_mode high) the synchronizers are bypassed, so each
+reset port drives its flip-flops directly. The tester must hold every
+reset steady while the chains shift.
+
+In four-state RTL simulation at the minimum reset lengths, the reset run
+of the testbench still fires the ring writer's quiet-memories assertion
+and the AXI master's handshake assertions in the first cycles after
+power-up. The run passes in the sign-off simulator. The cause is being
+investigated, and a chip simulation of the RTL can show the same
+messages.
+
+6. Pass-through bus
+===================
+
+The bus passes through two register stages on vbus_clk. vbus_in is
+captured at its pins by the north stage, and the south stage drives
+vbus_out at its pins, so vbus_out after edge n + 1 equals vbus_in
+sampled at edge n. The core never reads the bus.
+
+The stages are placed at the two ends of the channel, about 1.7 mm
+apart, and the wires between them run in the channel on Metal2 and
+Metal4 with repeaters. While vbus_rst_n is low, vbus_out is 0. After its
+release, counting from edge 0 as the first vbus_clk edge at which
+vbus_rst_n is sampled high, the first word taken is the one sampled at
+edge 2, and vbus_out stays 0 until edge 3.
+
+7. AXI write master
+===================
+
+The master writes 64-bit bursts and has the fixed fields in the table
+below. Every output comes from a flip-flop and every input enters a
+register slice at the east edge.
+
+============================ ===============================================
+Field                        Value
+============================ ===============================================
+axi_awid                     always 0
+axi_awsize                   always 3 (8 bytes a beat)
+axi_awburst                  always 1 (INCR)
+axi_awlen                    0 to 15, so bits 7 to 4 are always 0
+axi_bid                      not read, since every write uses ID 0
+Bursts outstanding           at most 4
+Burst boundary               a burst never crosses a 128-byte boundary
+axi_bready                   high from the first core_clk edge after the
+                             hard reset's synchronized release
+============================ ===============================================
+
+A core reset (core_rst_n low, or a BIST start) drains the master before
+the core enters reset. From the drain request on, the master issues no
+new address. It finishes every burst whose address was issued, sending
+the remaining beats with zero strobes and holding each VALID until its
+handshake, and it takes every outstanding write response. No write
+pointer is published for data that the reset abandons. The drain time
+therefore depends on how fast the interconnect answers.
+
+The hard reset (axi_rst_n low) does not drain. axi_awvalid and
+axi_wvalid go low at once, and the interconnect must be reset with it.
+
+8. Test
+=======
+
+8.1 Scan
+--------
+
+The block has 16 scan chains, which exist only in the final netlist
+(the RTL drives scan_out low). Scan shift needs scan_en and test_mode
+high and both clock ports at up to 25 MHz. In functional operation both
+must be low. The chains of the layout of run r11 are listed in the table
+below. The project's own check of that run shifted every chain through
+its exact length on the final netlist.
+
+=========== ========= =================== ==========================
+Chains      Clock     Flip-flops          Ports
+=========== ========= =================== ==========================
+0 to 14     core_clk  839 or 840 each     scan_in[0] to scan_in[14],
+                      (12,597 in all)     scan_out[0] to scan_out[14]
+15          vbus_clk  290                 scan_in[15], scan_out[15]
+=========== ========= =================== ==========================
+
+No chain mixes clocks, so no lockup latch is needed. Loading the longest
+chain takes 840 x 40 ns = 33.6 us. The block is signed off in the func
+and scan_shift modes only, so capture with test_mode high is not timed
+as a mode of its own.
+
+8.2 Memory BIST
+---------------
+
+The BIST ports are listed in the table below. They are sampled and
+driven on core_clk, with half a period (4.17 ns) of the cycle left
+outside the block.
+
+=========== ===== ===================================================
+Port        Dir   Function
+=========== ===== ===================================================
+bist_start  in    A rising edge outside reset starts the BIST. A
+                  level that is already high when the hard reset
+                  ends starts nothing.
+bist_done   out   High when the BIST has finished. It stays high
+                  until the next rising edge of bist_start or a reset.
+bist_fail   out   High when a read differed. Valid while bist_done is
+                  high.
+=========== ===== ===================================================
+
+A BIST first quiesces the block as a core reset does, with the AXI
+master drained and stream bytes discarded. Two March C- engines then
+test the macros of each logic band at once, 10,240 cycles in one band
+and 5,120 in the other. When both have finished, bist_done rises, the
+initialization pass runs, and the block takes traffic again without an
+external reset. The interface specification, section 10, allows at most
+12,000 core_clk cycles from the end of the drain to bist_done. The
+project's own check of run r11 measured 10,250 cycles from bist_start to
+bist_done on the final netlist, with no burst outstanding.
+
+9. Checks at the chip level
+===========================
+
+The checks in the table below must be repeated on the chip with the
+block in place, because the block's sign-off saw only the block.
+
+========================= ============================================= ===================================
+Check                     What the chip must do                         Block's own figure (run r11)
+========================= ============================================= ===================================
+Flat timing               Time the chip with the block's final netlist  Setup +0.806 ns (core_clk) and
+                          and SPEF, or with its Liberty model, in the   +2.386 ns (vbus_clk) at slow,
+                          func and scan_shift modes, setup at the slow  hold +0.033 ns at fast
+                          corner and hold at the slow and fast corners,
+                          with the same 5% derate
+IR drop                   Add the chip's drop to the taps to the        0.573% (VSS) and 0.549% (VDD) per
+                          block's drop. The sum must stay within 1.6%   rail, 0.549% at clock-tree cells,
+                          per rail and 1.2% at clock-tree cells at the  at the power of the whole workload
+                          power-virus power                             run (73.3 mW, typical corner)
+TM2.bR near the taps      Keep 5 um from each tap bar with every        6.0 um between the block's own
+                          TopMetal2 line that runs beside it for over   bars
+                          50 um
+Antennas at the pins      Run the antenna check on the merged layout,   0 violations inside the block
+                          so that the chip's wire on each block pin is
+                          counted against the gates behind it
+Clock latency             Balance the chip's clock tree to the block's  core_clk 1,097.7 ps, vbus_clk
+                          insertion delay as the views give it at each  610.0 ps (typical corner)
+                          corner. The port budgets are counted from
+                          the mean clock arrival at the block's port
+                          registers
+========================= ============================================= ===================================
+
+The drop limits are those of the requirements (2% per rail and 1.5% at
+clock-tree cells at 1.25 times the power-virus power), read at the
+measured power. Drops at the two levels add, so the chip must judge their
+sum. The block's figures were taken at the mean power of the whole
+workload run, and the power-virus window of that run is not yet measured.
