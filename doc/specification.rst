@@ -22,19 +22,21 @@ Where a number here differs from the requirements, the requirements hold.
 
 The main figures are listed in the table below.
 
-============================== ===================================== ===========
+============================== ===================================== =========================
 Figure                         Value                                 Status
-============================== ===================================== ===========
+============================== ===================================== =========================
 Core clock                     120 MHz (8.333 ns)                    target
 Packet path                    one 188-byte packet in 47 cycles      target
 Packet path bandwidth          3.84 Gb/s                             derived
 Peak input                     eight ports, one byte every 4 cycles  target
 Section rate                   one section every 64/K cycles         target
-Filter comparators (K)         8 (4 to 16 accepted)                  planned
-Placed instances               about 31,000                          estimate
+Filter comparators (K)         4 (4 to 16 accepted)                  set by run r01
+Synthesized cells              48,600                                planned, the limit
+Placed instances               64,713                                measured, run r11
 SRAM macros                    14                                    fixed
-Core outline                   2,340 x 1,560 um at 52% utilization   estimate
-============================== ===================================== ===========
+Core outline                   2,764.80 x 1,840.86 um                frozen at RTL freeze
+Utilization                    51.46% (52% target)                   measured, run r11
+============================== ===================================== =========================
 
 2. Units
 ========
@@ -68,8 +70,9 @@ Pass-through bus        vbus_pipe (u_vbus_pipe)         Two 144-bit register sta
 ======================= =============================== ================================================== ================ ========
 
 The sizing parameter ``FILTER_COMPARATORS`` (K) is held in the design's
-package. It is 8, and it is set after the first synthesis to the value
-whose placed instance count comes nearest 31,000, within 4 to 16.
+package. It was set after the first synthesis to the value within 4 to
+16 whose cell count came nearest the first estimate of 31,000 instances.
+Every value gave more, and K is 4 (run r01, design review, decision D7).
 
 3. Packet path and context loop
 ===============================
@@ -253,10 +256,11 @@ vbus_clk  vbus_clk                  7.5 ns (133 MHz), asynchronous 0.22 ns 0.05 
 shift     core_clk and vbus_clk     40 ns (25 MHz)                 0.25 ns 0.05 ns
 ========= ========================= ============================== ======= ======
 
-The core clock tree starts from a root at the centre of the channel and
-feeds both bands, so that the context loop's crossings see balanced
-clocks. The bus clock reaches only the two bus stages, the bus reset
-synchronizer and their scan chain.
+The core clock tree starts from a root buffer at the centre of the
+channel and feeds both bands, so that the context loop's crossings see
+balanced clocks. The bus clock reaches only the two bus stages, the bus
+reset synchronizer and their scan chain. The root and the measured trees
+are given in section 10.5.
 
 6.2 Resets
 ----------
@@ -354,7 +358,8 @@ Scan (shift mode)  scan_en, test_mode, scan_in, scan_out        34    south    1
 Note 1. The reset ports are asynchronous. The wire from each reset port to
 its synchronizer is held to half a period of the clock that releases it
 (4.17 ns for core_clk, 3.75 ns for vbus_clk). The clock and reset ports
-sit at the north end of the channel, beside the clock root. axi_rst_n sits
+sit at the middle of the channel's north end, in line with the clock root
+at the channel's centre. axi_rst_n sits
 at the east edge with the AXI ports, because it comes with the
 interconnect's reset.
 
@@ -467,11 +472,28 @@ Macro            Size (um)               Count Area (um2)
 Total                                    14    1,313,969
 ================ ======================= ===== ===============
 
-The standard cells are estimated at 0.58 mm2 (31,000 instances at about
-19 um2 each). The core is then (1.314 + 0.58) / 0.52 = 3.64 mm2, which at
-3:2 gives about 2,340 by 1,560 um. The outline is set from the trial
-netlist and fixed at RTL freeze. The macros take 36% of the core, and the
-cells fill about 25% of the area left to them.
+The plan estimated the standard cells at 0.58 mm2 (31,000 instances at
+about 19 um2 each), which gave a core of about 2,340 by 1,560 um. The
+outline was set instead from the synthesized netlist of the frozen RTL,
+and it has been held fixed since the RTL freeze. The floorplan counts the
+synthesized cells at 1.159 mm2, with every flip-flop at the area of the
+scan flip-flop that replaces it, and adds 15% for the clock trees, port
+buffers, scan enable tree and repairs still to come (run r11). The core
+is then (1.159 x 1.15 + 1.314) / 0.52 = 5.09 mm2, which at 3:2 and on
+the row and site grid gives the outline in the table below.
+
+============ ==================================================================
+Item         Value
+============ ==================================================================
+Core         2,764.80 x 1,840.86 um (5,089,610 um2), 487 rows of 5,760 sites
+Die          2,784.96 x 1,863.54 um (5,189,884 um2)
+Core origin  (10.08, 11.34) um, a whole number of sites and rows from the die's
+             corner
+============ ==================================================================
+
+On the final layout of run r11 the standard cells take 1.305 mm2 and
+utilization is 51.46%. The macros take 26% of the core, and the cells
+fill 35% of the area left to them.
 
 10.2 Macro rows
 ---------------
@@ -482,34 +504,64 @@ south edge in R0, so each row faces its band, and the two middle rows are
 placed back to back. The outer macros of a row sit at the west and east
 core edges, and neighbouring macros are one halo (20 um) apart.
 
-===== =========== ======================================== ======= =====================
-Row   Orientation Macros, west to east                     Faces   y range (um, estimate)
-===== =========== ======================================== ======= =====================
-N     R0          IPB0, CTX0, channel, AXB0                band A  1,340 to 1,560
-MA    MX          IPB1, CTX1, channel, AXB1                band A  752 to 971
-MB    R0          SEC0, SEC1, HASH0, channel, FLT0         band B  560 to 752
-S     MX          SEC2, SEC3, HASH1, channel, FLT1         band B  0 to 191
-===== =========== ======================================== ======= =====================
+===== =========== ======================================== ======= ======================
+Row   Orientation Macros, west to east                     Faces   y range (um, run r11)
+===== =========== ======================================== ======= ======================
+N     R0          IPB0, CTX0, channel, AXB0                band A  1,629.18 to 1,849.31
+MA    MX          IPB1, CTX1, channel, AXB1                band A  812.70 to 1,032.47
+MB    R0          SEC0, SEC1, HASH0, channel, FLT0         band B  601.02 to 792.36
+S     MX          SEC2, SEC3, HASH1, channel, FLT1         band B  11.34 to 202.68
+===== =========== ======================================== ======= ======================
 
-Each band is about 369 um high. Band A carries the front ends at its west
-end beside the stream pins, the reader, the context loop, the PES parser
-and the control unit in the centre, and the ring writer and AXI slice at
-its east end beside the AXI pins. Band B carries the section assembler
+The height between the macro rows is shared between the bands in
+proportion to the cell area of their units. In run r11 band A took 60%
+of it and lies between y = 1,032.47 and 1,629.18 um (596.71 um), and
+band B lies between y = 202.68 and 601.02 um (398.34 um).
+
+Band A carries the front ends at its west end beside the stream pins,
+the reader, the context loop, the PES parser and the control unit in the
+centre, and the ring writer and AXI slice at its east end beside the AXI
+pins. Band B carries the section assembler
 between the SEC macros, the hash bank logic at the channel, and the
 filter comparators between FLT0 and FLT1. Macros keep a halo of 20 um for
 standard cells.
+
+The macro positions of the layout of run r11 are given in the table
+below, as the lower-left corner of each macro. HASH0 and HASH1 are moved
+east against the channel, so they end at x = 1,418.40 um, 0.11 um short
+of the channel's west side.
+
+====== ==================== ==== =========== ========== ==========
+Macro  Instance             Row  Orientation x (um)     y (um)
+====== ==================== ==== =========== ========== ==========
+IPB0   u_ipb0.u_macro       N    R0          10.08      1,629.18
+CTX0   u_ctx0.u_macro       N    R0          715.68     1,712.34
+AXB0   u_axb0.u_macro       N    R0          2,088.96   1,629.18
+IPB1   u_ipb1.u_macro       MA   MX          10.08      812.70
+CTX1   u_ctx1.u_macro       MA   MX          715.68     812.70
+AXB1   u_axb1.u_macro       MA   MX          2,088.96   812.70
+SEC0   u_sec0.u_macro       MB   R0          10.08      601.02
+SEC1   u_sec1.u_macro       MB   R0          446.88     601.02
+HASH0  u_hash0.u_macro      MB   R0          1,001.76   672.84
+FLT0   u_flt0.u_macro       MB   R0          1,990.08   725.76
+SEC2   u_sec2.u_macro       S    MX          10.08      11.34
+SEC3   u_sec3.u_macro       S    MX          446.88     11.34
+HASH1  u_hash1.u_macro      S    MX          1,001.76   11.34
+FLT1   u_flt1.u_macro       S    MX          1,990.08   11.34
+====== ==================== ==== =========== ========== ==========
 
 10.3 Channel
 ------------
 
 A channel free of macros runs from the north edge to the south edge. Its
-west side is the east edge of CTX (x = 685.49 + 20 + 702.83 =
-1,408.32 um) and its east side is the west edge of FLT
-(x = W - 784.48 um), so its width is W - 2,192.8 um, or 147 um at
-W = 2,340 um. HASH ends 118 um west of the channel, and its bank logic is
-placed at the channel's west side. Note that the channel width follows
-the cell area through the fixed utilization. The channel closes below
-about 0.35 mm2 of standard cells.
+west side is the east edge of CTX and its east side is the west edge of
+FLT, so its width is the core width W less 2,192.8 um of IPB, CTX, FLT
+and one halo, and less the rounding of the macros to the site grid.
+The plan's W = 2,340 um would have left 147 um. The frozen core leaves
+a channel from x = 1,418.51 to 1,990.08 um, 571.57 um wide (run r11).
+Note that the channel width follows the cell area through the fixed
+utilization. The hash bank logic is placed at the channel's west side,
+beside HASH.
 
 The channel is the only path between the bands. Its crossings, derived
 from the internal interfaces of section 8, are listed in the table below.
@@ -531,43 +583,102 @@ Total                                                     416
 =============================================== ========= ======
 
 Metal2 and Metal4 run north to south at a pitch of 0.48 um, so the
-147 um channel has 306 tracks on each, 613 in all. The crossings take 68%
-of them, besides the clock, reset and scan enable trees and the two
-Metal4 power straps of the channel. This is about
-190 wires more than the design review assumed in its finding R9. The
-filter write is the widest crossing
-and is not timing-critical, so it is the first to be narrowed if the
-trial placement's global route overflows in the channel.
+channel has 1,190 tracks on each, 2,381 in all. The crossings and the
+144 wires of the pass-through bus take about 24% of them, besides the
+clock, reset and scan enable trees, the channel's own cells and the two
+Metal4 straps of each rail. The crossings are about 190 wires more than
+the design review assumed in its finding R9. The global route of run
+r11 left 24 gcell edges over the derated capacity and none over the real
+tracks, so the filter write, the widest crossing, was not narrowed.
 
 10.4 Pass-through bus
 ---------------------
 
 The bus has its first register stage at the channel's north end and its
-second at the south end. Between them it runs on TopMetal1, which is
-vertical and lies above the macros' blockage of Metal1 to Metal4. At a
-TopMetal1 pitch of 3.28 um the 144 wires need a corridor of 472 um free
-of power straps, over the channel and the macros on each side of it. The core clock root and the clock and reset pins are at
-the channel's north end.
+second at the south end. Each stage fills a block of 12 columns by 12
+rows of flip-flops at the middle of the channel (x = 1,502.7 to
+1,905.9 um in run r11), and bit k of one stage lies straight above bit k
+of the other. The 144 wires between the stages, about 1.7 mm long, run
+in the channel on Metal2 and Metal4, with repeaters in the rows between
+(design review, decision D4). The clock and reset pins are at the middle
+of the channel's north end.
+
+The plan ran the bus on TopMetal1, above the macros' blockage of Metal1
+to Metal4. TopMetal1 was not used, because the technology LEF gives it a
+track pitch of 2.28 um, below the layer's width plus spacing of 3.28 um
+(1.64 um each), so wires on neighbouring tracks always break the spacing
+rule. With the 144 wires held to TopMetal1, detailed routing diverged
+(run r02a). On tracks at 3.28 um, at best 107 of the 144 wires stayed on
+TopMetal1 (trials r10a to r10d). A layout with the channel free of cells
+over the bus's span put all 144 wires on TopMetal1 and passed the
+sign-off command's whole run, timing included (trial r10g, run r12). Its
+drop at clock-tree cells rose to 1.547% against 1.2%, so it was
+withdrawn (the record of run 10).
+
+10.5 Clock tree
+---------------
+
+The core clock enters at its pin at the channel's north end and drives
+one root buffer (sg13g2_buf_16, core_clock_root), which is fixed at the
+centre of the channel, at (1,703.52, 929.88) um in the layout of run r11.
+The tree is built below the root, so both bands are reached from one
+point. The tree builder bounds skew at 200 ps on its own estimate and
+drives at most 8 loads from each buffer. The bus clock has a tree of its
+own from its pin beside the core clock's.
+
+The measured trees are given in the table below, from the project's own
+clock-tree check of run r11 at the typical corner with extracted
+parasitics.
+
+========= =============== ========
+Clock     Insertion delay Skew
+========= =============== ========
+core_clk  1,097.7 ps      210.6 ps
+vbus_clk  610.0 ps        14.4 ps
+========= =============== ========
+
+The core skew is 10.6 ps above the builder's bound once the routed wires
+are extracted. No requirement limits it, and setup and hold pass with it
+in every mode and corner (run r11).
 
 11. Power grid
 ==============
 
 The supply taps are six TopMetal2 pins per rail, three on the north edge
-and three on the south edge, drawn as bars along the edge. The VDD and
-VSS bars along an edge run as two parallel lines at least 5 um apart,
-because the kit's rule TM2.bR asks for 5 um between TopMetal2 lines where
-one is wider than 5 um and they run side by side for over 50 um. The
-block draws no other TopMetal2, and a script of the project measures the
-spacing on the final layout.
+and three on the south edge, drawn as bars 10 um wide along the edge.
+The VDD bars lie at the die's edges and the VSS bars 16 um further in, so
+the two lines of an edge are 6 um apart, because the kit's rule TM2.bR
+asks for 5 um between TopMetal2 lines where one is wider than 5 um and
+they run side by side for over 50 um. The block draws no other
+TopMetal2. A script of the project measured 6.0 um on the final layout of
+run r11. The positions of the bars are given in the integration notes,
+section 3.2.
 
-TopMetal1 straps of both rails run north to south over the core on each
-side of the bus corridor and take the taps through TopVia2. The corridor
-keeps at least 144 TopMetal1 tracks free of straps, and no tap bar lies
-over it. Metal5 straps run east to west over the whole core and cross the
-macros' power pins on Metal4. Two Metal4 straps in the channel join its
-cell rows to the Metal5 straps, and Metal1 rails follow the cell rows.
-The IR analysis shows whether the corridor needs more Metal5, and the
-strap widths and pitches are set from it.
+The grid below the taps is given in the table below, as built in the
+layout of run r11. The pitch is that of one rail, and the straps of VDD
+and VSS alternate.
+
+========== =========== ======== ================= ==============================================
+Layer      Direction   Width    Pitch             Where
+========== =========== ======== ================= ==============================================
+TopMetal1  north-south 3.0 um   60.48 um          Die edge to die edge, west and east of the
+                                                  bus corridor (39 VDD and 40 VSS straps)
+Metal5     east-west   2.0 um   37.8 um (10 rows) Over the core, halfway between two Metal1
+                                                  rails
+Metal5     east-west   2.0 um   12.0 um           Over each macro, across its Metal4 supply pins
+Metal4     north-south 2.0 um   two a rail        In the channel, joining its rows to Metal5
+Metal1     east-west   0.44 um  every row         Cell rails
+========== =========== ======== ================= ==============================================
+
+The TopMetal1 straps take the taps through TopVia2, and no tap bar lies
+over the corridor. The corridor was kept for the bus on TopMetal1, at
+least 144 tracks of 2.28 um over the middle of the channel, and its
+straps were left out over about 400 um. The bus runs in the channel
+below it (section 10.4), but the corridor is still free of TopMetal1
+straps, so the cells under it are fed through Metal5 and the Metal4
+straps of the channel. A Metal5 strap lying over a Metal1 rail of the
+other net blocks every via stack from that rail, which is why the Metal5
+straps lie halfway between rails (record of run 5).
 
 The IR budgets are in the table below. Static drop scales with current,
 so a limit at 1.25 times the power-virus power becomes the limit divided
@@ -583,8 +694,19 @@ Clock-tree buffers   1.5% at 1.25 times  1.2%               14.4
 ==================== =================== ================== =======
 
 The power is that of the power-virus phase of the workload run
-(+test=workload), which has not run yet. The drop at clock-tree buffers is
-read by a script of the project from the sign-off voltage report.
+(+test=workload). The drop at clock-tree buffers is read by a script of
+the project from the sign-off voltage report.
+
+The measured drops are given in the table below. They were taken at the
+mean power of the whole workload run (73.3 mW at the typical corner,
+run r11), because the power-virus window of that run is not measured yet.
+
+==================== ======== ======== ========
+Where                VDD      VSS      Run
+==================== ======== ======== ========
+Each rail            0.549%   0.573%   r11
+Clock-tree buffers   0.549%   0.545%   r11
+==================== ======== ======== ========
 
 12. Size and timing budgets
 ===========================
@@ -592,10 +714,10 @@ read by a script of the project from the sign-off voltage report.
 12.1 Instances
 --------------
 
-The placed instance budget at K = 8 is given in the table below. The fixed
-overhead holds the fanout-8 trees of the clock, scan enable and resets,
-the port buffers, the macro tie cells and the hold delay cells at the
-macro inputs. Every figure is an estimate until the first synthesis.
+The plan's first estimate of the placed instances at K = 8 is given in
+the table below. The fixed overhead holds the fanout-8 trees of the
+clock, scan enable and resets, the port buffers, the macro tie cells and
+the hold delay cells at the macro inputs.
 
 ===================================== ==========
 Unit                                  Instances
@@ -613,6 +735,27 @@ Pass-through bus with repeaters       1,000
 Fixed overhead                        4,400
 Total                                 31,000
 ===================================== ==========
+
+The first estimate was low. At K = 4 the first synthesis gave 46,896
+cells (run r01), because the section assembler, the ring writer and the
+PES parser hold their queues and tables in flip-flops. The planned size
+is now 48,600 synthesized cells, which is the specification's cell
+limit. It was set from the synthesis of the frozen RTL and is not an
+independent estimate. The sign-off size check passes up to 1.5 times the
+limit. The measured sizes are given in the table below.
+
+============================================== ========= ========
+Figure                                         Cells     Run
+============================================== ========= ========
+Synthesized cells, the specification's limit   48,600    planned
+Synthesized cells                              48,598    r11
+Synthesized logic cells                        46,245    r11
+Placed instances, without macros and fill      64,713    r11
+Added by the layout                            16,115    r11
+============================================== ========= ========
+
+The layout adds 16,115 instances, against the 4,400 of the fixed
+overhead. Their breakdown by kind is open.
 
 12.2 Throughput and buffer sizes
 --------------------------------
@@ -696,7 +839,8 @@ Filter comparator reduction 8.08     Fanout to K comparators 0.8, compare and   
                                      64-bit reduction 1.5
 axi_wready into the slice   3.88     Fanout to about 75 enables 1.2                2.5
 AXI outputs                 3.68     Clock to output and wire to the east edge 0.8 2.8
-Bus between its stages      7.28     1.5 mm of TopMetal1 1.0                       6
+Bus between its stages      7.28     1.7 mm of Metal2 and Metal4 with repeaters    6
+                                     0.9
 =========================== ======== ============================================= ========
 
 13. Open points
@@ -719,16 +863,23 @@ derived, and stay open until the run named beside them.
      - Mutant run of the testbench (planned)
    * - The channel crossings come to about 416 wires, against the 230
        that the design review assumed in its finding R9
-     - They take 68% of the channel's tracks
-     - Global route of the trial placement (planned)
+     - They take 68% of the tracks of the plan's 147 um channel
+     - Closed by the global route of run r11, which left 24 gcell edges
+       over the derated capacity and none over the real tracks in a
+       channel of 571.57 um
    * - The BIST limit of 12,000 cycles includes the AXI drain
      - It holds only while the interconnect answers within about 1,500
        cycles
-     - +test=bist (planned)
+     - Open as a condition on the interconnect. +test=bist takes 10,260
+       cycles from bist_start to bist_done on the RTL, and the own check
+       of run r11 10,250 on the final netlist, both with no burst
+       outstanding
    * - The sign-off size setting is 62,000 cells, twice the planned
        31,000
      - The size check passes up to 93,000 synthesized cells
-     - The specification's sign-off limits
+     - Closed by the specification's cell limit of 48,600, the planned
+       size of the frozen RTL (48,598 cells in run r11). The size check
+       now passes up to 72,900
 
-No figure in this specification has been measured yet. Figures marked as
-estimates are replaced by the runs that measure them.
+Figures marked as estimates are the plan's. Measured figures name the
+run that made them.
