@@ -16,10 +16,13 @@ third recomputed the budgets. Each finding has a failing case that was
 worked through the plan, and its fix stands in the specification or the
 interface specification.
 
-The testbench runs are named by their plusarg (+test=NAME). Every run
-passed on the RTL in the sign-off bench check at commit 4bd022e. Layout
-figures come from run r03a (the runs table), unless another run is
-named.
+The testbench runs are named by their plusarg (+test=NAME). The status
+of each finding in the first table is that of run r11 at commit 6530951,
+whose whole sign-off ran all 11 testbench runs on the RTL and on the
+synthesized and final netlists, and every run passed. Layout figures come
+from run r11 unless another run is named. The sign-off simulator is
+two-state, and in four-state simulation the reset run still fires
+assertions in the first cycles after power-up, which is open.
 
 The findings are listed in the table below. R marks a serious finding and
 M a minor one.
@@ -70,8 +73,8 @@ M a minor one.
      - serious
      - C1 and C3 cross the channel in one cycle and are binding paths
        (the specification, sections 3.2 and 12.4).
-     - Sign-off timing of r03a: no setup failure at the slow corner
-       (worst +0.685 ns)
+     - Closed by the sign-off timing of run r11: no setup failure at the
+       slow corner (worst core_clk slack +0.806 ns)
    * - R5
      - A power virus of 12-byte sections needs 15 sections a packet, 120
        cycles at K = 8, so the packet rate reads 120 cycles against 47
@@ -80,8 +83,9 @@ M a minor one.
      - The virus uses sections of at least 128/K bytes. The packet rate
        is measured while a packet-mode backlog drains, and the section
        rate has its own goal (the specification, section 12.2).
-     - +test=workload: packet_cycles 47.0 meets its goal; section_cycles
-       16.01 at K = 4 misses 64 by 0.04 (open)
+     - Closed by run r11: +test=workload gives packet_cycles 47.0 and
+       section_cycles 15.96 at K = 4 (63.84 against 64) since the header
+       queue of point P5, and the sign-off goals check passes both
    * - R6
      - A core reset falls after 6 of 16 beats of a burst. The
        interconnect takes the next burst's beats as the rest of the old
@@ -100,8 +104,8 @@ M a minor one.
      - BIST quiesces the block, holds it in reset with MEN low, changes
        BIST_EN between idle cycles and ends in the initialization pass
        (the specification, section 9.3).
-     - +test=bist in mid-burst: passes on the RTL. The project's BIST
-       simulation passes on the final netlist of r03a
+     - +test=bist in mid-burst: passes in run r11. The project's BIST
+       check passes on the final netlist of run r11 (10,250 cycles)
    * - R8
      - A PCR stamped after the packet buffer waits up to 708 cycles for
        the rest of its packet and 329 for the reader, so its stamp varies
@@ -118,9 +122,10 @@ M a minor one.
      - The bus runs on TopMetal1 and each band has its own BIST engine
        (the specification, section 10). The remaining count is re-derived in
        section 3, point P2.
-     - Global route of r03a: 11 gcell edges over the derated capacity,
-       none over the real tracks. The bus runs in the channel on Metal2
-       and Metal4 (decision D4)
+     - Closed by the global route of run r11: 24 gcell edges over the
+       derated capacity and none over the real tracks, in a channel of
+       571.57 um. The bus runs in the channel on Metal2 and Metal4, not on
+       TopMetal1 (decision D4)
    * - R10
      - The instance budget had no row for the clock, scan enable and
        reset trees, port buffers, tie cells and hold cells, about 2,400 to
@@ -128,7 +133,10 @@ M a minor one.
      - serious
      - A fixed overhead row of 4,400 instances. K is still set after the
        first synthesis within 4 to 16 (the specification, section 12.1).
-     - Run r01: 46,896 synthesized cells at K = 4, against 31,000 (open)
+     - Open. Run r11 has 48,598 synthesized cells against the
+       specification's planned 48,600, and 64,713 placed instances. The
+       layout adds 16,115 instances against the 4,400 of the overhead
+       row, and their breakdown is not made yet
    * - M1
      - A filter write at sweep index 17 hides filter 17 from every busy
        comparator, so a section matching only filter 17 is lost.
@@ -174,16 +182,16 @@ M a minor one.
      - The specification, section 5, gives the whole range of the kit's
        slow table. The two-port 512x32 takes 6.45 to 6.86 ns, 7.21 ns
        with the 5% derate.
-     - Sign-off timing of r02c: the worst core path is a macro read
-       (u_axb1 B_DOUT to its capture flop), +0.780 ns
+     - Sign-off timing of run r11: the worst core_clk setup path is a
+       macro read (u_sec0 to its capture flip-flop), +0.806 ns
    * - M7
      - The channel cannot be next to both CTX and HASH, whose east edges
        differ by 138 um.
      - minor
      - The hash bank logic is placed at the channel's west side, with
        HASH as close as the rows allow (the specification, section 10.3).
-     - The layout picture (doc/layout.png): HASH0 and HASH1 end at the
-       channel's west side
+     - The layout of run r11: HASH0 and HASH1 end at x = 1,418.40 um,
+       0.11 um from the channel's west side
 
 2. Second reading
 =================
