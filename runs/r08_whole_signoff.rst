@@ -45,3 +45,15 @@ While the run went on, two commits changed only the bench's start values
 and the RTL assertions' disable condition (554b5ec, a5f9b25). They leave
 the synthesized netlist and the DEF bit for bit the same, and run r09 is
 the whole sign-off on them.
+
+Congestion
+==========
+
+The congestion map below is the heat map of this layout's global route,
+drawn by ``make congestion`` from the global-route stage's DEF. It peaks
+in the band between the macro rows. The global route left 24 gcell edges
+over the derated capacity and none over the real tracks. Runs r09 and r11
+sign off the same layout.
+
+.. image:: ../doc/congestion.png
+   :width: 600
