@@ -17,9 +17,9 @@ TopMetal1 and uses TopMetal2 only for its supply taps.
 
 The figures in these notes come from the layout of runs r09 and r11,
 which share one synthesized netlist and one DEF. Each figure names the
-run that measured it. What the block does at its ports
-is given in the interface specification, and its port budgets are in the
-specification, section 7.
+run that measured it. What the block does at its ports is given in the
+interface specification, and its port budgets are in the specification,
+section 7.
 
 2. Outline
 ==========
@@ -77,16 +77,16 @@ on Metal2, and bist_start and bist_fail are on Metal4.
 Every pin is 0.20 um wide and reaches 0.72 um into the die from its edge.
 Pins on one layer are at least two routing tracks apart, 0.96 um on
 Metal2 and Metal4 and 0.84 um on Metal3. A Metal2 and a Metal4 pin can
-share one x position. The clock and reset pins lie at the middle of the
-channel's north end, within 10 um of the core clock root's x position.
+share one x position. The clock and reset pins lie within 10 um of the
+middle of the channel's north end (x = 1704.30 um), above the core clock
+root at the channel's centre.
 
 3.2 Supply taps
 ---------------
 
 Each rail enters the block at six TopMetal2 bars, which are the block's
-supply pins VDD and VSS. The bars are 10 um wide and lie
-along the north and south edges, as listed in the table below (layout of
-run r11).
+supply pins VDD and VSS. The bars are 10 um wide and lie along the north
+and south edges, as listed in the table below (layout of run r11).
 
 ===== ====== ======================== ==================== ===========
 Rail  Edge   x (um)                   y (um)               Length (um)
@@ -165,7 +165,7 @@ vbus_clk  7.5 ns (133 MHz),        both bus stages, the bus 610.0 ps    14.4 ps
                                    scan chain 15
 ========= ======================== ======================== =========== ========
 
-The two clocks share no signal. In scan shift both clock ports run at
+The two functional clocks share no signal. In scan shift both clock ports run at
 40 ns (25 MHz). The core clock enters at the channel's north end and
 drives a root buffer at the centre of the channel, from which the tree
 feeds both logic bands.
@@ -190,15 +190,15 @@ vbus_rst_n  Asynchronous assertion,       Both bus stages               2 vbus_c
 =========== ============================= ============================= ===================
 
 axi_rst_n must be asserted at power-up and with the reset of the AXI
-interconnect, with core_clk running, so that its synchronizer is cleared
-before the release is sampled. vbus_rst_n needs vbus_clk running in the
-same way. The two domains are independent, and either works while the
-other is in reset.
+interconnect. The minimum lengths count cycles of a running clock,
+because core_rst_n is sampled and the releases of axi_rst_n and
+vbus_rst_n pass their synchronizers only on clock edges. The two domains
+are independent, and either works while the other is in reset.
 
-core_rst_n is the reset for use in operation. The core enters reset in
-the third core_clk cycle after the pin falls. The AXI master first
-finishes its bursts (section 7), and the core leaves reset in the third
-cycle after the pin rises, once the drain has ended. Every unit with
+core_rst_n is the reset for use in operation. The core units enter reset
+in the third core_clk cycle after the pin falls, while the AXI master
+finishes its bursts (section 7). The core leaves reset in the third cycle
+after the pin rises, once the drain has ended. Every unit with
 memories then runs its initialization pass, which takes at most 300
 core_clk cycles. Stream bytes are discarded until it ends, and every
 stream port then starts unlocked.
@@ -250,13 +250,14 @@ axi_bready                   high from the first core_clk edge after the
                              hard reset's synchronized release
 ============================ ===============================================
 
-A core reset (core_rst_n low, or a BIST start) drains the master before
-the core enters reset. From the drain request on, the master issues no
-new address. It finishes every burst whose address was issued, sending
+A core reset (core_rst_n low, or a BIST start) raises a drain request
+one cycle before the core units enter reset. From then on the master
+ignores their requests and issues no new address. It finishes every burst whose address was issued, sending
 the remaining beats with zero strobes and holding each VALID until its
 handshake, and it takes every outstanding write response. No write
-pointer is published for data that the reset abandons. The drain time
-therefore depends on how fast the interconnect answers.
+pointer is published for data that the reset abandons. The core stays in
+reset until the drain has ended, so the reset time depends on how fast
+the interconnect answers.
 
 The hard reset (axi_rst_n low) does not drain. axi_awvalid and
 axi_wvalid go low at once, and the interconnect must be reset with it.
