@@ -245,27 +245,31 @@ module axi_write_master (
 
   assign check_expected = check_length[check_head];
 
-  a_aw_held : assert property (@(posedge clk) disable iff (hard_rst_n !== 1'b1)
+  // A reset synchronizer that starts unknown can release hard_rst_n before
+  // axi_rst_n was ever asserted, and the master's registers are then still
+  // unknown. outstanding is cleared only by the hard reset, so the assertions
+  // wait until it is known.
+  a_aw_held : assert property (@(posedge clk) disable iff (hard_rst_n !== 1'b1 || $isunknown(outstanding))
     !$past(axi_awvalid && !axi_awready)
     || (axi_awvalid && axi_awaddr == $past(axi_awaddr) && axi_awlen == $past(axi_awlen)));
 
-  a_w_held : assert property (@(posedge clk) disable iff (hard_rst_n !== 1'b1)
+  a_w_held : assert property (@(posedge clk) disable iff (hard_rst_n !== 1'b1 || $isunknown(outstanding))
     !$past(axi_wvalid && !axi_wready)
     || (axi_wvalid && axi_wdata == $past(axi_wdata) && axi_wstrb == $past(axi_wstrb) && axi_wlast == $past(axi_wlast)));
 
-  a_w_last : assert property (@(posedge clk) disable iff (hard_rst_n !== 1'b1)
+  a_w_last : assert property (@(posedge clk) disable iff (hard_rst_n !== 1'b1 || $isunknown(outstanding))
     !(axi_wvalid && axi_wready) || (axi_wlast == (check_beat == check_expected)));
 
-  a_outstanding : assert property (@(posedge clk) disable iff (hard_rst_n !== 1'b1)
+  a_outstanding : assert property (@(posedge clk) disable iff (hard_rst_n !== 1'b1 || $isunknown(outstanding))
     outstanding <= 3'(OUTSTANDING));
 
-  a_boundary : assert property (@(posedge clk) disable iff (hard_rst_n !== 1'b1)
+  a_boundary : assert property (@(posedge clk) disable iff (hard_rst_n !== 1'b1 || $isunknown(outstanding))
     !(aw_load) || (({1'b0, request_address[6:3]} + {1'b0, request_length}) <= 5'd15));
 
-  a_response_id : assert property (@(posedge clk) disable iff (hard_rst_n !== 1'b1)
+  a_response_id : assert property (@(posedge clk) disable iff (hard_rst_n !== 1'b1 || $isunknown(outstanding))
     !(axi_bvalid) || (axi_bid == 4'd0));
 
-  a_drain_quiet : assert property (@(posedge clk) disable iff (hard_rst_n !== 1'b1)
+  a_drain_quiet : assert property (@(posedge clk) disable iff (hard_rst_n !== 1'b1 || $isunknown(outstanding))
     !(drain_request) || (!aw_load && !data_ready));
 
 endmodule

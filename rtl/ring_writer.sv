@@ -985,7 +985,9 @@ module ring_writer
   a_buffer_apart : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(axb0_a_enable && axb0_b_enable) || (axb0_a_address != axb0_b_address));
 
+  // The reset is unknown until the first hard reset, so the property is
+  // judged only while it is known low.
   a_memories_quiet : assert property (@(posedge clk)
-    !(!rst_n) || (!ctx1_a_enable && !ctx1_b_enable && !axb0_a_enable && !axb0_b_enable));
+    !(rst_n === 1'b0) || (!ctx1_a_enable && !ctx1_b_enable && !axb0_a_enable && !axb0_b_enable));
 
 endmodule
