@@ -112,9 +112,12 @@ reason = "bus reset, asserted asynchronously and released through a two-stage re
 # The supply enters at the six TopMetal2 taps of each rail, which are the
 # block's supply pins. Each tap is fed at the middle of its bar (um, from the
 # layout): VDD on the bars at the die's north and south edges, VSS on the bars
-# 16 um further in.
+# 16 um further in. The activity is that of the power-virus window of the
+# workload run, whose bounds the run prints as figures.
 [power]
-mode = "func"
+mode    = "func"
+from_ns = "virus_start_ns"
+to_ns   = "virus_end_ns"
 sources.VDD = [["TopMetal2",  470.970, 1858.54], ["TopMetal2", 1291.438, 1858.54], ["TopMetal2", 2313.990, 1858.54],
                ["TopMetal2",  470.970,    5.00], ["TopMetal2", 1291.438,    5.00], ["TopMetal2", 2313.990,    5.00]]
 sources.VSS = [["TopMetal2",  470.970, 1842.54], ["TopMetal2", 1291.438, 1842.54], ["TopMetal2", 2313.990, 1842.54],
