@@ -348,7 +348,10 @@ by a run.
        Its select logic leaves surviving mutants unless a check shows it
        unreachable (the specification, section 13).
      - Mutant run r04: the forward holds no drawn survivor; 25 of 30
-       mutants over all modules were caught
+       mutants over all modules were caught. The assertion a_no_forward
+       of the packet ID lookup holds in every testbench run, and
+       +test=workload drives a context write just ahead of a header of
+       its index.
    * - P2
      - The channel crossings derived from the internal interfaces come to
        about 416 wires, not 230. They take 68% of the 613 tracks of

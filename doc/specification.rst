@@ -116,7 +116,16 @@ index, because the two-port macros have no collision handling. A read and
 a write of one address in one cycle are never left to the memory.
 
 Packet headers are at least 47 cycles apart, so two headers are never in
-the loop at once. The forward is kept because the requirements ask for it,
+the loop at once. A table command writes CTX0 only while the loop holds
+no packet, and the reader starts the next packet only after the command
+has taken effect, so a header reaches C3 at the earliest 12 cycles after
+a context write of its index. The forward therefore never fires (the
+design review, point P1). The assertion a_no_forward of the packet ID
+lookup fails when a header at C5, a command packet's included, takes a
+forwarded word. It holds in every run of the testbench, and the workload
+run (+test=workload) drives the closest case, a context write that ends
+its command packet while a header of the same index waits in the input
+packet buffer. The forward is kept because the requirements ask for it,
 and section 13 lists what follows for its test.
 
 CTX0 holds the demultiplexing state of each index and is written only at
@@ -713,10 +722,14 @@ derived, and stay open until the run named beside them.
      - Consequence
      - Closed by
    * - The C5 forward can fire only with two headers in the loop, which
-       the 47-cycle spacing of headers excludes
+       the 47-cycle spacing of headers excludes, or with a CTX0 write of
+       a header's index while it is at C3 to C5, which the command hold
+       excludes
      - Its select logic is unreachable, so its mutants survive unless a
        check shows it unreachable
-     - Mutant run of the testbench (planned)
+     - The assertion a_no_forward holds in every testbench run, which
+       shows that no run reaches the forward but proves nothing beyond
+       them. Mutant run of the testbench (planned)
    * - The channel crossings come to about 416 wires, against the 230
        that the design review assumed in its finding R9
      - They take 68% of the channel's tracks

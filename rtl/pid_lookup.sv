@@ -574,4 +574,10 @@ module pid_lookup
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(stage_first[3] && (state == S_CHECK)));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(stage_first[5] && context_command));
 
+  // Headers are at least 47 cycles apart and table commands write CTX0 only
+  // into an empty loop, so no header at C5 takes a forwarded word, a command
+  // packet's included.
+  a_no_forward : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(stage_first[5] && (from_newest5 || from_older5 || from_oldest5)));
+
 endmodule
