@@ -126,3 +126,58 @@ EQ_LIBS := $(subst $(empty) $(empty),$(comma) ,$(strip $(SLOW_LIBS)))
 # ------------------------------------------------------------------------------
 
 GATE_SIM = poppy sim +define+FUNCTIONAL -nospecify --threads 4 --seed 1
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+VIEWS        := $(BUILD)/views
+FINAL_ODB    := $(RESULTS:$(CURDIR)/%=%)/6_final.odb
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_MODES   := func scan_shift
+SDC_CORNER   := slow_1p08V_125C
+VIEW_FILES   := $(VIEWS)/tsd.lef $(VIEWS)/tsd.gds $(VIEWS)/tsd.v \
+                $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/tsd_$(corner).lib $(VIEWS)/tsd_$(corner).spef) \
+                $(foreach mode,$(VIEW_MODES),$(VIEWS)/tsd_$(mode).sdc)
+
+# $(call corner_libs,CORNER): cell and SRAM Liberty of a corner; the SRAMs'
+# fast view is characterized at -55 C.
+corner_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib \
+              $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_$(subst m40C,m55C,$(1)).lib)
+
+# Capacitance scale of each corner's parasitics (maximum RC slow, minimum fast)
+cap_scale = $(if $(findstring slow,$(1)),1.12,$(if $(findstring fast,$(1)),0.88,1))
+
+# In a subshell, $(call background,COMMAND) starts a command and keeps its
+# process ID, and $(await) fails if any of them failed.
+background = { $(1); } & pids="$$pids $$!";
+await      = status=0; for pid in $$pids; do wait $$pid || status=1; done; test $$status = 0
+
+VIEW_CORNER = STAGE_ODB=$(FINAL_ODB) VIEWS_CORNER=$(1) VIEWS_LIB_FILES="$(call corner_libs,$(1))" \
+              VIEWS_SDC=$(VIEWS)/tsd_func_model.sdc VIEWS_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules \
+              VIEWS_CAP_SCALE=$(call cap_scale,$(1)) VIEWS_DIR=$(VIEWS) \
+              $(LAYPNR) -threads 1 -exit flow/views.tcl > $(VIEWS)/logs/$(1).log 2>&1
+VIEW_MODE   = STAGE_ODB=$(FINAL_ODB) VIEWS_MODE=$(1) VIEWS_CORNER=$(SDC_CORNER) \
+              VIEWS_LIB_FILES="$(call corner_libs,$(SDC_CORNER))" VIEWS_SDC=constraints/tsd_$(1).sdc VIEWS_DIR=$(VIEWS) \
+              $(LAYPNR) -threads 2 -exit flow/views_sdc.tcl > $(VIEWS)/logs/$(1).log 2>&1
+VIEW_ABSTRACT = STAGE_ODB=$(FINAL_ODB) ABSTRACT_LEF=$(VIEWS)/logs/tsd_raw.lef \
+                $(LAYPNR) -threads 1 -exit flow/abstract.tcl > $(VIEWS)/logs/abstract.log 2>&1 && \
+                $(PYTHON) flow/abstract_lef.py $(VIEWS)/logs/tsd_raw.lef $(FINAL_DEF) $(VIEWS)/tsd.lef
+
+# The views are written from the final database as it stands, and no layout
+# stage is a prerequisite: those stages' sums hold the checkout's absolute
+# paths, so in another checkout a copied build would be laid out again. The
+# boundary models are timed from a copy of the func SDC whose driving cell
+# leaves out the clock ports.
+views:
+	$(call stage,views,$(FINAL_ODB) $(FINAL_DEF) $(FINAL_NET) $(FINAL_GDS) $(SDC) \
+	        flow/views.tcl flow/views_sdc.tcl flow/abstract.tcl flow/abstract_lef.py,$(VIEW_FILES), \
+	    rm -rf $(VIEWS) && mkdir -p $(VIEWS)/logs && \
+	    cp $(FINAL_GDS) $(FINAL_NET) $(VIEWS)/ && \
+	    sed -e 's/^\(set_driving_cell .*\)\[all_inputs\]/\1[all_inputs -no_clocks]/' constraints/tsd_func.sdc \
+	        > $(VIEWS)/tsd_func_model.sdc && \
+	    grep -q '^set_driving_cell .*\[all_inputs -no_clocks\]' $(VIEWS)/tsd_func_model.sdc && \
+	    ( $(foreach corner,$(VIEW_CORNERS),$(call background,$(call VIEW_CORNER,$(corner)))) \
+	      $(call background,$(VIEW_ABSTRACT)) $(await) ) && \
+	    ( $(foreach mode,$(VIEW_MODES),$(call background,$(call VIEW_MODE,$(mode)))) $(await) ) && \
+	    grep -H 'worst slack' $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/logs/$(corner).log))
