@@ -28,7 +28,7 @@ ROUTE_SCRIPTS := flow/route_pre.tcl flow/route_eco.tcl
 
 export FLOW_HOME PDK_ROOT PLATFORM_DIR
 
-.PHONY: all ci-flow synth floorplan place check-place equivalence early check-floorplan check-floorplan-test \
+.PHONY: all ci-flow synth floorplan place check-place equivalence early check-floorplan check-floorplan-test views \
         cts global-route route finish picture congestion doc-pictures
 all: ci-flow equivalence check-floorplan
 
@@ -145,7 +145,7 @@ OWN_TESTS  := $(subst check-,test-,$(OWN_CHECKS))
 # figures runs/signoff.csv keeps.
 SIGNOFF_ARGS ?=
 
-signoff:
+signoff: views
 	status=0; signoff run signoff/tsd.toml $(SIGNOFF_ARGS) || status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
@@ -312,3 +312,4 @@ test-ir-clock:
 	    echo "test-ir-clock: the check passed a clock gate 20 mV below VDD"; exit 1; fi
 	@grep -q '^FAIL: VDD: 20.00 mV' $(OWN)/cases/hot/ir_clock.log
 	@echo "test-ir-clock: the check caught the hot clock gate"
+

@@ -106,6 +106,20 @@ modes  = ["func"]
 reason = "bus reset, asserted asynchronously and released through a two-stage reset synchronizer on vbus_clk"
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# The abstract and the boundary timing models that make views writes from the
+# final layout, committed for the chip level
+[[rebuilt]]
+committed = "views/tsd.lef"
+built     = "$build/views/tsd.lef"
+
+[[rebuilt]]
+committed = "views/tsd_*.lib"
+built     = "$build/views/tsd_*.lib"
+
+# ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
 
