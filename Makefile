@@ -136,7 +136,8 @@ SRAM_MODELS  := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_
 CELL_MODELS  := $(OWN)/models/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
 STUCK_MACRO  := RM_IHPSG13_1P_64x64_c2_bm_bist
 
-OWN_CHECKS := check-scan-shift check-reset-x check-bist check-utilization check-clock-tree check-tm2 check-ir-clock
+OWN_CHECKS := check-scan-shift check-reset-x check-bist check-utilization check-clock-tree check-tm2 check-ir-clock \
+              check-boundary-model
 OWN_TESTS  := $(subst check-,test-,$(OWN_CHECKS))
 
 .PHONY: signoff own-checks own-tests own-models $(OWN_CHECKS) $(OWN_TESTS)
@@ -313,3 +314,41 @@ test-ir-clock:
 	@grep -q '^FAIL: VDD: 20.00 mV' $(OWN)/cases/hot/ir_clock.log
 	@echo "test-ir-clock: the check caught the hot clock gate"
 
+# ------------------------------------------------------------------------------
+# Boundary timing model against the flat block
+# ------------------------------------------------------------------------------
+
+# The block's own port budgets time the final netlist with its SPEF, and a
+# wrapper that holds the block as its Liberty model, at the slow and fast
+# corners. BOUNDARY_MODELS is the folder of the models under test.
+BOUNDARY_MODELS  ?= $(VIEWS)
+BOUNDARY_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+
+BOUNDARY_FLAT  = BOUNDARY_ROLE=flat CORNER=$(1) LIB_FILES="$(call corner_libs,$(1))" NETLIST=$(FINAL_NET) \
+                 SPEF_FILE=$(VIEWS)/tsd_$(1).spef SDC_FILE=$(VIEWS)/tsd_func_model.sdc OUT_DIR=$(OWN)/boundary \
+                 sta -no_init -threads 2 -exit scripts/boundary_model.tcl > $(OWN)/boundary/flat_$(1).log 2>&1
+BOUNDARY_MODEL = BOUNDARY_ROLE=model CORNER=$(1) LIB_FILES="$(call corner_libs,$(1))" NETLIST=$(FINAL_NET) \
+                 MODEL_LIB=$(BOUNDARY_MODELS)/tsd_$(1).lib OUT_DIR=$(OWN)/boundary \
+                 sta -no_init -threads 1 -exit scripts/boundary_model.tcl > $(OWN)/boundary/model_$(1).log 2>&1
+
+check-boundary-model:
+	@rm -rf $(OWN)/boundary && mkdir -p $(OWN)/boundary
+	( $(foreach corner,$(BOUNDARY_CORNERS),$(call background,$(call BOUNDARY_FLAT,$(corner)) && $(call BOUNDARY_MODEL,$(corner)))) \
+	  $(await) ) || true
+	$(PYTHON) scripts/boundary_model.py $(OWN)/boundary $(BOUNDARY_CORNERS) > $(OWN)/boundary_model.log 2>&1 || true
+	@cat $(OWN)/boundary_model.log
+	@grep -q '^boundary_model: PASS' $(OWN)/boundary_model.log
+
+# The bad copy of the slow model asks 0.5 ns more setup of ts_data[5].
+test-boundary-model:
+	@mkdir -p $(OWN)/cases/models
+	cp $(VIEWS)/tsd_fast_1p32V_m40C.lib $(OWN)/cases/models/
+	$(PYTHON) tests/cases/liberty_arc_shift.py $(VIEWS)/tsd_slow_1p08V_125C.lib $(OWN)/cases/models/tsd_slow_1p08V_125C.lib \
+	    --pin 'ts_data[5]' --timing-type setup_rising --add 0.5
+	@if $(MAKE) --no-print-directory check-boundary-model BOUNDARY_MODELS=$(OWN)/cases/models OWN=$(OWN)/cases \
+	        > $(OWN)/cases/boundary_model.log 2>&1; then \
+	    echo "test-boundary-model: the check passed a model that asks 0.5 ns more setup of ts_data[5]"; exit 1; fi
+	@grep '^FAIL' $(OWN)/cases/boundary_model.log
+	@test "$$(grep -c '^FAIL' $(OWN)/cases/boundary_model.log)" = 1 && \
+	    grep -q '^FAIL: slow_1p08V_125C setup ts_data\[5\]: model .* -\(49\|50\)[0-9]\.[0-9] ps$$' $(OWN)/cases/boundary_model.log
+	@echo "test-boundary-model: the check caught the shifted setup arc of ts_data[5]"
