@@ -17,7 +17,6 @@ UTILIZATION_ABOVE = 0.03
 ASPECT_TOLERANCE = 0.01
 TAP_EDGE_DEPTH_UM = 30.0
 TAP_SPACING_UM = 5.0
-TOP1_PITCH_UM = 2.28
 
 ROWS = [
     ("north", "N",  ["u_ipb0", "u_ctx0", "channel", "u_axb0"]),
@@ -44,7 +43,6 @@ SETTINGS = {
     "MAX_ROUTING_LAYER": lambda value: value == "TopMetal1",
     "SCAN_CHAINS": lambda value: int(value) == 16,
     "SCAN_VBUS_CHAIN": lambda value: int(value) == 15,
-    "BUS_CORRIDOR_TRACKS": lambda value: int(value) >= 144,
 }
 
 failures = []
@@ -382,7 +380,7 @@ def check_pins(design, places):
             fail(f"pin {name} lies outside the {stretch} ({um(along, design):.2f} um)")
 
 
-def check_layers(design, places):
+def check_layers(design):
     die = design["die"]
     depth = TAP_EDGE_DEPTH_UM * design["dbu"]
     for name, net in design["nets"].items():
@@ -417,25 +415,6 @@ def check_layers(design, places):
                 wide = max(power[3] - power[1], ground[3] - ground[1]) > spacing
                 if overlap > 50 * design["dbu"] and wide and gap < spacing:
                     fail(f"VDD and VSS taps on the {edge} edge are {um(gap, design):.2f} um apart")
-
-    if places is None:
-        return
-    west, east = places["channel"]
-    middle = (west + east) // 2
-    straps = sorted((box[0], box[2]) for net, layer, box in design["special"] if layer == "TopMetal1")
-    left, right = die[0], die[2]
-    for low, high in straps:
-        if high <= middle:
-            left = max(left, high)
-        elif low >= middle:
-            right = min(right, low)
-        else:
-            left = right = middle
-    pitch = round(TOP1_PITCH_UM * design["dbu"])
-    tracks = max(0, (right - left) // pitch - 1)
-    print(f"TopMetal1 corridor {um(left, design):.2f} to {um(right, design):.2f} um, {tracks} free tracks")
-    if tracks < int(read_settings_cache.get("BUS_CORRIDOR_TRACKS", 144)):
-        fail(f"TopMetal1 corridor over the channel has {tracks} free tracks")
 
 
 def clock_root(design, members_of, driver_of, net):
@@ -515,9 +494,6 @@ def check_scan(design, settings):
         fail(f"{len(plain)} flip-flops are not scan flip-flops, such as {plain[0]}")
 
 
-read_settings_cache = {}
-
-
 def main():
     parser = argparse.ArgumentParser(description="Checks a placed DEF and the flow settings against the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_path", required=True)
@@ -527,14 +503,13 @@ def main():
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.config)
-    read_settings_cache.update(settings)
     design = load(arguments.def_path, arguments.lef)
 
     check_settings(settings, arguments.fastroute)
     core = check_outline(design, settings)
     places = check_macros(design, settings, core)
     check_pins(design, places)
-    check_layers(design, places)
+    check_layers(design)
     check_scan(design, settings)
 
     if failures:

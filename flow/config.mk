@@ -62,7 +62,6 @@ export FASTROUTE_TCL          = $(TSD_ROOT)/flow/fastroute.tcl
 
 export PDN_TCL                = $(TSD_ROOT)/flow/pdn.tcl
 export POST_PDN_TCL           = $(TSD_ROOT)/flow/pdn_post.tcl
-export BUS_CORRIDOR_TRACKS    = 144
 
 # ------------------------------------------------------------------------------
 # Placement
@@ -113,8 +112,9 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # Repair
 # ------------------------------------------------------------------------------
 
-# Hold into the SRAM inputs reads about 0.07 ns better here than at sign-off
-# (run 2: 0.1 ns kept in the flow, 0.029 ns left at the fast corner).
+# Hold reads about 0.07 ns better here than at sign-off (run 2: 0.1 ns kept
+# in the flow, 0.029 ns left at the fast corner). The SRAM inputs, which read
+# worse still, get more in flow/cts_post.tcl.
 export HOLD_SLACK_MARGIN      = 0.1
 export OR_SEED                = 1
 

@@ -1,5 +1,5 @@
 # ==============================================================================
-# pdn.tcl : power grid with TopMetal2 supply taps and a bus corridor
+# pdn.tcl : power grid with TopMetal2 supply taps
 # ==============================================================================
 
 set block [ord::get_db_block]
@@ -25,12 +25,11 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ------------------------------------------------------------------------------
-# Channel and bus corridor
+# Channel
 # ------------------------------------------------------------------------------
 
 # The channel is the stretch of x that no macro covers, away from the core's
-# edges. The TopMetal1 straps leave at least BUS_CORRIDOR_TRACKS tracks free
-# above it for the pass-through bus.
+# edges.
 set columns {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -48,20 +47,6 @@ foreach column [lsort -integer -index 0 $columns] {
 }
 if {![llength $channel]} { utl::error FLW 30 "No macro-free channel found." }
 lassign [lmap value $channel { um $value }] channel_west channel_east
-set channel_middle [expr {($channel_west + $channel_east) / 2}]
-
-set top1_pitch    [expr {[[$tech findLayer TopMetal1] getPitch] / double($dbu)}]
-set strap_width   3.0
-set strap_pitch   60.48
-set corridor_half [expr {($::env(BUS_CORRIDOR_TRACKS) + 1) * $top1_pitch / 2 + $strap_width}]
-set corridor_west [expr {$channel_middle - $corridor_half}]
-set corridor_east [expr {$channel_middle + $corridor_half}]
-
-# pdngen fills gaps between macros with straps of its own. A blockage on
-# TopMetal1 over the corridor keeps them out, and pdn_post.tcl lifts it again.
-set top1 [$tech findLayer TopMetal1]
-odb::dbObstruction_create $block $top1 \
-    [expr {round($corridor_west * $dbu)}] [$die yMin] [expr {round($corridor_east * $dbu)}] [$die yMax]
 
 # ------------------------------------------------------------------------------
 # Supply taps
@@ -69,8 +54,7 @@ odb::dbObstruction_create $block $top1 \
 
 # Three VDD and three VSS bars on TopMetal2 along each of the north and south
 # edges, in two lines 6 um apart (TM2.bR asks 5 um beside wide lines). VDD runs
-# at the die edge. No bar lies over the corridor, which has no TopMetal1 to
-# land on.
+# at the die edge.
 set bar_width   10.0
 set bar_space   6.0
 set bar_length  [expr {[um [$core dx]] / 4}]
@@ -81,13 +65,6 @@ foreach share {0.1667 0.5 0.8333} {
     set middle [expr {$core_west + $share * ($core_east - $core_west)}]
     set west   [expr {$middle - $bar_length / 2}]
     set east   [expr {$middle + $bar_length / 2}]
-    if {$east > $corridor_west && $west < $corridor_east} {
-        if {$middle < $channel_middle} {
-            set east $corridor_west
-        } else {
-            set west $corridor_east
-        }
-    }
     lappend bar_spans [list [expr {max($west, $core_west)}] [expr {min($east, $core_east)}]]
 }
 
@@ -132,8 +109,7 @@ define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 
-# Metal4 in the channel joins the cell rows there to the Metal5 straps, since
-# TopMetal1 leaves the corridor free.
+# Metal4 in the channel joins the cell rows there to the Metal5 straps.
 set halo $::env(MACRO_HALO)
 set channel_strap_pitch [on_grid [expr {($channel_east - $channel_west - 2 * $halo) / 2}]]
 add_pdn_stripe -grid core -layer Metal4 -width 2.0 -pitch $channel_strap_pitch \
@@ -146,16 +122,10 @@ set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double
 add_pdn_stripe -grid core -layer Metal5 -width 2.0 -pitch [expr {10 * $row_height}] \
     -offset [expr {2.5 * $row_height}] -extend_to_boundary
 
-# TopMetal1 straps west and east of the corridor, out to the die edges where
-# the taps lie.
-set pair_span [expr {$strap_pitch / 2 + $strap_width}]
-set west_count [expr {int(($corridor_west - $core_west - 10.0 - $pair_span) / $strap_pitch) + 1}]
-set east_offset [on_grid [expr {$corridor_east - $core_west}]]
-set east_count [expr {int(($core_east - $corridor_east - $pair_span) / $strap_pitch) + 1}]
-add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset 10.0 \
-    -number_of_straps $west_count -extend_to_boundary
-add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset $east_offset \
-    -number_of_straps $east_count -extend_to_boundary
+# TopMetal1 straps from die edge to die edge, where the taps lie
+set strap_width 3.0
+set strap_pitch 60.48
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset 10.0 -extend_to_boundary
 
 add_pdn_connect -grid core -layers {Metal1 Metal4}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
@@ -172,10 +142,15 @@ add_pdn_connect -grid taps -layers {TopMetal1 TopMetal2}
 # The SRAM supply pins run north to south on Metal4. Some are under 20 um
 # long (VDDARRAY! of the 64x64 macro), so each macro gets its own Metal5 straps
 # at a 12 um pitch to cross every pin.
-define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*} -grid_over_boundary -voltage_domains CORE
+#
+# The core grid is cut back around each macro by the grid's halo. At the
+# placement halo of 20 um it also lost the via stacks of the first rail
+# beyond it, whose landings reach into the halo, so that rail was fed from
+# its far end alone (900 um over the south-west macros). A grid halo of
+# 18 um keeps those vias, and no row lies nearer the macros.
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*} -grid_over_boundary -halo 18 -voltage_domains CORE
 add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 12.0 -offset 2.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
-puts [format "Grid: channel %.1f to %.1f um, TopMetal1 corridor %.1f to %.1f um" \
-          $channel_west $channel_east $corridor_west $corridor_east]
+puts [format "Grid: channel %.1f to %.1f um" $channel_west $channel_east]

@@ -1,15 +1,8 @@
 # ==============================================================================
-# pdn_post.tcl : frees the bus corridor and checks the supplies
+# pdn_post.tcl : supply pins at the taps, grid check
 # ==============================================================================
 
 set block [ord::get_db_block]
-
-# The TopMetal1 blockage only kept pdngen's own straps out of the corridor.
-foreach obstruction [$block getObstructions] {
-    if {[[[$obstruction getBBox] getTechLayer] getName] eq "TopMetal1"} {
-        odb::dbObstruction_destroy $obstruction
-    }
-}
 
 # pdngen makes pins wherever its straps meet the die edge. The block's supply
 # pins are the TopMetal2 taps alone.

@@ -132,10 +132,10 @@ built     = "$build/views/tsd_*.lib"
 mode    = "func"
 from_ns = "virus_start_ns"
 to_ns   = "virus_end_ns"
-sources.VDD = [["TopMetal2",  470.970, 1858.54], ["TopMetal2", 1291.438, 1858.54], ["TopMetal2", 2313.990, 1858.54],
-               ["TopMetal2",  470.970,    5.00], ["TopMetal2", 1291.438,    5.00], ["TopMetal2", 2313.990,    5.00]]
-sources.VSS = [["TopMetal2",  470.970, 1842.54], ["TopMetal2", 1291.438, 1842.54], ["TopMetal2", 2313.990, 1842.54],
-               ["TopMetal2",  470.970,   21.00], ["TopMetal2", 1291.438,   21.00], ["TopMetal2", 2313.990,   21.00]]
+sources.VDD = [["TopMetal2",  470.970, 1858.54], ["TopMetal2", 1392.480, 1858.54], ["TopMetal2", 2313.990, 1858.54],
+               ["TopMetal2",  470.970,    5.00], ["TopMetal2", 1392.480,    5.00], ["TopMetal2", 2313.990,    5.00]]
+sources.VSS = [["TopMetal2",  470.970, 1842.54], ["TopMetal2", 1392.480, 1842.54], ["TopMetal2", 2313.990, 1842.54],
+               ["TopMetal2",  470.970,   21.00], ["TopMetal2", 1392.480,   21.00], ["TopMetal2", 2313.990,   21.00]]
 
 # ------------------------------------------------------------------------------
 # Decks
