@@ -29,7 +29,7 @@ ROUTE_SCRIPTS := flow/route_pre.tcl flow/route_eco.tcl
 export FLOW_HOME PDK_ROOT PLATFORM_DIR
 
 .PHONY: all ci-flow synth floorplan place check-place equivalence early check-floorplan check-floorplan-test views \
-        cts global-route route finish picture congestion doc-pictures cell-breakdown
+        cts global-route route finish picture congestion ir-map doc-pictures cell-breakdown
 all: ci-flow equivalence check-floorplan
 
 # $(call stage,NAME,INPUT FILES,OUTPUT FILES,COMMANDS)
@@ -79,10 +79,21 @@ cell-breakdown: finish
 	$(PYTHON) scripts/cell_breakdown.py --synth $(SYNTH_NETLIST) --def $(FINAL_DEF) --netlist $(FINAL_NET) \
 	    | tee $(CELL_BREAKDOWN)
 
-# The committed pictures in doc/ are these two, reduced to 64 colours.
-doc-pictures: picture congestion
+# Static IR drop over the die, from the sign-off run's voltage reports, and
+# the worst cells at the power-virus power and at 1.25 times it
+IR_MAP := $(BUILD)/pictures/ir_drop.png
+
+ir-map:
+	@mkdir -p $(BUILD)/pictures
+	$(PYTHON) scripts/ir_map.py $(SIGNOFF_OUT)/ir $(BUILD)/pictures/ir_drop.ppm --scale 1.25 \
+	    | tee $(BUILD)/pictures/ir_drop.txt
+	convert $(BUILD)/pictures/ir_drop.ppm -scale 400% -colors 64 PNG8:$(IR_MAP)
+
+# The committed pictures in doc/ are these three, reduced to 64 colours.
+doc-pictures: picture congestion ir-map
 	convert $(PICTURE) -colors 64 PNG8:doc/layout.png
 	cp $(CONGESTION) doc/congestion.png
+	cp $(IR_MAP) doc/ir_drop.png
 
 # ------------------------------------------------------------------------------
 # Checks
