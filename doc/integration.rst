@@ -92,16 +92,16 @@ and south edges, as listed in the table below (layout of run r11).
 Rail  Edge   x (um)                   y (um)               Length (um)
 ===== ====== ======================== ==================== ===========
 VDD   north  125.370 to 816.570       1853.54 to 1863.54   691.200
-VDD   north  1046.880 to 1535.995     1853.54 to 1863.54   489.115
+VDD   north  1046.880 to 1738.080     1853.54 to 1863.54   691.200
 VDD   north  1968.390 to 2659.590     1853.54 to 1863.54   691.200
 VSS   north  125.370 to 816.570       1837.54 to 1847.54   691.200
-VSS   north  1046.880 to 1535.995     1837.54 to 1847.54   489.115
+VSS   north  1046.880 to 1738.080     1837.54 to 1847.54   691.200
 VSS   north  1968.390 to 2659.590     1837.54 to 1847.54   691.200
 VDD   south  125.370 to 816.570       0.00 to 10.00        691.200
-VDD   south  1046.880 to 1535.995     0.00 to 10.00        489.115
+VDD   south  1046.880 to 1738.080     0.00 to 10.00        691.200
 VDD   south  1968.390 to 2659.590     0.00 to 10.00        691.200
 VSS   south  125.370 to 816.570       16.00 to 26.00       691.200
-VSS   south  1046.880 to 1535.995     16.00 to 26.00       489.115
+VSS   south  1046.880 to 1738.080     16.00 to 26.00       691.200
 VSS   south  1968.390 to 2659.590     16.00 to 26.00       691.200
 ===== ====== ======================== ==================== ===========
 

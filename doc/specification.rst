@@ -670,8 +670,7 @@ and VSS alternate.
 ========== =========== ======== ================= ==============================================
 Layer      Direction   Width    Pitch             Where
 ========== =========== ======== ================= ==============================================
-TopMetal1  north-south 3.0 um   60.48 um          Die edge to die edge, west and east of the
-                                                  bus corridor (39 VDD and 40 VSS straps)
+TopMetal1  north-south 3.0 um   60.48 um          Die edge to die edge over the whole core
 Metal5     east-west   2.0 um   37.8 um (10 rows) Over the core, halfway between two Metal1
                                                   rails
 Metal5     east-west   2.0 um   12.0 um           Over each macro, across its Metal4 supply pins
@@ -679,15 +678,16 @@ Metal4     north-south 2.0 um   two a rail        In the channel, joining its ro
 Metal1     east-west   0.44 um  every row         Cell rails
 ========== =========== ======== ================= ==============================================
 
-The TopMetal1 straps take the taps through TopVia2, and no tap bar lies
-over the corridor. The corridor was kept for the bus on TopMetal1, at
-least 144 tracks of 2.28 um over the middle of the channel, and its
-straps were left out over about 400 um. The bus runs in the channel
-below it (section 10.4), but the corridor is still free of TopMetal1
-straps, so the cells under it are fed through Metal5 and the Metal4
-straps of the channel. A Metal5 strap lying over a Metal1 rail of the
-other net blocks every via stack from that rail, which is why the Metal5
-straps lie halfway between rails (record of run 5).
+The TopMetal1 straps take the taps through TopVia2. Until run r14 the
+straps left out about 340 um over the channel, kept for the bus on
+TopMetal1. The bus runs in the channel below (section 10.4), and at the
+power-virus window the middle of the die under that gap had the largest
+drop, so the straps now cross the channel at their pitch (record of run
+14). The core grid is cut back 18 um around each macro, 2 um less than
+the placement halo, so that the first rail beyond a macro keeps its via
+stacks. A Metal5 strap lying over a Metal1 rail of the other net blocks
+every via stack from that rail, which is why the Metal5 straps lie
+halfway between rails (record of run 5).
 
 The IR budgets are in the table below. Static drop scales with current,
 so a limit at 1.25 times the power-virus power becomes the limit divided

@@ -28,9 +28,10 @@ Synthesized, kept           45,218  synthesis (3,380 of its 48,598 cells were
                                     merged or renamed by repair)
 Placement buffering         9,133   timing-driven global placement; fanout,
                                     slew and timing
-Antenna diodes              2,369   one beside each SRAM input and each gate
-                                    an SRAM drives (2,367), and 2 from the
-                                    router's antenna repair; antenna rule
+Antenna diodes              2,369   one beside each SRAM input that no tie
+                                    cell drives and each gate an SRAM drives
+                                    (2,367), and 2 from the router's antenna
+                                    repair; antenna rule
 Tie cells                   2,198   the floorplan's tie repair; a flip-flop
                                     without reset has its reset tied, and each
                                     tied SRAM pin (bit masks, BIST inputs,
