@@ -445,6 +445,33 @@ section 10, allows, about 1,760 remain for quiescing, the BIST_EN idle
 cycles and the drain. A BIST that tests the macros of a band in turn would
 take 51,200 cycles in band A and cannot meet that limit.
 
+The BIST length is fixed, so verification checks it exactly. The count
+starts at the later of two cycles, the first cycle in which bist_start is
+high and the cycle in which the last write response of the drain is
+handshaken (axi_bvalid and axi_bready high). bist_done is first high
+exactly 10,250 cycles after that cycle, made up as the table below shows.
+Band B finishes its 5,120 cycles of march first and waits, so band A sets
+the count.
+
+======================================================================= ========
+Step                                                                    Cycles
+======================================================================= ========
+Response register, outstanding count, drain-done flag                   3
+Reset control in its BIST state, engine in ENTER, SETTLE, first march   4
+March C- of band A, 2 ports x 512 words x 10 operations                 10,240
+Engine in SWITCH and DONE, bist_done register                           3
+Total                                                                   10,250
+======================================================================= ========
+
+The path from bist_start (start sample, edge detect, drain-done flag) is
+as long as the first row.
+
+A march element, port or address range that is skipped in band A
+changes this count. A macro that is skipped, in either band, changes
+only bist_fail, so the testbench also runs the BIST once with a stuck bit
+in each of the 14 macros, at a word away from both ends of the address
+range, and expects bist_fail high.
+
 10. Floorplan
 =============
 
