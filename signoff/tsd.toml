@@ -31,20 +31,29 @@ sdc  = ["constraints/tsd_scan_shift.sdc"]
 # Macros
 # ------------------------------------------------------------------------------
 
+# Every simulation takes the kit's behavioural cores through the testbench's
+# models, which add a stuck bit that the BIST run selects per macro instance.
 [[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+name  = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+         "tb/sram_fault_models.sv"]
 
 [[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+name  = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/sram_fault_models.sv"]
 
 [[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+name  = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/sram_fault_models.sv"]
 
 [[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+name  = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/sram_fault_models.sv"]
 
 [[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+name  = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/sram_fault_models.sv"]
 
 # ------------------------------------------------------------------------------
 # Scan
