@@ -1018,7 +1018,7 @@ module section_assembler
   logic        fetch_issue;
   logic        deliver_issue;
   logic [8:0]  deliver_address;
-  logic [8:0]  d_beat;
+  logic [9:0]  d_beat;
   logic        result_pop;
   logic [3:0]  bank_read;
   logic [8:0]  read_address [4];
@@ -1247,7 +1247,7 @@ module section_assembler
   assign result_pop     = start_delivery || start_release;
 
   // Beats 0 and 1 are read before the length is known; a section has at least 7 bytes.
-  assign d_issued_all    = d_known ? ({1'b0, d_beat} >= d_beats) : (d_beat >= 9'd2);
+  assign d_issued_all    = d_known ? (d_beat >= d_beats) : (d_beat >= 10'd2);
   assign deliver_address = {d_page, d_beat[4:1]};
   assign deliver_issue   = d_busy && !d_issued_all && !(fetch_issue && !d_beat[0]) &&
                            !bank_written[{d_beat[0], 1'b0}] && !bank_written[{d_beat[0], 1'b1}] &&
@@ -1255,7 +1255,7 @@ module section_assembler
 
   // read returns
   logic [1:0] deliver_pipe;
-  logic [8:0] deliver_pipe_beat [2];
+  logic [9:0] deliver_pipe_beat [2];
   logic [31:0] even_q;
   logic [31:0] odd_q;
   logic [12:0] q_length;
@@ -1270,12 +1270,12 @@ module section_assembler
   assign odd_q       = deliver_pipe_beat[1][0] ? bank_q[3] : bank_q[1];
   assign q_length    = 13'd3 + 13'({bank_q[0][19:16], bank_q[0][15:8]});
   // Beat 0 is always kept, and it is the last one for sections of 8 bytes or less.
-  assign beat_first  = (deliver_pipe_beat[1] == 9'd0);
+  assign beat_first  = (deliver_pipe_beat[1] == 10'd0);
   assign beat_length = d_length;
   assign beat_count  = 10'((q_length + 13'd7) >> 3);
-  assign beat_keep   = deliver_pipe[1] && (beat_first || ({1'b0, deliver_pipe_beat[1]} < d_beats));
+  assign beat_keep   = deliver_pipe[1] && (beat_first || (deliver_pipe_beat[1] < d_beats));
   assign beat_last   = beat_first ? ({bank_q[0][19:16], bank_q[0][15:8]} <= 12'd5) :
-                                    ({1'b0, deliver_pipe_beat[1]} == d_beats - 10'd1);
+                                    (deliver_pipe_beat[1] == d_beats - 10'd1);
 
   function automatic logic [31:0] swap_bytes(input logic [31:0] word);
     return {word[7:0], word[15:8], word[23:16], word[31:24]};
@@ -1284,7 +1284,7 @@ module section_assembler
   // words past the end of the section are cleared
   always_comb begin
     logic [12:0] word_start;
-    word_start = {2'd0, deliver_pipe_beat[1], 2'd0} << 1;
+    word_start = {deliver_pipe_beat[1], 3'd0};
     beat_data  = {(beat_first || ((word_start + 13'd4) < beat_length)) ? swap_bytes(odd_q) : 32'd0, swap_bytes(even_q)};
   end
 
@@ -1317,7 +1317,7 @@ module section_assembler
         d_known  <= 1'b0;
       end else begin
         if (deliver_issue) begin
-          d_beat <= d_beat + 9'd1;
+          d_beat <= d_beat + 10'd1;
           if (d_beat[4:0] == 5'd31) begin
             d_page <= page_link[d_page];
           end
