@@ -24,7 +24,7 @@ FLOW_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl 
                 flow/fastroute.tcl flow/pdn.tcl flow/pdn_post.tcl flow/scan.tcl flow/place_post.tcl \
                 flow/vbus_stages.tcl flow/test_ports.tcl
 CTS_SCRIPTS   := flow/clock_root.tcl flow/cts_post.tcl
-ROUTE_SCRIPTS := flow/route_pre.tcl flow/route_eco.tcl
+ROUTE_SCRIPTS := flow/route_pre.tcl flow/route_eco.tcl flow/tm1_notch.py
 
 export FLOW_HOME PDK_ROOT PLATFORM_DIR
 
