@@ -17,12 +17,12 @@ worked through the plan, and its fix stands in the specification or the
 interface specification.
 
 The testbench runs are named by their plusarg (+test=NAME). The status
-of each finding in the first table is that of run r11 at commit 6530951,
-whose whole sign-off ran all 11 testbench runs on the RTL and on the
-synthesized and final netlists, and every run passed. Layout figures come
-from run r11 unless another run is named. The sign-off simulator is
-two-state, and in four-state simulation the reset run still fires
-assertions in the first cycles after power-up, which is open.
+of each finding in the first table is that of the release run r16 at
+commit 5ece17a, whose whole sign-off ran all 11 testbench runs on the RTL
+and on the synthesized and final netlists, and every run passed. Layout
+figures come from run r16 unless another run is named. The reset run
+also passes in four-state simulation since the assertions that read an
+unknown reset as asserted were corrected (record of run 14).
 
 The findings are listed in the table below. R marks a serious finding and
 M a minor one.
@@ -73,8 +73,8 @@ M a minor one.
      - serious
      - C1 and C3 cross the channel in one cycle and are binding paths
        (the specification, sections 3.2 and 12.4).
-     - Closed by the sign-off timing of run r11: no setup failure at the
-       slow corner (worst core_clk slack +0.806 ns)
+     - Closed by the sign-off timing of run r16: no setup failure at the
+       slow corner (worst core_clk slack +0.388 ns)
    * - R5
      - A power virus of 12-byte sections needs 15 sections a packet, 120
        cycles at K = 8, so the packet rate reads 120 cycles against 47
@@ -83,7 +83,7 @@ M a minor one.
      - The virus uses sections of at least 128/K bytes. The packet rate
        is measured while a packet-mode backlog drains, and the section
        rate has its own goal (the specification, section 12.2).
-     - Closed by run r11: +test=workload gives packet_cycles 47.0 and
+     - Closed by run r16: +test=workload gives packet_cycles 47.0 and
        section_cycles 15.96 at K = 4 (63.84 against 64) since the header
        queue of point P5, and the sign-off goals check passes both
    * - R6
@@ -104,8 +104,8 @@ M a minor one.
      - BIST quiesces the block, holds it in reset with MEN low, changes
        BIST_EN between idle cycles and ends in the initialization pass
        (the specification, section 9.3).
-     - +test=bist in mid-burst: passes in run r11. The project's BIST
-       check passes on the final netlist of run r11 (10,250 cycles)
+     - +test=bist in mid-burst: passes in run r16. The project's BIST
+       check passes on the final netlist of run r16 (10,250 cycles)
    * - R8
      - A PCR stamped after the packet buffer waits up to 708 cycles for
        the rest of its packet and 329 for the reader, so its stamp varies
@@ -122,10 +122,11 @@ M a minor one.
      - The bus runs on TopMetal1 and each band has its own BIST engine
        (the specification, section 10). The remaining count is re-derived in
        section 3, point P2.
-     - Closed by the global route of run r11: 24 gcell edges over the
+     - Closed by the global route of run r16: 2 gcell edges over the
        derated capacity and none over the real tracks, in a channel of
        571.57 um. The bus runs in the channel on Metal2 and Metal4, not on
-       TopMetal1 (decision D4)
+       TopMetal1 (decision D4), and since run 14 the TopMetal1 supply
+       straps cross the channel
    * - R10
      - The instance budget had no row for the clock, scan enable and
        reset trees, port buffers, tie cells and hold cells, about 2,400 to
@@ -133,10 +134,11 @@ M a minor one.
      - serious
      - A fixed overhead row of 4,400 instances. K is still set after the
        first synthesis within 4 to 16 (the specification, section 12.1).
-     - Open. Run r11 has 48,598 synthesized cells against the
-       specification's planned 48,600, and 64,713 placed instances. The
-       layout adds 16,115 instances against the 4,400 of the overhead
-       row, and their breakdown is not made yet
+     - Closed by the breakdown of run 13: the layout adds about 16,000
+       instances against the 4,400 of the overhead row, and each kind
+       serves a limit. The fanout limit of 8 alone needs 6,185 repair
+       buffers. Run r16 has 48,548 synthesized cells against the
+       specification's planned 48,600, and 65,560 placed instances
    * - M1
      - A filter write at sweep index 17 hides filter 17 from every busy
        comparator, so a section matching only filter 17 is lost.
@@ -182,15 +184,16 @@ M a minor one.
      - The specification, section 5, gives the whole range of the kit's
        slow table. The two-port 512x32 takes 6.45 to 6.86 ns, 7.21 ns
        with the 5% derate.
-     - Sign-off timing of run r11: the worst core_clk setup path is a
-       macro read (u_sec0 to its capture flip-flop), +0.806 ns
+     - Sign-off timing of run r16: setup passes at every macro read. The
+       worst core_clk setup path is now a CRC path of the section
+       assembler, +0.388 ns
    * - M7
      - The channel cannot be next to both CTX and HASH, whose east edges
        differ by 138 um.
      - minor
      - The hash bank logic is placed at the channel's west side, with
        HASH as close as the rows allow (the specification, section 10.3).
-     - The layout of run r11: HASH0 and HASH1 end at x = 1,418.40 um,
+     - The layout of run r16: HASH0 and HASH1 end at x = 1,418.40 um,
        0.11 um from the channel's west side
 
 2. Second reading

@@ -15,9 +15,8 @@ carries the video decoder's 144-bit bus from its north edge to its south
 edge on a second, asynchronous clock. The block routes on Metal1 to
 TopMetal1 and uses TopMetal2 only for its supply taps.
 
-The figures in these notes come from the layout of runs r09 and r11,
-which share one synthesized netlist and one DEF. Each figure names the
-run that measured it. What the block does at its ports is given in the
+The figures in these notes come from the layout of release 1.0, run r16
+at commit 5ece17a, unless another run is named. What the block does at its ports is given in the
 interface specification, and its port budgets are in the specification,
 section 7.
 
@@ -34,7 +33,7 @@ Die                          2784.96 x 1863.54 um (5,189,884 um2)
 Core                         (10.08, 11.34) to (2774.88, 1852.20) um
 Core size                    2764.80 x 1840.86 um
 Rows                         487 rows of 3.78 um, 5760 sites of 0.48 um
-Utilization (run r11)        51.46% of the core, without fill
+Utilization (run r16)        51.58% of the core, without fill
 ============================ ==========================================
 
 The macros are placed in four rows with a macro-free channel from
@@ -48,7 +47,7 @@ specification, section 10.2.
 ---------------
 
 The signal pins are grouped by interface in the table below, as placed
-in the layout of run r11. The range is that of the pin centres along
+in the layout of run r16. The range is that of the pin centres along
 their edge, in x for the north and south edges and in y for the west and
 east edges.
 
@@ -86,7 +85,7 @@ root at the channel's centre.
 
 Each rail enters the block at six TopMetal2 bars, which are the block's
 supply pins VDD and VSS. The bars are 10 um wide and lie along the north
-and south edges, as listed in the table below (layout of run r11).
+and south edges, as listed in the table below (layout of run r16).
 
 ===== ====== ======================== ==================== ===========
 Rail  Edge   x (um)                   y (um)               Length (um)
@@ -142,9 +141,28 @@ reach another's model.
 
 The LEF abstract and the three Liberty models are committed under
 views/, and sign-off's rebuilt check compares them with the ones that
-``make views`` builds again from the layout. Run r11 had no committed
-view, so its rebuilt check had nothing to judge. The views of this
-layout are judged by the next whole sign-off.
+``make views`` builds again from the layout (passed in the release run
+r16). The project's own check ``make check-boundary-model`` times a
+wrapper that holds the block as its Liberty model under the block's port
+budgets, and compares every port's setup and hold slack with the flat
+block at the slow and fast corners, within 20 ps.
+
+The boundary models have the following limits, which the chip must
+allow for:
+
+* They are written in the func mode. scan_en and test_mode are held at
+  0, so the models do not time scan shift. Scan shift at the chip level
+  needs the final netlist and its SPEF.
+* The resets (core_rst_n, axi_rst_n, vbus_rst_n) have a setup arc only.
+  Their maximum-delay bounds cannot be written into Liberty and are not
+  compared by the own check.
+* The setup and hold arcs already hold the 5% OCV derate, but the
+  clock-to-output arcs carry none. The chip applies its cell derate to
+  the models' delay arcs and does not derate their checks.
+* The SDC files keep the block's port budgets relative to a register
+  clock pin inside the block (-reference_pin), which suits flat timing.
+  A chip timed with the models needs that clock latency as a number,
+  which each model's clock-to-output arcs give.
 
 5. Clocks and resets
 ====================
@@ -153,14 +171,14 @@ layout are judged by the next whole sign-off.
 ----------
 
 The clocks are listed in the table below with the block's clock tree as
-measured by the project's own check of run r11 (typical corner, after
+measured by the project's own check of run r16 (typical corner, after
 extraction).
 
 ========= ======================== ======================== =========== ========
 Clock     Period                   Reaches                  Insertion   Skew
 ========= ======================== ======================== =========== ========
-core_clk  8.333 ns (120 MHz)       the core and the macros  1,097.7 ps  210.6 ps
-vbus_clk  7.5 ns (133 MHz),        both bus stages, the bus 610.0 ps    14.4 ps
+core_clk  8.333 ns (120 MHz)       the core and the macros  1,059.6 ps  276.4 ps
+vbus_clk  7.5 ns (133 MHz),        both bus stages, the bus 593.5 ps    25.9 ps
           asynchronous             reset synchronizer and
                                    scan chain 15
 ========= ======================== ======================== =========== ========
@@ -271,14 +289,14 @@ axi_wvalid go low at once, and the interconnect must be reset with it.
 The block has 16 scan chains, which exist only in the final netlist
 (the RTL drives scan_out low). Scan shift needs scan_en and test_mode
 high and both clock ports at up to 25 MHz. In functional operation both
-must be low. The chains of the layout of run r11 are listed in the table
+must be low. The chains of the layout of run r16 are listed in the table
 below. The project's own check of that run shifted every chain through
 its exact length on the final netlist.
 
 =========== ========= =================== ==========================
 Chains      Clock     Flip-flops          Ports
 =========== ========= =================== ==========================
-0 to 14     core_clk  839 or 840 each     scan_in[0] to scan_in[14],
+0 to 14     core_clk  840 each            scan_in[0] to scan_in[14],
                       (12,597 in all)     scan_out[0] to scan_out[14]
 15          vbus_clk  290                 scan_in[15], scan_out[15]
 =========== ========= =================== ==========================
@@ -314,7 +332,7 @@ and 5,120 in the other. When both have finished, bist_done rises, the
 initialization pass runs, and the block takes traffic again without an
 external reset. The interface specification, section 10, allows at most
 12,000 core_clk cycles from the end of the drain to bist_done. The
-project's own check of run r11 measured 10,250 cycles from bist_start to
+project's own check of run r16 measured 10,250 cycles from bist_start to
 bist_done on the final netlist, with no burst outstanding.
 
 9. Checks at the chip level
@@ -324,25 +342,25 @@ The checks in the table below must be repeated on the chip with the
 block in place, because the block's sign-off saw only the block.
 
 ========================= ============================================= ===================================
-Check                     What the chip must do                         Block's own figure (run r11)
+Check                     What the chip must do                         Block's own figure (run r16)
 ========================= ============================================= ===================================
-Flat timing               Time the chip with the block's final netlist  Setup +0.806 ns (core_clk) and
-                          and SPEF, or with its Liberty model, in the   +2.386 ns (vbus_clk) at slow,
-                          func and scan_shift modes, setup at the slow  hold +0.033 ns at fast
+Flat timing               Time the chip with the block's final netlist  Setup +0.388 ns (core_clk) and
+                          and SPEF, or with its Liberty model, in the   +1.760 ns (vbus_clk) at slow,
+                          func and scan_shift modes, setup at the slow  hold +0.056 ns at fast
                           corner and hold at the slow and fast corners,
                           with the same 5% derate
-IR drop                   Add the chip's drop to the taps to the        0.573% (VSS) and 0.549% (VDD) per
-                          block's drop. The sum must stay within 1.6%   rail, 0.549% at clock-tree cells,
-                          per rail and 1.2% at clock-tree cells at the  at the power of the whole workload
-                          power-virus power                             run (73.3 mW, typical corner)
+IR drop                   Add the chip's drop to the taps to the        0.416% (VDD) and 0.384% (VSS) per
+                          block's drop. The sum must stay within 1.6%   rail and at clock-tree cells, at
+                          per rail and 1.2% at clock-tree cells at the  the power-virus window's power
+                          power-virus power                             (83.6 mW, typical corner)
 TM2.bR near the taps      Keep 5 um from each tap bar with every        6.0 um between the block's own
                           TopMetal2 line that runs beside it for over   bars
                           50 um
 Antennas at the pins      Run the antenna check on the merged layout,   0 violations inside the block
                           so that the chip's wire on each block pin is
                           counted against the gates behind it
-Clock latency             Balance the chip's clock tree to the block's  core_clk 1,097.7 ps, vbus_clk
-                          insertion delay as the views give it at each  610.0 ps (typical corner)
+Clock latency             Balance the chip's clock tree to the block's  core_clk 1,059.6 ps, vbus_clk
+                          insertion delay as the views give it at each  593.5 ps (typical corner)
                           corner. The port budgets are counted from
                           the mean clock arrival at the block's port
                           registers
@@ -351,5 +369,5 @@ Clock latency             Balance the chip's clock tree to the block's  core_clk
 The drop limits are those of the requirements (2% per rail and 1.5% at
 clock-tree cells at 1.25 times the power-virus power), read at the
 measured power. Drops at the two levels add, so the chip must judge their
-sum. The block's figures were taken at the mean power of the whole
-workload run, and the power-virus window of that run is not yet measured.
+sum. The block's figures were taken over the power-virus window of the
+workload run (power-virus IR report).

@@ -32,10 +32,10 @@ Peak input                     eight ports, one byte every 4 cycles  target
 Section rate                   one section every 64/K cycles         target
 Filter comparators (K)         4 (4 to 16 accepted)                  set by run r01
 Synthesized cells              48,600                                planned, the limit
-Placed instances               64,713                                measured, run r11
+Placed instances               65,560                                measured, run r16
 SRAM macros                    14                                    fixed
 Core outline                   2,764.80 x 1,840.86 um                frozen at RTL freeze
-Utilization                    51.46% (52% target)                   measured, run r11
+Utilization                    51.58% (52% target)                   measured, run r16
 ============================== ===================================== =========================
 
 2. Units
@@ -527,8 +527,8 @@ Core origin  (10.08, 11.34) um, a whole number of sites and rows from the die's
              corner
 ============ ==================================================================
 
-On the final layout of run r11 the standard cells take 1.305 mm2 and
-utilization is 51.46%. The macros take 26% of the core, and the cells
+On the final layout of run r16 the standard cells take 1.311 mm2 and
+utilization is 51.58%. The macros take 26% of the core, and the cells
 fill 35% of the area left to them.
 
 10.2 Macro rows
@@ -624,7 +624,7 @@ channel has 1,190 tracks on each, 2,381 in all. The crossings and the
 clock, reset and scan enable trees, the channel's own cells and the two
 Metal4 straps of each rail. The crossings are about 190 wires more than
 the design review assumed in its finding R9. The global route of run
-r11 left 24 gcell edges over the derated capacity and none over the real
+r16 left 2 gcell edges over the derated capacity and none over the real
 tracks, so the filter write, the widest crossing, was not narrowed.
 
 10.4 Pass-through bus
@@ -633,7 +633,7 @@ tracks, so the filter write, the widest crossing, was not narrowed.
 The bus has its first register stage at the channel's north end and its
 second at the south end. Each stage fills a block of 12 columns by 12
 rows of flip-flops at the middle of the channel (x = 1,502.7 to
-1,905.9 um in run r11), and bit k of one stage lies straight above bit k
+1,905.9 um in run r16), and bit k of one stage lies straight above bit k
 of the other. The 144 wires between the stages, about 1.7 mm long, run
 in the channel on Metal2 and Metal4, with repeaters in the rows between
 (design review, decision D4). The clock and reset pins are at the middle
@@ -656,26 +656,26 @@ withdrawn (the record of run 10).
 
 The core clock enters at its pin at the channel's north end and drives
 one root buffer (sg13g2_buf_16, core_clock_root), which is fixed at the
-centre of the channel, at (1,703.52, 929.88) um in the layout of run r11.
+centre of the channel, at (1,698.7, 929.9) um in the layout of run r16.
 The tree is built below the root, so both bands are reached from one
 point. The tree builder bounds skew at 200 ps on its own estimate and
 drives at most 8 loads from each buffer. The bus clock has a tree of its
 own from its pin beside the core clock's.
 
 The measured trees are given in the table below, from the project's own
-clock-tree check of run r11 at the typical corner with extracted
+clock-tree check of run r16 at the typical corner with extracted
 parasitics.
 
 ========= =============== ========
 Clock     Insertion delay Skew
 ========= =============== ========
-core_clk  1,097.7 ps      210.6 ps
-vbus_clk  610.0 ps        14.4 ps
+core_clk  1,059.6 ps      276.4 ps
+vbus_clk  593.5 ps        25.9 ps
 ========= =============== ========
 
-The core skew is 10.6 ps above the builder's bound once the routed wires
+The core skew is 76.4 ps above the builder's bound once the routed wires
 are extracted. No requirement limits it, and setup and hold pass with it
-in every mode and corner (run r11).
+in every mode and corner (run r16).
 
 11. Power grid
 ==============
@@ -687,11 +687,11 @@ the two lines of an edge are 6 um apart, because the kit's rule TM2.bR
 asks for 5 um between TopMetal2 lines where one is wider than 5 um and
 they run side by side for over 50 um. The block draws no other
 TopMetal2. A script of the project measured 6.0 um on the final layout of
-run r11. The positions of the bars are given in the integration notes,
+run r16. The positions of the bars are given in the integration notes,
 section 3.2.
 
 The grid below the taps is given in the table below, as built in the
-layout of run r11. The pitch is that of one rail, and the straps of VDD
+layout of run r16. The pitch is that of one rail, and the straps of VDD
 and VSS alternate.
 
 ========== =========== ======== ================= ==============================================
@@ -733,15 +733,15 @@ The power is that of the power-virus phase of the workload run
 (+test=workload). The drop at clock-tree buffers is read by a script of
 the project from the sign-off voltage report.
 
-The measured drops are given in the table below. They were taken at the
-mean power of the whole workload run (73.3 mW at the typical corner,
-run r11), because the power-virus window of that run is not measured yet.
+The measured drops are given in the table below, at the power of the
+power-virus window (83.6 mW at the typical corner). The power-virus IR
+report gives the workload, the power by group and the drop map.
 
 ==================== ======== ======== ========
 Where                VDD      VSS      Run
 ==================== ======== ======== ========
-Each rail            0.549%   0.573%   r11
-Clock-tree buffers   0.549%   0.545%   r11
+Each rail            0.416%   0.384%   r16
+Clock-tree buffers   0.416%   0.384%   r16
 ==================== ======== ======== ========
 
 12. Size and timing budgets
@@ -784,14 +784,16 @@ limit. The measured sizes are given in the table below.
 Figure                                         Cells     Run
 ============================================== ========= ========
 Synthesized cells, the specification's limit   48,600    planned
-Synthesized cells                              48,598    r11
-Synthesized logic cells                        46,245    r11
-Placed instances, without macros and fill      64,713    r11
-Added by the layout                            16,115    r11
+Synthesized cells                              48,548    r16
+Synthesized logic cells                        46,269    r16
+Placed instances, without macros and fill      65,560    r16
+Added by the layout                            17,012    r16
 ============================================== ========= ========
 
-The layout adds 16,115 instances, against the 4,400 of the fixed
-overhead. Their breakdown by kind is open.
+The layout adds about 17,000 instances, against the 4,400 of the fixed
+overhead. The record of run 13 breaks them down by kind. Each kind
+serves a limit, and the fanout limit of 8 alone needs about 6,200 repair
+buffers and most of the 2,100 clock-tree cells.
 
 12.2 Throughput and buffer sizes
 --------------------------------
@@ -900,11 +902,12 @@ derived, and stay open until the run named beside them.
        check shows it unreachable
      - The assertion a_no_forward holds in every testbench run, which
        shows that no run reaches the forward but proves nothing beyond
-       them. Mutant run of the testbench (planned)
+       them. The sign-off mutants check of run r16 caught 29 of 30
+       drawn mutants, and the one survivor is not in the forward
    * - The channel crossings come to about 416 wires, against the 230
        that the design review assumed in its finding R9
      - They take 68% of the tracks of the plan's 147 um channel
-     - Closed by the global route of run r11, which left 24 gcell edges
+     - Closed by the global route of run r16, which left 2 gcell edges
        over the derated capacity and none over the real tracks in a
        channel of 571.57 um
    * - The BIST limit of 12,000 cycles includes the AXI drain
@@ -912,13 +915,13 @@ derived, and stay open until the run named beside them.
        cycles
      - Open as a condition on the interconnect. +test=bist takes 10,260
        cycles from bist_start to bist_done on the RTL, and the own check
-       of run r11 10,250 on the final netlist, both with no burst
+       of run r16 10,250 on the final netlist, both with no burst
        outstanding
    * - The sign-off size setting is 62,000 cells, twice the planned
        31,000
      - The size check passes up to 93,000 synthesized cells
      - Closed by the specification's cell limit of 48,600, the planned
-       size of the frozen RTL (48,598 cells in run r11). The size check
+       size of the frozen RTL (48,548 cells in run r16). The size check
        now passes up to 72,900
 
 Figures marked as estimates are the plan's. Measured figures name the
