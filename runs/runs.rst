@@ -38,6 +38,12 @@ r10e2 bus trial: span whole width   sign-off, part miss   n/a   n/a    838      
 r10f  bus trial: Metal4 whole width sign-off, part -0.049 n/a   -0.002 1,443    0       n/a
 r10g  bus trial: root gap, repair   sign-off, part +0.544 0     +0.025 n/a      0       n/a
 r12   whole sign-off of r10g        sign-off       +0.629 0     +0.025 n/a      0       51.6%
+r13   cell breakdown, four trials   GDS            n/a    n/a   n/a    n/a      0       n/a
+r14a  straps across the channel     sign-off, part +0.726 0     -0.003 38       0       n/a
+r14b  r14a, hold margin 0.13 ns     sign-off, part +0.802 0     +0.010 42       0       n/a
+r14c  r14a, SRAM hold uncertainty   sign-off, part +0.793 0     +0.076 28       0       n/a
+r15   whole sign-off, 10-bit beats  sign-off       +0.388 0     +0.056 2        2       51.6%
+r16   release 1.0, clean rebuild    sign-off       +0.388 0     +0.056 2        0       51.6%
 ===== ============================= ============== ====== ===== ====== ======== ======= ======
 
 All r02 runs are on the working tree of commit 998ac52 with the flow
@@ -60,3 +66,13 @@ same layout at commit 6530951, after two new tests in the sections run
 scratch copy, and r12 is the whole sign-off of r10g's layout at commit
 cf5effd: SIGNOFF PASS, but the own check of the drop at clock-tree cells
 failed, and that layout was withdrawn (record of run 10).
+
+r13 is the cell breakdown of the r11 layout and four trials that were
+not judged by sign-off (record of run 13). r14a to r14c ran on the
+working tree of commit fdfb758's parent and were judged on slack,
+electrical, power, drop and routing only (record of run 14); r14c is the
+layout of commit fdfb758. r15 is the whole sign-off of commit 2dd3a45,
+which failed routing and DRC at one TopMetal1 notch that the route ECO of
+commit 7fb7741 joins (record of run 15). r16 is the release run, the
+whole sign-off with the release bars from a clean checkout of commit
+5ece17a with an empty build folder (record of run 16).
