@@ -177,8 +177,12 @@ Bits    Field            Meaning
 17:12   filter_last      Last filter of the index's range
 11      pcr_enable       PES mode emits PCR records
 10      header_enable    PES mode emits PES header records
-9:0     reserved         Written as 0, read back as written
+9       duplicate        The last packet with payload was a duplicate
+8:0     reserved         Written as 0, read back as written
 ======= ================ ==================================================
+
+The host writes duplicate as 0. The continuity check updates cc,
+cc_seen and duplicate.
 
 Packets in mode 3 are dropped without a count.
 
@@ -186,18 +190,58 @@ Packets in mode 3 are dropped without a count.
 --------------------
 
 Only packets with payload (adaptation_field_control bit 0 set) are
-checked. If cc_seen is 0, or the packet's continuity_counter equals
-cc + 1 modulo 16, the packet is in order. Otherwise it is a
-discontinuity: it is counted in cc_errors, the index's open section and
-PES state are discarded (a discarded open section counts in
-section_drops), and the packet is processed as if it were in order. A
-repeated counter is a discontinuity too. In both cases cc takes the
-packet's counter and cc_seen is set. Packets without payload leave the
-context unchanged.
+checked. Each is classed by the first row of the table below that it
+matches, where cc is the context's counter. The indicator is the
+discontinuity_indicator of a packet whose adaptation field is present
+and has a length of at least 1 (ISO/IEC 13818-1, MPEG-2 Systems,
+section 2.4.3.5).
+
+============== ============================================ ==========================
+Class          Condition                                    Counted in
+============== ============================================ ==========================
+In order       cc_seen is 0, or the counter is cc + 1       none
+               modulo 16
+Duplicate      The counter is cc and duplicate is 0         duplicates
+Indicated jump The indicator is set                         none
+Discontinuity  Any other counter                            cc_errors
+============== ============================================ ==========================
+
+A duplicate is the second of two consecutive packets with payload of one
+key that carry the same counter (ISO/IEC 13818-1, section 2.4.3.3). It is
+discarded in every mode. It gives no packet, PES data, PES header, PCR
+or section record, and the index's open section and PES state stay as
+they were. Its context keeps cc and has duplicate set. Every other
+checked packet writes its counter to cc, sets cc_seen and clears
+duplicate, so a third packet with one counter is no duplicate and is
+classed as a discontinuity, or as an indicated jump when it sets the
+indicator.
+
+An indicated jump and a discontinuity are both breaks. A break discards
+the index's open section, counted in section_drops, and its PES state,
+and sets the discontinuity bit (info[1]) of the packet's packet or PES
+data record. The packet is then processed as if it were in order. Only
+a discontinuity is counted in cc_errors, because the standard allows any
+counter in a packet that sets the indicator. The indicator on a packet
+in order changes nothing.
+
+A packet that repeats the counter and sets the indicator is a duplicate
+when duplicate is 0. The standard requires a duplicate to repeat every
+byte of its original except a PCR, so the duplicate of a packet that
+sets the indicator sets it too, and taking it as a jump would write the
+original's payload twice. A real jump whose new counter equals the old
+one is then discarded as a duplicate. The two cannot be told apart from
+the stream.
+
+Packets without payload are not checked and leave the context
+unchanged, so one between an original and its duplicate changes
+nothing. Command packets and packets of an index in mode 3 are not
+checked either. The same PID on two ports gives two keys with their own
+contexts (section 6.4), so a packet is judged against its own key's
+context only.
 
 Two packets of one key read back to back see each other's context
-update. The second packet is checked against the first packet's
-counter.
+update. The second packet is checked against the first packet's counter
+and duplicate bit.
 
 5. Records and rings
 ====================
@@ -246,8 +290,9 @@ The record types are listed in the table below.
 Type Name        Length   Payload and info
 ==== =========== ======== ==============================================
 1    packet      188      The whole packet. info[1] discontinuity
+                          (section 4.4)
 2    PES data    1 to 184 The packet's payload bytes. info[0] PUSI,
-                          info[1] discontinuity
+                          info[1] discontinuity (section 4.4)
 3    PES header  16       Bytes 0 to 7 the PTS, 8 to 15 the DTS, each a
                           33-bit value in a little-endian 64-bit word.
                           info[7:0] stream_id, info[9:8] PTS_DTS_flags,
@@ -258,7 +303,7 @@ Type Name        Length   Payload and info
                           info: the arrival time (section 3.4)
 5    section     3 to     The whole section, CRC included. info[5:0]
                  4096     the lowest matching filter
-6    status      72       Section 8.2
+6    status      80       Section 8.2
 ==== =========== ======== ==============================================
 
 5.3 Records of each mode
@@ -435,16 +480,18 @@ Number Counter            Counts
 13     records_written    Records of all types written
 14     insert_failures    Hash inserts that failed
 15     lock_losses        Ports that went from locked to unlocked
+16     duplicates         Duplicate packets discarded (section 4.4)
 ====== ================== ================================================
 
 8.2 Status record
 -----------------
 
-A status request writes a status record to ring 255. Its payload is nine
+A status request writes a status record to ring 255. Its payload is ten
 little-endian 64-bit words. Word 0 holds the tag in bits 7:0, the last
 insert result in bits 15:8, the lock state of ports 0 to 7 in bits 23:16
 and the time counter in bits 63:32. Word k, for k from 1 to 8, holds
-counter 2k - 2 in bits 31:0 and counter 2k - 1 in bits 63:32. The
+counter 2k - 2 in bits 31:0 and counter 2k - 1 in bits 63:32. Word 9
+holds counter 16 in bits 31:0, and its bits 63:32 are 0. The
 counters are read as the record is sent, after every command before it
 has taken effect. The status record counts itself, in records_written
 when it fits its ring and in ring_full_drops when it does not. A status

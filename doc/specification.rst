@@ -61,7 +61,7 @@ Filter match            filter_match, filter_comparator K comparators, one filte
 PES parser              pes_parser (u_pes_parser)       Packet, PES data, PES header and PCR records       none             A centre
 Ring writer             ring_writer, axi_write_master   Ring offsets, burst buffer, AXI4 write bursts,     CTX1, AXB0,      A east
                         (u_ring_writer)                 write-pointer publication                          AXB1
-Control and status      control_status                  Commands, status records, the 16 counters          none             A centre
+Control and status      control_status                  Commands, status records, the 17 counters          none             A centre
                         (u_control_status)
 Reset control           reset_control, sync_2ff,        Reset sequencing, AXI drain request, BIST start    none             channel
                         reset_sync
@@ -107,13 +107,26 @@ C1    A to B   Key formed, both hash indices computed and presented at the HASH
 C2    B        HASH0 and HASH1 read, data captured at their pins
 C3    B to A   Key compare in both banks, context index presented at the CTX0
                read address across the channel, next-index notice to the units
-C4    A        CTX0 read through port B, data captured at its pins
+C4    A        CTX0 read through port B, data captured at its pins, the
+               discontinuity_indicator decoded from the second word
 C5    A        Same-ID forward, continuity check and context update
 C6    A        Write-back through CTX0 port A
 ===== ======== ==================================================================
 
 C1 and C3 each cross the channel in one cycle, over about 2 mm of buffered
 wire, because a register on each side would make the loop nine cycles.
+
+The continuity check at C5 classes the packet as the interface
+specification, section 4.4, requires. The discontinuity_indicator is in
+the packet's second word, which is one stage behind the header word. At
+C4 the indicator is decoded from that word (adaptation field present,
+length byte not 0, bit 7 of byte 5) and registered, so C5 only adds the
+indicator, the duplicate compare (the counter equals cc, the duplicate
+bit clear) and the duplicate bit to the update. The registered indicator
+is taken while the header is at C5, and the loop keeps its seven stages.
+A duplicate leaves the C6 packet decision without delivery, as a packet
+of an index in mode 3 does, so no unit acts on it. Only its context
+word changes, with the duplicate bit set.
 The forward at C5 takes the C6 write data when both stages hold the same
 index, because the two-port macros have no collision handling. A read and
 a write of one address in one cycle are never left to the memory.
@@ -130,6 +143,14 @@ run (+test=workload) drives the closest case, a context write that ends
 its command packet while a header of the same index waits in the input
 packet buffer. The forward is kept because the requirements ask for it,
 and section 13 lists what follows for its test.
+
+A duplicate that the reader starts right after its original is the
+closest case of two headers of one index. It starts 47 cycles after the
+original, so it reads CTX0 at C3 44 cycles after the original's
+write-back and finds the updated word in the macro. The forward does not
+fire for it either, and the duplicate tests of the testbench check that
+the two headers leave the input packet buffer exactly 47 cycles apart
+while a_no_forward holds.
 
 CTX0 holds the demultiplexing state of each index and is written only at
 C6, by packet headers and by table commands. State that changes during a
