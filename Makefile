@@ -102,7 +102,7 @@ doc-pictures: picture congestion ir-map
 ci-flow: check-place
 
 early: place
-	signoff run signoff/tsd.toml --early $(PLACED_DEF)
+	signoff run signoff/tsd.toml --early $(PLACED_DEF) --out build/early
 
 FLOORPLAN_CHECK = $(PYTHON) flow/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk \
                   --fastroute flow/fastroute.tcl --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
