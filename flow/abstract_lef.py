@@ -1,13 +1,15 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# abstract_lef.py : LEF abstract of tsd with TopMetal2 left free
+# abstract_lef.py : LEF abstract of tsd with pin channels
 # ==============================================================================
 #
 # abstract_lef.py RAW.lef FINAL.def OUT.lef
 #
 # RAW.lef blocks every layer in use over the whole die, TopMetal2 included.
 # The chip routes over the block on TopMetal2, so that layer keeps only the
-# supply taps. Every pin is checked against its placement in the DEF.
+# supply taps. On Metal1 to TopMetal1 the obstruction stays, but for a
+# channel at each signal pin. Every pin is checked against its placement in
+# the DEF.
 
 import re
 import sys
@@ -15,6 +17,13 @@ import sys
 BLOCKED = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 TAPS = {"VDD": "POWER", "VSS": "GROUND"}
 TAPS_PER_RAIL = 6
+
+# The kit's spacing table asks 0.21 um on Metal2 to Metal5 next to a shape of
+# any width while the parallel run stays under 1 um. A channel is the pin
+# widened by that much on both sides and deepened by it, so a chip wire that
+# keeps its spacing to the obstruction lies on the pin's own footprint.
+CLEARANCE = 0.21
+PARALLEL_RUN = 1.0
 
 BANNER = """\
 # ==============================================================================
@@ -98,6 +107,109 @@ def read_abstract(path):
     return text, (float(size.group(1)), float(size.group(2))), pins, uses, obstruction
 
 
+# ------------------------------------------------------------------------------
+# Pin channels
+# ------------------------------------------------------------------------------
+
+EDGES = ("north", "south", "west", "east")
+
+
+def edge_of(shape, size):
+    layer, x1, y1, x2, y2 = shape
+    edges = [edge for edge, touches in (("west", x1 <= 0), ("east", x2 >= size[0]),
+                                        ("south", y1 <= 0), ("north", y2 >= size[1])) if touches]
+    if len(edges) != 1:
+        return None
+    return edges[0]
+
+
+def channel(shape, size):
+    """Channel of a pin as (edge, start, end, depth) along and into its edge."""
+    layer, x1, y1, x2, y2 = shape
+    edge = edge_of(shape, size)
+    if edge in ("north", "south"):
+        start, end = x1 - CLEARANCE, x2 + CLEARANCE
+        depth = (y2 - y1) + CLEARANCE
+    else:
+        start, end = y1 - CLEARANCE, y2 + CLEARANCE
+        depth = (x2 - x1) + CLEARANCE
+    return edge, round(start, 3), round(end, 3), round(depth, 3)
+
+
+def gaps(span, channels):
+    """Parts of a span along an edge that no channel takes."""
+    pieces = []
+    position = span[0]
+    for start, end in sorted(channels):
+        if start > position:
+            pieces.append((position, start))
+        position = max(position, end)
+    if position < span[1]:
+        pieces.append((position, span[1]))
+    return pieces
+
+
+def obstruction_rects(size, depth, channels):
+    """The whole block less the channels of one layer, as rectangles."""
+    width, height = size
+    side = (depth["south"], height - depth["north"])
+    rects = [(depth["west"], depth["south"], width - depth["east"], height - depth["north"])]
+    rects += [(start, height - depth["north"], end, height) for start, end in gaps((0.0, width), channels["north"])]
+    rects += [(start, 0.0, end, depth["south"]) for start, end in gaps((0.0, width), channels["south"])]
+    rects += [(0.0, start, depth["west"], end) for start, end in gaps(side, channels["west"])]
+    rects += [(width - depth["east"], start, width, end) for start, end in gaps(side, channels["east"])]
+    return [tuple(round(value, 3) for value in rect) for rect in rects
+            if rect[2] - rect[0] > 1e-6 and rect[3] - rect[1] > 1e-6]
+
+
+def cut_channels(pins, size):
+    """Channels by layer and edge, and their depth into the block."""
+    found = {}
+    for name, shapes in sorted(pins.items()):
+        if name in TAPS:
+            continue
+        for shape in shapes:
+            layer = shape[0]
+            if layer not in BLOCKED:
+                fail(f"pin {name} is on {layer}, which the abstract does not obstruct")
+            edge, start, end, depth = channel(shape, size)
+            if edge is None:
+                fail(f"pin {name} on {layer} touches no edge or two")
+            if depth >= PARALLEL_RUN:
+                fail(f"pin {name} on {layer}: a channel {depth} um deep lets the parallel run reach "
+                     f"{PARALLEL_RUN} um, where the spacing grows")
+            found.setdefault(layer, {edge: [] for edge in EDGES})[edge].append((start, end, depth, name))
+
+    depths = {}
+    for layer, edges in found.items():
+        depths[layer] = {}
+        for edge, items in edges.items():
+            items.sort()
+            for first, second in zip(items, items[1:]):
+                if second[0] < first[1]:
+                    fail(f"channels of {first[3]} and {second[3]} on {layer} overlap at the {edge} edge")
+            reach = {item[2] for item in items}
+            if len(reach) > 1:
+                fail(f"pins on {layer} at the {edge} edge reach {sorted(reach)} into the block, not one depth")
+            depths[layer][edge] = reach.pop() if reach else 0.0
+
+        # side channels must stay clear of the north and south bands
+        length = {"north": size[0], "south": size[0], "west": size[1], "east": size[1]}
+        for edge, items in edges.items():
+            low, high = 0.0, length[edge]
+            if edge in ("west", "east"):
+                low, high = depths[layer]["south"], size[1] - depths[layer]["north"]
+            for start, end, depth, name in items:
+                if start < low or end > high:
+                    fail(f"pin {name} on {layer}: channel {start} to {end} does not fit the {edge} edge")
+        found[layer] = {edge: [item[:2] for item in items] for edge, items in edges.items()}
+    return found, depths
+
+
+def coordinate(value):
+    return f"{value:.3f}".rstrip("0").rstrip(".")
+
+
 def main():
     raw_path, def_path, out_path = sys.argv[1:4]
     die, placed = placed_pins(def_path)
@@ -145,19 +257,23 @@ def main():
     if set(layers) - set(BLOCKED) - {"TopMetal2"}:
         fail(f"OBS on unexpected layers {sorted(set(layers) - set(BLOCKED))}")
 
-    kept = []
-    for line in obstruction.group(1).splitlines():
-        words = line.split()
-        if words[:1] == ["LAYER"]:
-            layer = words[1]
-        if layer in BLOCKED:
-            kept.append(line)
-    text = text[:obstruction.start(1)] + "\n".join(kept) + text[obstruction.end(1):]
+    # obstructions less the pin channels, TopMetal2 left out
+    channels, depths = cut_channels(pins, size)
+    open_edges = {edge: [] for edge in EDGES}
+    solid = {edge: 0.0 for edge in EDGES}
+    lines = []
+    for name in BLOCKED:
+        lines.append(f"    LAYER {name} ;")
+        for rect in obstruction_rects(size, depths.get(name, solid), channels.get(name, open_edges)):
+            lines.append("     RECT  " + " ".join(coordinate(value) for value in rect) + " ;")
+    text = text[:obstruction.start(1)] + "\n".join(lines) + text[obstruction.end(1):]
     open(out_path, "w").write(BANNER + text)
 
     signals = len(pins) - len(TAPS)
+    count = sum(len(items) for edges in channels.values() for items in edges.values())
     print(f"abstract: {size[0]:g} x {size[1]:g} um, {signals} signal pins, "
-          f"{TAPS_PER_RAIL} TopMetal2 taps per rail, OBS {BLOCKED[0]} to {BLOCKED[-1]}")
+          f"{TAPS_PER_RAIL} TopMetal2 taps per rail, OBS {BLOCKED[0]} to {BLOCKED[-1]}, "
+          f"{count} pin channels with {CLEARANCE} um clearance")
 
 
 if __name__ == "__main__":
