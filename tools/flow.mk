@@ -128,6 +128,16 @@ EQ_LIBS := $(subst $(empty) $(empty),$(comma) ,$(strip $(SLOW_LIBS)))
 GATE_SIM = poppy sim +define+FUNCTIONAL -nospecify --threads 4 --seed 1
 
 # ------------------------------------------------------------------------------
+# Routing trial of the LEF abstract for the own checks
+# ------------------------------------------------------------------------------
+
+# $(call ABSTRACT_ROUTE,BLOCK LEF,FOLDER) routes FOLDER/wrapper.def around
+# the abstract and writes the check's verdict into FOLDER/access.log.
+ABSTRACT_ROUTE = TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef BLOCK_LEF=$(1) WRAPPER_DEF=$(2)/wrapper.def \
+                 TRACKS_TCL=flow/tracks.tcl OUT_DIR=$(2) \
+                 $(LAYPNR) -threads 4 -exit scripts/abstract_access.tcl > $(2)/access.log 2>&1
+
+# ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
 
