@@ -155,7 +155,7 @@ CELL_MODELS  := $(OWN)/models/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog
 STUCK_MACRO  := RM_IHPSG13_1P_64x64_c2_bm_bist
 
 OWN_CHECKS := check-scan-shift check-reset-x check-bist check-utilization check-clock-tree check-tm2 check-ir-clock \
-              check-boundary-model
+              check-boundary-model check-abstract-access
 OWN_TESTS  := $(subst check-,test-,$(OWN_CHECKS))
 
 .PHONY: signoff own-checks own-tests own-models $(OWN_CHECKS) $(OWN_TESTS)
@@ -370,3 +370,34 @@ test-boundary-model:
 	@test "$$(grep -c '^FAIL' $(OWN)/cases/boundary_model.log)" = 1 && \
 	    grep -q '^FAIL: slow_1p08V_125C setup ts_data\[5\]: model .* -\(49\|50\)[0-9]\.[0-9] ps$$' $(OWN)/cases/boundary_model.log
 	@echo "test-boundary-model: the check caught the shifted setup arc of ts_data[5]"
+
+# ------------------------------------------------------------------------------
+# Chip-level access to the LEF abstract
+# ------------------------------------------------------------------------------
+
+# A wrapper die holds the abstract as a macro. The router joins a port on the
+# wrapper's edge to each signal pin, and TopMetal2 lines join the supply
+# taps. ABSTRACT_LEF is the abstract under test.
+ABSTRACT_LEF ?= $(VIEWS)/tsd.lef
+
+check-abstract-access:
+	@rm -rf $(OWN)/access && mkdir -p $(OWN)/access
+	$(PYTHON) scripts/abstract_wrapper.py $(ABSTRACT_LEF) $(OWN)/access/wrapper.def
+	$(call ABSTRACT_ROUTE,$(ABSTRACT_LEF),$(OWN)/access) || true
+	@grep -h '^FIGURE\|^FAIL\|^abstract_access:' $(OWN)/access/access.log | head -30
+	@grep -q '^abstract_access: PASS' $(OWN)/access/access.log
+
+# The bad copy is obstructed on Metal1 to TopMetal1 over the whole block,
+# pins included, as the abstract of release 1.0 was. The router reaches
+# such pins all the same, so the check must fail on the obstruction alone.
+test-abstract-access:
+	@mkdir -p $(OWN)/cases
+	$(PYTHON) tests/cases/lef_full_obstruction.py $(ABSTRACT_LEF) $(OWN)/cases/full_obstruction.lef
+	@if $(MAKE) --no-print-directory check-abstract-access ABSTRACT_LEF=$(OWN)/cases/full_obstruction.lef OWN=$(OWN)/cases \
+	        > $(OWN)/cases/abstract_access.log 2>&1; then \
+	    echo "test-abstract-access: the check passed an abstract that obstructs every pin"; exit 1; fi
+	@grep '^FAIL: [0-9]\|^FIGURE' $(OWN)/cases/access/access.log
+	@grep -q '^FAIL: \([1-9][0-9]*\) of \1 signal pins are reached only through the obstruction$$' $(OWN)/cases/access/access.log
+	@if grep '^FAIL' $(OWN)/cases/access/access.log | grep -v 'from the obstruction, \|reached only through the obstruction$$'; then \
+	    echo "test-abstract-access: the check failed for another reason"; exit 1; fi
+	@echo "test-abstract-access: the check caught every obstructed pin"
