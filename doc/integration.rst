@@ -142,7 +142,124 @@ reach another's model.
 The LEF abstract and the three Liberty models are committed under
 views/, and sign-off's rebuilt check compares them with the ones that
 ``make views`` builds again from the layout (passed in the release run
-r16). The project's own check ``make check-boundary-model`` times a
+r16). Since then the abstract has been given pin channels (section
+4.1). It was rebuilt from the database of run r16 at commit ec0e0cb,
+where the rebuilt check alone (``signoff run signoff/tsd.toml --only
+rebuilt``) passed all four views. No whole sign-off run has been made on
+it yet.
+
+4.1 LEF abstract
+----------------
+
+The abstract is the macro ``tsd`` of class BLOCK, 2784.96 x 1863.54 um,
+with the 552 signal pins of section 3.1 and the supply pins VDD and VSS
+with their six TopMetal2 taps each (section 3.2). The block's own wiring
+is hidden behind obstructions, which are listed by layer in the table
+below.
+
+=========== ============================================= =========================
+Layer       Obstruction                                   Pin channels
+=========== ============================================= =========================
+Metal1      the whole block                               none
+Metal2      the whole block less the pin channels         75 north, 115 south
+Metal3      the whole block less the pin channels         88 west, 135 east
+Metal4      the whole block less the pin channels         73 north, 66 south
+Metal5      the whole block                               none
+TopMetal1   the whole block                               none
+TopMetal2   none, the tap bars are pins                   none
+=========== ============================================= =========================
+
+A pin channel is the pin's shape widened by 0.21 um on both sides and
+deepened by 0.21 um, so it is 0.62 um wide and 0.93 um deep from the
+edge. The kit's spacing on Metal2 to Metal5 next to a shape of any width
+is 0.21 um while the parallel run stays under 1 um, which holds along a
+channel. A chip wire that keeps this spacing from the obstruction can
+therefore lie inside the block only on the pin's own shape, which is
+metal of the pin's net in the layout, so a channel uncovers nothing of
+another net. Between the channels of pins at the closest pitch, a finger
+of obstruction 0.34 um wide stays on Metal2 and Metal4 (pitch 0.96 um)
+and 0.22 um on Metal3 (pitch 0.84 um).
+
+The chip enters each pin straight along it, on the pin's layer and at
+the layer's minimum width of 0.20 um. The layers above and below a pin
+stay obstructed at the edge, so no via can land on the pin inside the
+block, and a net with a wider routing rule must narrow to 0.20 um for
+the last 0.93 um. ``flow/abstract_lef.py`` cuts the channels from the
+whole-block obstruction that the router writes, after checking every pin
+against the final DEF. It fails on a pin off the edge, on channels that
+overlap, and on a channel deep enough to reach the wider spacing of a
+parallel run over 1 um.
+
+4.2 Routing trial of the abstract
+---------------------------------
+
+The project's own check ``make check-abstract-access`` places the
+abstract as a macro in a wrapper die and has the router join each signal
+pin to a port on the wrapper's edge. The kit's technology LEF and the
+block's abstract are the only libraries read. The trial is set up as
+listed in the table below.
+
+=========================== ================================================
+Item                        Trial
+=========================== ================================================
+Wrapper die                 2825.28 x 1903.86 um, block placed at
+                            (20.16, 20.16) um, the block's tracks
+Signal ports                one a pin, on the die's edge and the pin's
+                            layer, 6.72 um along the edge from the pin
+Supply                      TopMetal2 lines 10 um wide over the tap bars,
+                            VDD joined at the west edge and VSS at the east
+Routing                     global and detailed routing on Metal2 to
+                            TopMetal1, without timing and antenna repair
+=========================== ================================================
+
+Because the ports are moved along the edge, every wire bends and changes
+layer in the 20 um margin before it runs into its channel. The check
+fails where a pin has no wire, where a wire misses its pin or port,
+enters the block off the pin or comes closer than the layer's spacing to
+the obstruction, where a tap has no line of its rail or one of the other
+rail within spacing, and where the router's DRC check or wiring check
+finds a fault. The router enters a pin under its block's own obstruction
+without reporting a violation, so the measurement of every wire against
+the obstruction, not the router's count, judges access.
+
+The results of the check on the views of run r16, rebuilt at commit
+ec0e0cb, are given in the table below.
+
+=========================================== ============================
+Result                                      Value
+=========================================== ============================
+Signal pins reached by a wire               552 of 552
+Wires closer than the spacing to the        0
+obstruction, or inside the block off a pin
+Supply taps joined by a line of their rail  12 of 12
+Router DRC markers                          0
+Opens and dead ends (router's wiring check) 0
+Vias                                        1,104
+Run time (4 threads)                        0.2 s routing, 0.8 s in all
+=========================================== ============================
+
+``make test-abstract-access`` runs the same check on a copy of the
+abstract that is obstructed over the whole block again, which is the
+abstract of release 1.0. The router reached all 552 pins in that copy
+with no marker, and the check failed with all 552 pins reached only
+through the obstruction and no other fault.
+
+The trial shows that every signal pin can be entered from outside the
+block on its own layer and that the taps can be joined on TopMetal2 over
+the block. It does not show the following, which the chip must check:
+
+* The kit's KLayout DRC deck was not run on the wrapper, so rules that
+  the technology LEF lacks, such as TM2.bR beside the taps, are judged
+  only by construction (the supply lines of the trial stand 6.0 um
+  apart).
+* The wrapper has no other wiring, so congestion where the chip fans
+  out from the 144 pins of one bus edge is not tried.
+* Antennas on the chip's wires to the pins are not checked (section 9).
+
+4.3 Liberty boundary models
+---------------------------
+
+The project's own check ``make check-boundary-model`` times a
 wrapper that holds the block as its Liberty model under the block's port
 budgets, and compares every port's setup and hold slack with the flat
 block at the slow and fast corners, within 20 ps.
