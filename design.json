@@ -83,7 +83,8 @@
       "+test=drain",
       "+test=bist",
       "+test=hash",
-      "+test=commands"
+      "+test=commands",
+      "+test=duplicates"
     ],
     "timescale": "1ns/1ps"
   },
