@@ -148,9 +148,12 @@ A duplicate that the reader starts right after its original is the
 closest case of two headers of one index. It starts 47 cycles after the
 original, so it reads CTX0 at C3 44 cycles after the original's
 write-back and finds the updated word in the macro. The forward does not
-fire for it either, and the duplicate tests of the testbench check that
-the two headers leave the input packet buffer exactly 47 cycles apart
-while a_no_forward holds.
+fire for it either. The duplicates run of the testbench holds the reader
+with AXI back-pressure until both packets wait in the input packet
+buffer, so the reader starts them back to back, and a_no_forward holds
+through it. The cover point c_duplicate_back_to_back of the packet ID
+lookup marks a duplicate at C5 whose original was at C5 47 cycles
+before.
 
 CTX0 holds the demultiplexing state of each index and is written only at
 C6, by packet headers and by table commands. State that changes during a

@@ -78,14 +78,15 @@ module control_status
   input  count_increment_t count_sections_delivered,
   input  count_increment_t count_records_written,
   input  count_increment_t count_insert_failures,
-  input  count_increment_t count_lock_losses
+  input  count_increment_t count_lock_losses,
+  input  count_increment_t count_duplicates
 );
 
   localparam int          FIFO_WORDS       = PACKET_WORDS - 1;
   localparam int          HEAD             = FIFO_WORDS - 1;
   localparam logic [5:0]  LAST_FILTER_WORD = 6'd40;
-  localparam logic [3:0]  STATUS_BEATS     = 4'd9;
-  localparam logic [15:0] STATUS_LENGTH    = 16'd72;
+  localparam logic [3:0]  STATUS_BEATS     = 4'd10;
+  localparam logic [15:0] STATUS_LENGTH    = 16'd80;
 
   typedef enum logic [3:0] {
     S_IDLE,
@@ -329,6 +330,7 @@ module control_status
   assign increment[COUNT_RECORDS_WRITTEN]    = count_records_written;
   assign increment[COUNT_INSERT_FAILURES]    = count_insert_failures;
   assign increment[COUNT_LOCK_LOSSES]        = count_lock_losses;
+  assign increment[COUNT_DUPLICATES]         = count_duplicates;
 
   for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
     logic        counter_clk;
@@ -356,17 +358,26 @@ module control_status
   // Status record
   // ----------------------------------------------------------------------------
 
-  // Beat 0 carries tag, insert result, lock state and time; beat k the
-  // counters 2k-2 and 2k-1.
-  logic [2:0] pair;
+  // Beat 0 carries tag, insert result, lock state and time, beat k the
+  // counters 2k-2 and 2k-1, and beat 9 the duplicates counter alone.
+  logic [2:0]  pair;
+  logic [63:0] counter_pair;
 
   assign pair = 3'(beat - 4'd1);
+
+  always_comb begin
+    if (beat == STATUS_BEATS - 4'd1) begin
+      counter_pair = {32'd0, counter[COUNT_DUPLICATES]};
+    end else begin
+      counter_pair = {counter[{pair, 1'b1}], counter[{pair, 1'b0}]};
+    end
+  end
 
   assign status_valid = (state == S_STATUS);
   assign status_first = (beat == 4'd0);
   assign status_last  = (beat == STATUS_BEATS - 4'd1);
   assign status_data  = status_first ? {time_count, 8'd0, lock_state, last_result, byte1}
-                                     : {counter[{pair, 1'b1}], counter[{pair, 1'b0}]};
+                                     : counter_pair;
 
   assign status_desc.record_type = RECORD_STATUS;
   assign status_desc.port        = HOST_PORT;

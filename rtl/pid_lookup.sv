@@ -73,6 +73,7 @@ module pid_lookup
   output count_increment_t count_cc_errors,
   output count_increment_t count_unmatched,
   output count_increment_t count_insert_failures,
+  output count_increment_t count_duplicates,
 
   output logic             loop_idle,
   output logic             init_done
@@ -248,6 +249,22 @@ module pid_lookup
   assign ctx_b_data    = '0;
 
   // ----------------------------------------------------------------------------
+  // Discontinuity indicator, C4
+  // ----------------------------------------------------------------------------
+
+  // The indicator is in the second word, one stage behind the header word, so
+  // it is decoded here and registered for the check at C5.
+  logic indicator5;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      indicator5 <= 1'b0;
+    end else begin
+      indicator5 <= stage_word[4][5] & (stage_word[3][31:24] != 8'd0) & stage_word[3][23];
+    end
+  end
+
+  // ----------------------------------------------------------------------------
   // Lookup result, C4 and C5
   // ----------------------------------------------------------------------------
 
@@ -296,6 +313,8 @@ module pid_lookup
   logic [3:0]  packet_cc;
   logic        deliver;
   logic        checked;
+  logic        repeated;
+  logic        duplicate;
   logic        discontinuity;
 
   // Newest write first: the write now on port A, then the two before it.
@@ -317,15 +336,22 @@ module pid_lookup
   assign payload   = stage_word[5][4];
   assign packet_cc = stage_word[5][3:0];
 
+  // A duplicate keeps the counter and sets its bit, so a third packet with the
+  // same counter is a break.
   assign deliver       = hit5 & context_read.valid & (context_read.mode != MODE_DROP) & ~packet_command;
   assign checked       = deliver & payload;
-  assign discontinuity = checked & context_read.cc_seen & (packet_cc != context_read.cc + 4'd1);
+  assign repeated      = context_read.cc_seen & (packet_cc == context_read.cc);
+  assign duplicate     = checked & repeated & ~context_read.duplicate;
+  assign discontinuity = checked & context_read.cc_seen & (packet_cc != context_read.cc + 4'd1) & ~duplicate;
 
   always_comb begin
     context_next = context_read;
-    if (checked) begin
-      context_next.cc      = packet_cc;
-      context_next.cc_seen = 1'b1;
+    if (duplicate) begin
+      context_next.duplicate = 1'b1;
+    end else if (checked) begin
+      context_next.cc        = packet_cc;
+      context_next.cc_seen   = 1'b1;
+      context_next.duplicate = 1'b0;
     end
   end
 
@@ -379,7 +405,7 @@ module pid_lookup
       deliver6       <= 1'b0;
       discontinuity6 <= 1'b0;
     end else begin
-      deliver6       <= deliver;
+      deliver6       <= deliver & ~duplicate;
       discontinuity6 <= discontinuity;
     end
   end
@@ -420,22 +446,27 @@ module pid_lookup
     end
   end
 
+  // A jump under the indicator is a break but no error.
   logic cc_error;
   logic unmatched;
+  logic duplicated;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cc_error  <= 1'b0;
-      unmatched <= 1'b0;
+      cc_error   <= 1'b0;
+      unmatched  <= 1'b0;
+      duplicated <= 1'b0;
     end else begin
-      cc_error  <= stage_first[5] & discontinuity;
-      unmatched <= stage_first[5] & ~packet_command & ~(hit5 & context_read.valid);
+      cc_error   <= stage_first[5] & discontinuity & ~indicator5;
+      unmatched  <= stage_first[5] & ~packet_command & ~(hit5 & context_read.valid);
+      duplicated <= stage_first[5] & duplicate;
     end
   end
 
   assign count_cc_errors       = {3'd0, cc_error};
   assign count_unmatched       = {3'd0, unmatched};
   assign count_insert_failures = {3'd0, insert_failed};
+  assign count_duplicates      = {3'd0, duplicated};
 
   // ----------------------------------------------------------------------------
   // Table commands and initialization pass
@@ -579,5 +610,9 @@ module pid_lookup
   // packet's included.
   a_no_forward : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(stage_first[5] && (from_newest5 || from_older5 || from_oldest5)));
+
+  // The closest case: a duplicate whose original was the header just before.
+  c_duplicate_back_to_back : cover property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    stage_first[5] && duplicate && $past(stage_first[5], 47) && ($past(index5, 47) == index5));
 
 endmodule

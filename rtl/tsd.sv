@@ -902,6 +902,7 @@ module tsd
   count_increment_t       count_cc_errors;
   count_increment_t       count_unmatched;
   count_increment_t       count_insert_failures;
+  count_increment_t       count_duplicates;
 
   pid_lookup u_pid_lookup (
     .clk                   (core_clk),
@@ -954,7 +955,8 @@ module tsd
     .init_done             (lookup_init_done),
     .count_cc_errors       (count_cc_errors),
     .count_unmatched       (count_unmatched),
-    .count_insert_failures (count_insert_failures)
+    .count_insert_failures (count_insert_failures),
+    .count_duplicates      (count_duplicates)
   );
 
   // ============================================================================
@@ -1286,7 +1288,8 @@ module tsd
     .count_sections_delivered (count_sections_delivered),
     .count_records_written    (count_records_written),
     .count_insert_failures    (count_insert_failures),
-    .count_lock_losses        (count_lock_losses)
+    .count_lock_losses        (count_lock_losses),
+    .count_duplicates         (count_duplicates)
   );
 
   // ============================================================================

@@ -19,7 +19,7 @@ package tsd_pkg;
   localparam int SECTION_PAGES   = 32;
   localparam int SECTION_MAX     = 4096;
   localparam int INSERT_MOVES    = 64;
-  localparam int COUNTERS        = 16;
+  localparam int COUNTERS        = 17;
 
   // ----------------------------------------------------------------------------
   // Stream codes
@@ -106,6 +106,7 @@ package tsd_pkg;
   localparam int COUNT_RECORDS_WRITTEN    = 13;
   localparam int COUNT_INSERT_FAILURES    = 14;
   localparam int COUNT_LOCK_LOSSES        = 15;
+  localparam int COUNT_DUPLICATES         = 16;
 
   typedef logic [3:0] count_increment_t;
 
@@ -122,7 +123,8 @@ package tsd_pkg;
     logic [5:0] filter_last;
     logic       pcr_enable;
     logic       header_enable;
-    logic [9:0] reserved;
+    logic       duplicate;
+    logic [8:0] reserved;
   } context_t;
 
   // ----------------------------------------------------------------------------
