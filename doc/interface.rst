@@ -181,8 +181,9 @@ Bits    Field            Meaning
 8:0     reserved         Written as 0, read back as written
 ======= ================ ==================================================
 
-The host writes duplicate as 0. The continuity check updates cc,
-cc_seen and duplicate.
+The host writes duplicate as 0, since a 1 makes the next repeated
+counter a discontinuity. The continuity check updates cc, cc_seen and
+duplicate.
 
 Packets in mode 3 are dropped without a count.
 
@@ -210,7 +211,8 @@ A duplicate is the second of two consecutive packets with payload of one
 key that carry the same counter (ISO/IEC 13818-1, section 2.4.3.3). It is
 discarded in every mode. It gives no packet, PES data, PES header, PCR
 or section record, and the index's open section and PES state stay as
-they were. Its context keeps cc and has duplicate set. Every other
+they were. It is no packet of the open section for the eviction of
+section 7.1. Its context keeps cc and has duplicate set. Every other
 checked packet writes its counter to cc, sets cc_seen and clears
 duplicate, so a third packet with one counter is no duplicate and is
 classed as a discontinuity, or as an indicated jump when it sets the
