@@ -155,10 +155,10 @@ CELL_MODELS  := $(OWN)/models/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog
 STUCK_MACRO  := RM_IHPSG13_1P_64x64_c2_bm_bist
 
 OWN_CHECKS := check-scan-shift check-reset-x check-bist check-utilization check-clock-tree check-tm2 check-ir-clock \
-              check-boundary-model
+              check-boundary-model check-beat-queue
 OWN_TESTS  := $(subst check-,test-,$(OWN_CHECKS))
 
-.PHONY: signoff own-checks own-tests own-models $(OWN_CHECKS) $(OWN_TESTS)
+.PHONY: signoff own-checks own-tests own-models prove-beat-queue $(OWN_CHECKS) $(OWN_TESTS)
 
 # SIGNOFF_ARGS adds options, such as '--record -j 10' for the run whose
 # figures runs/signoff.csv keeps.
@@ -370,3 +370,37 @@ test-boundary-model:
 	@test "$$(grep -c '^FAIL' $(OWN)/cases/boundary_model.log)" = 1 && \
 	    grep -q '^FAIL: slow_1p08V_125C setup ts_data\[5\]: model .* -\(49\|50\)[0-9]\.[0-9] ps$$' $(OWN)/cases/boundary_model.log
 	@echo "test-boundary-model: the check caught the shifted setup arc of ts_data[5]"
+
+# ------------------------------------------------------------------------------
+# Beat queue without the bq_last reset
+# ------------------------------------------------------------------------------
+
+# The section assembler is proved equal at its ports, from reset on, to a copy
+# whose bq_last is never reset, so that bit is never read before it is
+# written. The proof reads the RTL, not the layout, and a proof that is not
+# finished within BEAT_QUEUE_LIMIT seconds fails.
+BEAT_QUEUE_RTL   ?= rtl/section_assembler.sv
+BEAT_QUEUE_LIMIT := 900
+
+check-beat-queue:
+	@rm -rf $(OWN)/beat_queue && mkdir -p $(OWN)/beat_queue
+	$(PYTHON) scripts/beat_queue_copy.py $(BEAT_QUEUE_RTL) $(OWN)/beat_queue/section_assembler_unreset.sv
+	BEAT_QUEUE_REFERENCE=$(BEAT_QUEUE_RTL) BEAT_QUEUE_UNRESET=$(OWN)/beat_queue/section_assembler_unreset.sv \
+	    BEAT_QUEUE_DIR=$(OWN)/beat_queue timeout $(BEAT_QUEUE_LIMIT) yosys -q -l $(OWN)/beat_queue/proof.log \
+	    -c scripts/beat_queue_proof.tcl > $(OWN)/beat_queue.log 2>&1 || true
+	@grep -h '^FAIL\|^beat_queue:' $(OWN)/beat_queue.log || echo "beat_queue: FAIL, no result (see $(OWN)/beat_queue/proof.log)"
+	@grep -q '^beat_queue: PASS' $(OWN)/beat_queue.log
+
+prove-beat-queue: check-beat-queue
+
+# The bad copy reads section_last at the tail of the queue, a slot that holds
+# no beat, so its copy without the reset differs there.
+test-beat-queue:
+	@mkdir -p $(OWN)/cases/tail_read
+	$(PYTHON) tests/cases/beat_queue_tail_read.py rtl/section_assembler.sv $(OWN)/cases/tail_read/section_assembler.sv
+	@if $(MAKE) --no-print-directory check-beat-queue BEAT_QUEUE_RTL=$(OWN)/cases/tail_read/section_assembler.sv \
+	        OWN=$(OWN)/cases > $(OWN)/cases/beat_queue.log 2>&1; then \
+	    echo "test-beat-queue: the proof passed a section_last read from an empty slot"; exit 1; fi
+	@grep '^FAIL' $(OWN)/cases/beat_queue.log
+	@grep -q '^FAIL: u_beat_queue_watch.last_seen not proved equal' $(OWN)/cases/beat_queue.log
+	@echo "test-beat-queue: the proof failed on the section_last read from an empty slot"
