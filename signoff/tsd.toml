@@ -32,7 +32,8 @@ sdc  = ["constraints/tsd_scan_shift.sdc"]
 # ------------------------------------------------------------------------------
 
 # Every simulation takes the kit's behavioural cores through the testbench's
-# models, which add a stuck bit that the BIST run selects per macro instance.
+# models, which add the fault that the BIST run selects per macro instance and
+# port, and record the BIST accesses of each port.
 [[macro]]
 name  = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
