@@ -481,10 +481,32 @@ The path from bist_start (start sample, edge detect, drain-done flag) is
 as long as the first row.
 
 A march element, port or address range that is skipped in band A
-changes this count. A macro that is skipped, in either band, changes
-only bist_fail, so the testbench also runs the BIST once with a stuck bit
-in each of the 14 macros, at a word away from both ends of the address
-range, and expects bist_fail high.
+changes this count. Band B ends first, so its own end is seen only at the
+macro pins. BIST_EN of a band is high in ENTER, SETTLE, the march and
+LEAVE, for the cycles given in the table below. In that window every port
+of a macro takes 5 writes and 5 reads of each of its words, and its last
+access is a read of its top word in the final read element.
+
+===== ======================================= ======================
+Band  March                                   BIST_EN high (cycles)
+===== ======================================= ======================
+A     2 ports x 512 words x 10 operations     10,243
+B     512 words x 10 operations               5,123
+===== ======================================= ======================
+
+A macro or port that is skipped, and a read that is not compared, change
+only bist_fail. The testbench therefore also runs the BIST once with each
+of the faults below, at words away from both ends of the address range,
+and expects bist_fail high:
+
+* a stuck bit in each of the 14 macros, which both ports of a two-port
+  macro read,
+* a stuck bit on the read data or on the write data of each port of the
+  six two-port macros, which only the march of that port can find, the
+  two kinds taking turns so that each reaches both ports of both sizes,
+* in one macro of each band, a coupling fault in which a 0 written to a
+  bit sets the same bit of the next word, which only the final read
+  element of March C- can find.
 
 10. Floorplan
 =============
