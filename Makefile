@@ -20,7 +20,7 @@ STAMPS       := $(BUILD)/stamps
 RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SDC := constraints/tsd_func.sdc constraints/tsd_scan_shift.sdc
 
-FLOW_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/tracks.tcl \
+FLOW_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pin_positions.tcl flow/tracks.tcl \
                 flow/fastroute.tcl flow/pdn.tcl flow/pdn_post.tcl flow/scan.tcl flow/place_post.tcl \
                 flow/vbus_stages.tcl flow/test_ports.tcl
 CTS_SCRIPTS   := flow/clock_root.tcl flow/cts_post.tcl

@@ -56,6 +56,7 @@ export MACRO_PLACEMENT_TCL    = $(TSD_ROOT)/flow/macros.tcl
 export MACRO_HALO             = 20
 export MACRO_PLACE_HALO       = 20 20
 export POST_MACRO_PLACE_TCL   = $(TSD_ROOT)/flow/pins.tcl
+export PIN_POSITIONS          = $(TSD_ROOT)/flow/pin_positions.tcl
 
 export MAKE_TRACKS            = $(TSD_ROOT)/flow/tracks.tcl
 export FASTROUTE_TCL          = $(TSD_ROOT)/flow/fastroute.tcl
