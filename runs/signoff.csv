@@ -1,21 +1,21 @@
 name,figure,value
-tsd,bench_cycles,48248
+tsd,bench_cycles,48249
 tsd,bench_filter_comparators,4
 tsd,bench_packet_cycles,47
 tsd,bench_section_cycles,15.96
 tsd,bench_virus_end_ns,191436
 tsd,bench_virus_start_ns,104471
-tsd,cell_area_um2,1.31122e+06
+tsd,cell_area_um2,1.31186e+06
 tsd,core_area_um2,5.08961e+06
 tsd,die_area_um2,5.18988e+06
-tsd,excepted_endpoints,18970
+tsd,excepted_endpoints,19038
 tsd,exceptions,9
-tsd,hold_slack_ns,0.055802
+tsd,hold_slack_ns,0.064612
 tsd,max_delays_ns,27.9165
 tsd,period_ns,8.333
-tsd,power_mw,83.6304
+tsd,power_mw,85.119
 tsd,section_sweep_cycles,63.84
-tsd,setup_slack_ns,0.388411
-tsd,synth_cells,48548
-tsd,timed_endpoints,74465
-tsd,wire_length_um,4.70934e+06
+tsd,setup_slack_ns,0.779858
+tsd,synth_cells,48626
+tsd,timed_endpoints,74671
+tsd,wire_length_um,4.86216e+06
