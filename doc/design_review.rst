@@ -362,7 +362,11 @@ by a run.
        mutants over all modules were caught. The assertion a_no_forward
        of the packet ID lookup holds in every testbench run, and
        +test=workload drives a context write just ahead of a header of
-       its index.
+       its index. Checked again for the continuity ECO of release 1.1,
+       which adds the duplicate compare and the indicator to C5 and keeps
+       the loop at seven stages: +test=duplicates has a duplicate start
+       back to back with its original, the closest case of two headers of
+       one index, and a_no_forward holds through it.
    * - P2
      - The channel crossings derived from the internal interfaces come to
        about 416 wires, not 230. They take 68% of the 613 tracks of

@@ -44,6 +44,9 @@ r14b  r14a, hold margin 0.13 ns     sign-off, part +0.802 0     +0.010 42       
 r14c  r14a, SRAM hold uncertainty   sign-off, part +0.793 0     +0.076 28       0       n/a
 r15   whole sign-off, 10-bit beats  sign-off       +0.388 0     +0.056 2        2       51.6%
 r16   release 1.0, clean rebuild    sign-off       +0.388 0     +0.056 2        0       51.6%
+r17a  continuity ECO, new pins      sign-off, part +0.589 0     +0.050 n/a      0       n/a
+r17b  continuity ECO, pins of 1.0   sign-off, part +0.780 0     +0.065 2        0       n/a
+r17   whole sign-off of r17b        sign-off       +0.780 0     +0.065 2        0       51.6%
 ===== ============================= ============== ====== ===== ====== ======== ======= ======
 
 All r02 runs are on the working tree of commit 998ac52 with the flow
@@ -76,3 +79,9 @@ which failed routing and DRC at one TopMetal1 notch that the route ECO of
 commit 7fb7741 joins (record of run 15). r16 is the release run, the
 whole sign-off with the release bars from a clean checkout of commit
 5ece17a with an empty build folder (record of run 16).
+
+r17a and r17b are layouts of the RTL of the continuity ECO (commit
+09b4062), with the pins placed afresh and at their release 1.0
+positions, judged by sign-off on slack, electrical and routing only. r17
+is the whole sign-off of the r17b layout at commit 999b420, which wrote
+runs/signoff.csv (record of run 17).
