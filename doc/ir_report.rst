@@ -14,7 +14,14 @@ workload. The largest static drop is 4.99 mV (0.416%) at the measured
 power and 6.24 mV (0.520%) at 1.25 times it, against 24 mV (2%). At
 clock-tree buffers it is also 0.520% at 1.25 times the power, against
 1.5%. Every figure here comes from the whole sign-off run r16 at commit
-5ece17a, unless another run is named.
+5ece17a (release 1.0), unless another run is named.
+
+The layout of release 1.1 (whole sign-off run r17 at commit 999b420) was
+judged by the same checks and the same window. Its power at the window
+is 85.12 mW, its largest drop 4.98 mV (0.415%) on VDD and 4.78 mV
+(0.398%) on VSS, both at the bus clock's buffer clkbuf_1_0_0_vbus_clk,
+and 0.519% at 1.25 times the power. The drop map in section 5 is that
+of run r17. The tables were not drawn again for it.
 
 2. Workload and window
 ======================
@@ -126,8 +133,8 @@ report, and fails at 1.2% (14.4 mV), which is 1.5% at 1.25 times the
 power.
 
 The picture below, drawn by ``make ir-map`` (scripts/ir_map.py) from the
-run's voltage reports, shows the larger drop of the two rails over the
-die, in squares of 20 um, from blue (no drop) to red (4.99 mV). The
+voltage reports of run r17, shows the larger drop of the two rails over
+the die, in squares of 20 um, from blue (no drop) to red (4.98 mV). The
 macros carry no standard cells and stay white. The drop is largest in the
 middle of the die, farthest from the taps at the north and south edges.
 
