@@ -948,8 +948,8 @@ derived, and stay open until the run named beside them.
        check shows it unreachable
      - The assertion a_no_forward holds in every testbench run, which
        shows that no run reaches the forward but proves nothing beyond
-       them. The sign-off mutants check of run r17 caught 28 of 30
-       drawn mutants, and neither survivor is in the forward
+       them. The sign-off mutants check of the release run r18 caught
+       29 of 30 drawn mutants, and the survivor is not in the forward
    * - The channel crossings come to about 416 wires, against the 230
        that the design review assumed in its finding R9
      - They take 68% of the tracks of the plan's 147 um channel
