@@ -29,7 +29,7 @@ ROUTE_SCRIPTS := flow/route_pre.tcl flow/route_eco.tcl flow/tm1_notch.py
 export FLOW_HOME PDK_ROOT PLATFORM_DIR
 
 .PHONY: all ci-flow synth floorplan place check-place equivalence early check-floorplan check-floorplan-test views \
-        cts global-route route finish picture congestion ir-map doc-pictures cell-breakdown
+        cts global-route route finish picture congestion ir-map doc-pictures cell-breakdown fanout-probe
 all: ci-flow equivalence check-floorplan
 
 # $(call stage,NAME,INPUT FILES,OUTPUT FILES,COMMANDS)
@@ -78,6 +78,11 @@ CELL_BREAKDOWN := $(BUILD)/final/cell_breakdown.txt
 cell-breakdown: finish
 	$(PYTHON) scripts/cell_breakdown.py --synth $(SYNTH_NETLIST) --def $(FINAL_DEF) --netlist $(FINAL_NET) \
 	    | tee $(CELL_BREAKDOWN)
+
+# Fanout limit that the timer takes from the cell library (specification
+# section 12.5)
+fanout-probe:
+	PROBE_NETLIST=scripts/fanout_probe.v sta -no_init -no_splash -exit scripts/fanout_probe.tcl
 
 # Static IR drop over the die, from the sign-off run's voltage reports, and
 # the worst cells at the power-virus power and at 1.25 times it

@@ -38,6 +38,8 @@ set_case_analysis 1 [get_ports test_mode]
 
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
+# The cell library's own fanout limit, which the timer applies whatever the
+# constraints say (specification section 12.5).
 set_max_fanout 8 [current_design]
 
 set_timing_derate -early 0.95 -cell_delay

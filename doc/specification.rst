@@ -927,6 +927,34 @@ Bus between its stages      7.28     1.7 mm of Metal2 and Metal4 with repeaters 
                                      0.9
 =========================== ======== ============================================= ========
 
+12.5 Fanout limit
+-----------------
+
+Both modes' constraints set a fanout limit of 8. Its derivation from the
+slew and load limits of the cells at the slow corner (1.08 V, 125 C)
+follows.
+
+The weakest drivers (sg13g2_inv_1, sg13g2_buf_1, sg13g2_nand2_1 and the
+flip-flops) have a load limit of 0.3 pF, and every output has a slew
+limit of 2.507 ns. A sg13g2_buf_1 at 0.3 pF switches in 1.88 ns, so the
+load limit binds before the slew limit. The flow repairs 35% short of
+both, which leaves 0.195 pF. A typical net of the release 1.1 layout
+(run r17) has 76 um of wire (4,862 mm over 63,998 nets) and 2.7 sinks.
+Each sink therefore brings about 28 um of wire at 0.173 fF/um (4.8 fF)
+and an input pin of about 2.7 fF, 7.5 fF in all. The load limit alone
+allows 26 sinks on a drive-1 cell (40 without the margin), and more on
+stronger cells.
+
+The cell library also sets a default fanout limit of 8 on every output,
+and the timer applies the smaller of that and the constraints' limit. A
+limit above 8 in the constraints therefore changes no repair. On a test
+net of 12 sinks the timer read a limit of 8 both without a limit in the
+constraints and with a limit of 20. The sign-off judges fanout against
+the library's 8 on this kit, clock nets included. The fanout limit is
+therefore a bar of the cell library, and slew and load are not the
+binding bars for fanout here. The constraints state the library's value
+so that every bar that the layout meets is visible in them.
+
 13. Open points
 ===============
 
