@@ -127,6 +127,11 @@ EQ_LIBS := $(subst $(empty) $(empty),$(comma) ,$(strip $(SLOW_LIBS)))
 
 GATE_SIM = poppy sim +define+FUNCTIONAL -nospecify --threads 4 --seed 1
 
+# The testbench on a netlist starts its cell tables at random, as the sign-off
+# simulator does, because four-state flip-flops read as unknown at the
+# bench's first reset checks.
+BENCH_GATE_SIM = poppy sim +define+FUNCTIONAL -nospecify --threads 3 --seed 1 -initreg random:1
+
 # ------------------------------------------------------------------------------
 # Routing trial of the LEF abstract for the own checks
 # ------------------------------------------------------------------------------
