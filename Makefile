@@ -433,3 +433,37 @@ test-beat-queue:
 	@grep '^FAIL' $(OWN)/cases/beat_queue.log
 	@grep -q '^FAIL: u_beat_queue_watch.last_seen not proved equal' $(OWN)/cases/beat_queue.log
 	@echo "test-beat-queue: the proof failed on the section_last read from an empty slot"
+
+# ------------------------------------------------------------------------------
+# Power by module, enable duty of the register banks
+# ------------------------------------------------------------------------------
+
+# The window is read from the bench's own FIGURE lines of a first gate-level
+# run, and the run with the probe must print the same window and BENCH PASS.
+POWER_DIR   := $(BUILD)/power
+BENCH_FILES := rtl/tsd_pkg.sv model/tsd_model.sv tb/tsd_tb_pkg.sv tb/sram_fault_models.sv tb/axi_slave_memory.sv \
+               tb/axi_protocol_checker.sv tb/vbus_checker.sv tb/tsd_tb.sv
+BENCH_GATE   = $(BENCH_GATE_SIM) --top tsd_tb -I tb $(CELL_MODELS) $(SRAM_MODELS) $(SYNTH_NETLIST) $(BENCH_FILES)
+TYP_CELL_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+.PHONY: power-analysis enable-duty gating-saving
+
+power-analysis:
+	@mkdir -p $(POWER_DIR)
+	$(PYTHON) scripts/power_by_module.py $(SIGNOFF_OUT)/power/instances.tsv $(FINAL_NET) \
+	    --json $(POWER_DIR)/power_by_module.json | tee $(POWER_DIR)/power_by_module.txt
+
+enable-duty: own-models
+	@mkdir -p $(POWER_DIR)
+	$(PYTHON) scripts/enable_banks.py find $(SYNTH_NETLIST) --banks $(POWER_DIR)/banks.json \
+	    --probe $(POWER_DIR)/duty_probe.sv | tee $(POWER_DIR)/banks.txt
+	$(BENCH_GATE) +test=workload > $(POWER_DIR)/workload.log 2>&1 || true
+	$(PYTHON) scripts/enable_banks.py window $(POWER_DIR)/workload.log > $(POWER_DIR)/window.txt
+	$(BENCH_GATE) $(POWER_DIR)/duty_probe.sv --top duty_probe +test=workload $$(cat $(POWER_DIR)/window.txt) \
+	    > $(POWER_DIR)/workload_probe.log 2>&1 || true
+	$(PYTHON) scripts/enable_banks.py duty $(POWER_DIR)/banks.json $(POWER_DIR)/workload_probe.log \
+	    --output $(POWER_DIR)/duty.json | tee $(POWER_DIR)/duty.txt
+
+gating-saving: power-analysis enable-duty
+	$(PYTHON) scripts/gating_saving.py $(POWER_DIR)/duty.json $(SIGNOFF_OUT)/power/instances.tsv $(FINAL_NET) \
+	    $(TYP_CELL_LIB) --json $(POWER_DIR)/gating_saving.json | tee $(POWER_DIR)/gating_saving.txt
