@@ -230,8 +230,10 @@ predicted as follows:
 
 Every bank of four or more flip-flops with a gain would save
 13.28 mW at the window (243 banks, 4,324 flip-flops), and the
-window power would fall from 85.12 to 71.84 mW. Of the saving,
-XX
+window power would fall from 85.12 to 71.84 mW. Of the saving, 10.26 mW
+comes from the flip-flops' clock pins, 3.57 mW from the leaf tree and
+0.10 mW from the hold cells, less 0.44 mW for the new gates' own clock
+pins and 0.21 mW for their load on the tree.
 
 The prediction rests on these assumptions:
 
@@ -243,7 +245,8 @@ The prediction rests on these assumptions:
 * The gated clock net of a bank is counted only through that share, so
   a bank whose flip-flops lie far apart would need more wire.
 * The enable net is taken as it stands, so the gate's enable logic, its
-  timing (the enable must settle within half a cycle for the latch) and
+  timing (the enable must settle before the gate's clock rises, and the
+gate sits earlier in the tree than its flip-flops) and
   the hold cells' removal from the data path are not costed, and neither
   are the duty's glitches, since the run has no cell delays.
 * The duties come from the synthesized netlist in the simulator, the
