@@ -455,13 +455,96 @@ chains are stitched by location after the first global placement. A
 chain of n flip-flops takes n times 40 ns to load, and chains 0 to 14 are
 balanced to within one flip-flop.
 
-9.2 Clock gating
-----------------
+9.2 Clock gating and power
+--------------------------
 
 Clock gates use the clock_gate wrapper around sg13g2_slgcp_1, with its
-test enable driven by scan_en. The comparator header registers, the
-open-section table, the PES registers and the command and status
-registers are gated.
+test enable driven by scan_en, so every gate is open while the chains
+shift. A register bank with a load enable is clocked through a gate of
+its own whose enable is the bank's load enable, so the bank's next-state
+function is that of the load-enabled register. A bank whose fields share
+one enable shares one gate.
+
+Release 1.1 gated 5,192 flip-flops behind 86 gates (the comparator
+headers, the open-section table, the stamps, tags and the command and
+status registers). Another 5,122 load-enabled flip-flops ran on the free
+clock, each with its hold multiplexer. At the power-virus window the
+block drew 85.12 mW at the typical corner (run r17), of which sequential
+42.09 mW, clock network 17.42 mW, macros 17.73 mW and combinational
+7.88 mW. Run record 19 gives that power by unit and the enable duty of
+every load-enabled bank, at the window and over the whole workload run.
+
+The saving of gating a bank of n flip-flops whose enable is high in a
+fraction d of the cycles is predicted from the typical Liberty views as
+follows:
+
+* The flip-flops' clock pins save n x 21.1 fJ a cycle (2.53 uW each at
+  120 MHz), times 1 - d.
+* The leaf buffers and wire of the tree below the new gate save their
+  share of 0.882 uW a sink (11.51 mW of leaf tree over 13,054 sinks at
+  the window), times 1 - d.
+* The hold multiplexers are removed.
+* The gate costs its own clock pin (14.6 fJ a cycle closed, 28.5 fJ
+  open) and one leaf share on the tree.
+
+Over the 243 banks of four or more flip-flops that the analysis found
+(4,324 flip-flops), this gives 13.28 mW: 10.26 mW from the clock pins,
+3.57 mW from the leaf tree and 0.10 mW from the hold multiplexers, less
+0.65 mW for the new gates. The predicted window power of release 1.2 is
+therefore 71.8 mW. The sign-off configuration holds a goal of at most
+72.0 mW on it, 15% below release 1.1. The prediction leaves out the
+upper tree, which is taken as unchanged, the wire of a gated net beyond
+its leaf share, the repair buffers that the enables no longer need, and
+the 474 flip-flops that synthesis marks as load-enabled but whose hold
+condition needs two nets. The margin to the goal is therefore smaller
+than the uncertainty of the estimate, and the measured figure decides.
+
+The banks in the table below stay on the free-running clock. Banks of
+one to three flip-flops save less than their gate would cost at most
+duties, and a bank without a load enable saves nothing.
+
+======================= ================================================ ======================
+Unit                    Registers                                        Reason
+======================= ================================================ ======================
+Port front ends         sync_ok, pid_high_match, null and reserved PID   1 to 3 flip-flops
+                        flags, pcr_present, request, request_keep,
+                        locked, lock_run
+Input packet buffer     write_active, write_slot, slot_newest,           1 to 3 flip-flops
+                        slot_full (each port), host_command,
+                        command_wait
+Packet ID lookup        insert_op, undo, insert_failed, init_done        1 to 3 flip-flops
+Section assembler       a_new_section, start_valid, starts_stopped,      1 to 3 flip-flops
+                        discard_pending, rq_head, d_busy, d_known,
+                        bq_head, release_pending
+Filter match            found (each comparator), init_done, settle       1 to 2 flip-flops
+PES parser              step, in_active, in_parity, in_ticket,           1 to 3 flip-flops
+                        pcr_ready, fields_ready, fields_parity,
+                        pts_kept, dts_kept
+Ring writer             pes_keep, pes_open, aux_state, engine_active,    1 to 3 flip-flops
+                        engine_turn, cache_fill_slot, track_tail,
+                        read_head, response_head, read_count, data
+                        FIFO head, tail and count
+Record queues           entry_valid and entry_wait (each slot), the      1 to 3 flip-flops
+                        AUX queue's pointers
+AXI write master        awvalid_q, wvalid_q, length_head, length_count,  1 to 3 flip-flops
+                        outstanding
+Command and status      shift_left                                       3 flip-flops
+Command and status      consumed                                         cleared in every idle
+                                                                         cycle, so its enable
+                                                                         is high in most cycles
+Memory BIST, reset      address, element and sequence registers          written in every idle
+control                                                                  and march cycle
+Macro wrappers          read data capture                                no load enable
+Pass-through bus        both stages                                      no load enable
+Every unit              pipeline registers, counters that count in       no load enable
+                        every cycle
+======================= ================================================ ======================
+
+A few gated banks keep a hold multiplexer behind their gate, where part
+of the bank holds in a cycle that writes the rest: the upper byte of the
+packet ID lookup's carried key (during the clear pass), its command state
+and that of the command sequencer (in their unused codes) and the ring
+writer's aux_word (an allocation writes back half of the word).
 
 9.3 Memory BIST
 ---------------

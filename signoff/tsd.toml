@@ -147,6 +147,12 @@ sources.VDD = [["TopMetal2",  470.970, 1858.54], ["TopMetal2", 1392.480, 1858.54
 sources.VSS = [["TopMetal2",  470.970, 1842.54], ["TopMetal2", 1392.480, 1842.54], ["TopMetal2", 2313.990, 1842.54],
                ["TopMetal2",  470.970,   21.00], ["TopMetal2", 1392.480,   21.00], ["TopMetal2", 2313.990,   21.00]]
 
+# Power at the window, 15% below release 1.1's 85.12 mW (specification
+# section 9.2)
+[[goal]]
+figure = "power_mw"
+max    = 72.0
+
 # ------------------------------------------------------------------------------
 # Decks
 # ------------------------------------------------------------------------------
