@@ -9,6 +9,7 @@ module port_frontend
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        tables_ready,
 
   // Stream pins
@@ -107,12 +108,25 @@ module port_frontend
   assign taken        = good_end & locked;
   assign keep         = taken & ~error_any & ~null_pid & ~reserved_pid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Byte bank, with the error flag of the header fields
+  logic byte_load;
+  logic byte_clk;
+
+  assign byte_load = packet_start | packet_byte;
+
+  clock_gate u_byte_gate (
+    .clk         (clk),
+    .enable      (byte_load),
+    .test_enable (scan_en),
+    .gated_clk   (byte_clk)
+  );
+
+  always_ff @(posedge byte_clk or negedge rst_n) begin
     if (!rst_n) begin
       packet_active <= 1'b0;
       byte_count    <= '0;
       request_word  <= '0;
-    end else if (packet_start | packet_byte) begin
+    end else begin
       packet_active <= ~packet_full;
       byte_count    <= byte_number;
       request_word  <= {request_word[23:0], pin_data};
@@ -125,20 +139,26 @@ module port_frontend
 
   // Fields are taken at fixed byte numbers. A packet that reaches its last
   // byte has overwritten every one of them, so none is cleared at the start.
+  always_ff @(posedge byte_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_seen <= 1'b0;
+    end else if (packet_start) begin
+      error_seen <= pin_error;
+    end else begin
+      error_seen <= error_any | ((byte_number == 8'd1) & pin_data[7]);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sync_ok        <= 1'b0;
-      error_seen     <= 1'b0;
       pid_high_match <= 1'b0;
       null_pid       <= 1'b0;
       reserved_pid   <= 1'b0;
       pcr_present    <= 1'b0;
-      stamp          <= '0;
     end else if (packet_start) begin
-      sync_ok    <= (pin_data == SYNC_BYTE);
-      error_seen <= pin_error;
+      sync_ok <= (pin_data == SYNC_BYTE);
     end else if (packet_byte) begin
-      error_seen <= error_any | ((byte_number == 8'd1) & pin_data[7]);
       // PID_NULL and PID_RESERVED share their upper five bits
       if (byte_number == 8'd1) begin
         pid_high_match <= (pin_data[4:0] == PID_NULL[12:8]);
@@ -156,9 +176,27 @@ module port_frontend
       if (byte_number == 8'd5) begin
         pcr_present <= pcr_present & pin_data[4];
       end
-      if (byte_number == 8'd11) begin
-        stamp <= pcr_present ? arrival_time : '0;
-      end
+    end
+  end
+
+  // Stamp bank
+  logic stamp_load;
+  logic stamp_clk;
+
+  assign stamp_load = packet_byte & (byte_number == 8'd11);
+
+  clock_gate u_stamp_gate (
+    .clk         (clk),
+    .enable      (stamp_load),
+    .test_enable (scan_en),
+    .gated_clk   (stamp_clk)
+  );
+
+  always_ff @(posedge stamp_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stamp <= '0;
+    end else begin
+      stamp <= pcr_present ? arrival_time : '0;
     end
   end
 

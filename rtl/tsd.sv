@@ -619,6 +619,7 @@ module tsd
   ) u_frontend_0 (
     .clk             (core_clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .tables_ready    (tables_ready),
     .ts_data         (ts_data[7:0]),
     .ts_valid        (ts_valid[0]),
@@ -643,6 +644,7 @@ module tsd
   ) u_frontend_1 (
     .clk             (core_clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .tables_ready    (tables_ready),
     .ts_data         (ts_data[15:8]),
     .ts_valid        (ts_valid[1]),
@@ -667,6 +669,7 @@ module tsd
   ) u_frontend_2 (
     .clk             (core_clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .tables_ready    (tables_ready),
     .ts_data         (ts_data[23:16]),
     .ts_valid        (ts_valid[2]),
@@ -691,6 +694,7 @@ module tsd
   ) u_frontend_3 (
     .clk             (core_clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .tables_ready    (tables_ready),
     .ts_data         (ts_data[31:24]),
     .ts_valid        (ts_valid[3]),
@@ -715,6 +719,7 @@ module tsd
   ) u_frontend_4 (
     .clk             (core_clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .tables_ready    (tables_ready),
     .ts_data         (ts_data[39:32]),
     .ts_valid        (ts_valid[4]),
@@ -739,6 +744,7 @@ module tsd
   ) u_frontend_5 (
     .clk             (core_clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .tables_ready    (tables_ready),
     .ts_data         (ts_data[47:40]),
     .ts_valid        (ts_valid[5]),
@@ -763,6 +769,7 @@ module tsd
   ) u_frontend_6 (
     .clk             (core_clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .tables_ready    (tables_ready),
     .ts_data         (ts_data[55:48]),
     .ts_valid        (ts_valid[6]),
@@ -787,6 +794,7 @@ module tsd
   ) u_frontend_7 (
     .clk             (core_clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .tables_ready    (tables_ready),
     .ts_data         (ts_data[63:56]),
     .ts_valid        (ts_valid[7]),
