@@ -91,12 +91,31 @@ module packet_buffer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       time_low  <= '0;
-      time_high <= '0;
       low_carry <= 1'b0;
     end else begin
       time_low  <= time_low + 16'd1;
-      time_high <= time_high + 16'(low_carry);
       low_carry <= (time_low == 16'hFFFE);
+    end
+  end
+
+  // Upper half
+  logic time_high_load;
+  logic time_high_clk;
+
+  assign time_high_load = low_carry;
+
+  clock_gate u_time_high_gate (
+    .clk         (clk),
+    .enable      (time_high_load),
+    .test_enable (scan_en),
+    .gated_clk   (time_high_clk)
+  );
+
+  always_ff @(posedge time_high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      time_high <= '0;
+    end else begin
+      time_high <= time_high + 16'(low_carry);
     end
   end
 
@@ -326,26 +345,65 @@ module packet_buffer
     if (!rst_n) begin
       reading      <= 1'b0;
       read_slot    <= '0;
-      read_word    <= '0;
       read_enable  <= '0;
-      round_robin  <= '0;
       command_wait <= 1'b0;
-      rd_stamp     <= '0;
-      rd_command   <= 1'b0;
     end else begin
       reading     <= next_reading;
       read_slot   <= next_slot;
       read_enable <= {next_reading & next_slot[3], next_reading & ~next_slot[3]};
       if (start) begin
-        read_word    <= '0;
-        round_robin  <= candidate_slot[3:1] + 3'd1;
         command_wait <= candidate_command;
-        rd_stamp     <= slot_stamp[candidate_slot];
-        rd_command   <= candidate_command;
       end else begin
-        read_word    <= read_word + 6'(reading);
         command_wait <= command_wait & ~command_done;
       end
+    end
+  end
+
+  // Word counter
+  logic read_word_load;
+  logic read_word_clk;
+
+  assign read_word_load = start | reading;
+
+  clock_gate u_read_word_gate (
+    .clk         (clk),
+    .enable      (read_word_load),
+    .test_enable (scan_en),
+    .gated_clk   (read_word_clk)
+  );
+
+  always_ff @(posedge read_word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_word <= '0;
+    end else if (start) begin
+      read_word <= '0;
+    end else begin
+      read_word <= read_word + 6'(reading);
+    end
+  end
+
+  // Packet start bank
+  logic start_load;
+  logic start_clk;
+
+  assign start_load = start;
+
+  clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (start_load),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      round_robin <= '0;
+      rd_stamp    <= '0;
+      rd_command  <= 1'b0;
+    end else begin
+      round_robin <= candidate_slot[3:1] + 3'd1;
+      rd_stamp    <= slot_stamp[candidate_slot];
+      rd_command  <= candidate_command;
     end
   end
 
