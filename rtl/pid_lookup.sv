@@ -10,6 +10,7 @@ module pid_lookup
   /* verilator lint_off SYNCASYNCNET */
   input  logic             rst_n,
   /* verilator lint_on SYNCASYNCNET */
+  input  logic             scan_en,
 
   // Packet reader, stage C0
   input  logic             rd_valid,
@@ -157,13 +158,24 @@ module pid_lookup
   logic [2:0]  packet_port;
   logic        packet_command;
   logic [31:0] packet_stamp;
+  logic        packet_load;
+  logic        packet_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign packet_load = rd_first;
+
+  clock_gate u_packet_gate (
+    .clk         (clk),
+    .enable      (packet_load),
+    .test_enable (scan_en),
+    .gated_clk   (packet_clk)
+  );
+
+  always_ff @(posedge packet_clk or negedge rst_n) begin
     if (!rst_n) begin
       packet_port    <= '0;
       packet_command <= 1'b0;
       packet_stamp   <= '0;
-    end else if (rd_first) begin
+    end else begin
       packet_port    <= rd_port;
       packet_command <= rd_command;
       packet_stamp   <= rd_stamp;
@@ -428,10 +440,22 @@ module pid_lookup
   end
 
   // Loaded at C6, one cycle after the last word of the packet before
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic info_load;
+  logic info_clk;
+
+  assign info_load = stage_first[6];
+
+  clock_gate u_info_gate (
+    .clk         (clk),
+    .enable      (info_load),
+    .test_enable (scan_en),
+    .gated_clk   (info_clk)
+  );
+
+  always_ff @(posedge info_clk or negedge rst_n) begin
     if (!rst_n) begin
       pp_info <= '0;
-    end else if (stage_first[6]) begin
+    end else begin
       pp_info.port           <= packet_port;
       pp_info.index          <= write_index;
       pp_info.context_word   <= write_word;
@@ -476,44 +500,63 @@ module pid_lookup
   // address once, so the hash address needs no clear input.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state         <= S_START;
-      carry_key     <= '0;
-      carry_index   <= '0;
       insert_op     <= 1'b0;
-      bank          <= 1'b0;
       undo          <= 1'b0;
-      moves         <= '0;
-      result        <= '0;
       insert_failed <= 1'b0;
       init_done     <= 1'b0;
     end else begin
       insert_failed <= 1'b0;
+      if ((state == S_CLEAR) && (&carry_key[7:0])) begin
+        init_done <= 1'b1;
+      end
+      if ((state == S_IDLE) && table_valid) begin
+        insert_op <= (table_op == TABLE_INSERT);
+      end
+      if (state == S_CHECK) begin
+        undo <= 1'b0;
+      end
+      if ((state == S_MOVE_WRITE) && undo && (moves == '0)) begin
+        insert_failed <= 1'b1;
+      end
+      if ((state == S_MOVE_WRITE) && !undo && evicted_valid && (&moves)) begin
+        undo <= 1'b1;
+      end
+    end
+  end
+
+  // State register
+  logic state_load;
+  logic state_clk;
+
+  assign state_load = ((state != S_IDLE) | table_valid) & ((state != S_CLEAR) | (&carry_key[7:0]));
+
+  clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (state_load),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
+  always_ff @(posedge state_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= S_START;
+    end else begin
       unique case (state)
         S_START: begin
           state <= S_CLEAR;
         end
 
         S_CLEAR: begin
-          carry_key[7:0] <= carry_key[7:0] + 8'd1;
-          if (&carry_key[7:0]) begin
-            init_done <= 1'b1;
-            state     <= S_IDLE;
-          end
+          state <= S_IDLE;
         end
 
         S_IDLE: begin
-          if (table_valid) begin
-            carry_key   <= table_key;
-            carry_index <= table_index;
-            insert_op   <= (table_op == TABLE_INSERT);
-            if (table_op == TABLE_CONTEXT_WRITE) begin
-              state <= S_DONE;
-            end else if ((table_op == TABLE_INSERT) && (table_index == STATUS_INDEX)) begin
-              result <= INSERT_REFUSED;
-              state  <= S_DONE;
-            end else begin
-              state <= S_LOOKUP;
-            end
+          if (table_op == TABLE_CONTEXT_WRITE) begin
+            state <= S_DONE;
+          end else if ((table_op == TABLE_INSERT) && (table_index == STATUS_INDEX)) begin
+            state <= S_DONE;
+          end else begin
+            state <= S_LOOKUP;
           end
         end
 
@@ -525,17 +568,8 @@ module pid_lookup
           state <= S_CHECK;
         end
 
-        // An insert that finds both slots taken relocates. A remove returns
-        // the index it freed, or 255 when the key is absent.
+        // An insert that finds both slots taken relocates.
         S_CHECK: begin
-          if (insert_op) begin
-            result <= (hit0 | hit1) ? INSERT_UPDATED : INSERT_ADDED;
-          end else begin
-            result <= (hit0 | hit1) ? found_index : STATUS_INDEX;
-          end
-          bank  <= 1'b0;
-          undo  <= 1'b0;
-          moves <= '0;
           if (insert_op & ~hit0 & ~hit1 & hash0_q[31] & hash1_q[31]) begin
             state <= S_MOVE_READ;
           end else begin
@@ -551,30 +585,16 @@ module pid_lookup
           state <= S_MOVE_WRITE;
         end
 
-        // One move: the carried entry takes its slot in the current bank and
-        // the occupant is carried on. An undo step is the same move run in
-        // reverse order of banks, so the slot follows from the carried key.
         S_MOVE_WRITE: begin
-          carry_key   <= evicted_key;
-          carry_index <= evicted_index;
           if (undo) begin
             if (moves == '0) begin
-              result        <= INSERT_FAILED;
-              insert_failed <= 1'b1;
-              state         <= S_DONE;
+              state <= S_DONE;
             end else begin
-              moves <= moves - 6'd1;
-              bank  <= ~bank;
               state <= S_MOVE_READ;
             end
           end else if (!evicted_valid) begin
             state <= S_DONE;
-          end else if (&moves) begin
-            undo  <= 1'b1;
-            state <= S_MOVE_READ;
           end else begin
-            moves <= moves + 6'd1;
-            bank  <= ~bank;
             state <= S_MOVE_READ;
           end
         end
@@ -583,6 +603,116 @@ module pid_lookup
           state <= S_IDLE;
         end
       endcase
+    end
+  end
+
+  // Carried key and index
+  // The upper key byte is fed back in the clear pass, so that one gate serves
+  // the whole key.
+  logic carry_index_load;
+  logic carry_index_clk;
+  logic carry_key_load;
+  logic carry_key_clk;
+
+  assign carry_index_load = ((state == S_IDLE) & table_valid) | (state == S_MOVE_WRITE);
+  assign carry_key_load   = carry_index_load | (state == S_CLEAR);
+
+  clock_gate u_carry_index_gate (
+    .clk         (clk),
+    .enable      (carry_index_load),
+    .test_enable (scan_en),
+    .gated_clk   (carry_index_clk)
+  );
+
+  clock_gate u_carry_key_gate (
+    .clk         (clk),
+    .enable      (carry_key_load),
+    .test_enable (scan_en),
+    .gated_clk   (carry_key_clk)
+  );
+
+  always_ff @(posedge carry_key_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carry_key <= '0;
+    end else if (state == S_CLEAR) begin
+      carry_key <= {carry_key[15:8], carry_key[7:0] + 8'd1};
+    end else if (state == S_MOVE_WRITE) begin
+      carry_key <= evicted_key;
+    end else begin
+      carry_key <= table_key;
+    end
+  end
+
+  always_ff @(posedge carry_index_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carry_index <= '0;
+    end else if (state == S_MOVE_WRITE) begin
+      carry_index <= evicted_index;
+    end else begin
+      carry_index <= table_index;
+    end
+  end
+
+  // Move count and bank
+  // One move: the carried entry takes its slot in the current bank and the
+  // occupant is carried on. An undo step is the same move run in reverse order
+  // of banks, so the slot follows from the carried key.
+  logic move_load;
+  logic move_clk;
+
+  assign move_load = (state == S_CHECK)
+                   | ((state == S_MOVE_WRITE) & (undo ? (moves != '0) : (evicted_valid & ~(&moves))));
+
+  clock_gate u_move_gate (
+    .clk         (clk),
+    .enable      (move_load),
+    .test_enable (scan_en),
+    .gated_clk   (move_clk)
+  );
+
+  always_ff @(posedge move_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank  <= 1'b0;
+      moves <= '0;
+    end else if (state == S_CHECK) begin
+      bank  <= 1'b0;
+      moves <= '0;
+    end else if (undo) begin
+      moves <= moves - 6'd1;
+      bank  <= ~bank;
+    end else begin
+      moves <= moves + 6'd1;
+      bank  <= ~bank;
+    end
+  end
+
+  // Command result
+  // A remove returns the index it freed, or 255 when the key is absent.
+  logic result_load;
+  logic result_clk;
+
+  assign result_load = ((state == S_IDLE) & table_valid & (table_op == TABLE_INSERT) & (table_index == STATUS_INDEX))
+                     | (state == S_CHECK)
+                     | ((state == S_MOVE_WRITE) & undo & (moves == '0));
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_load),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result <= '0;
+    end else if (state == S_IDLE) begin
+      result <= INSERT_REFUSED;
+    end else if (state == S_MOVE_WRITE) begin
+      result <= INSERT_FAILED;
+    end else if (insert_op) begin
+      result <= (hit0 | hit1) ? INSERT_UPDATED : INSERT_ADDED;
+    end else begin
+      result <= (hit0 | hit1) ? found_index : STATUS_INDEX;
     end
   end
 

@@ -915,6 +915,7 @@ module tsd
   pid_lookup u_pid_lookup (
     .clk                   (core_clk),
     .rst_n                 (rst_n),
+    .scan_en               (scan_en),
     .rd_valid              (rd_valid),
     .rd_word               (rd_word),
     .rd_first              (rd_first),
