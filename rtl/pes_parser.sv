@@ -9,6 +9,7 @@ module pes_parser
   /* verilator lint_off SYNCASYNCNET */
   input  logic         rst_n,
   /* verilator lint_on SYNCASYNCNET */
+  input  logic         scan_en,
 
   // Packet stream
   input  logic         pp_valid,
@@ -89,17 +90,42 @@ module pes_parser
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_ticket) begin
-      in_data       <= take_data;
-      in_phase      <= take_offset[1:0];
-      in_first_word <= take_offset[7:2] + ((take_offset[1:0] == 2'd0) ? 6'd1 : 6'd2);
-      in_beats      <= 5'((take_length + 8'd7) >> 3);
-    end
-    if (pp_valid) begin
-      word_older <= word_old;
-      word_old   <= pp_word;
-    end
+  // Intake fields
+  logic in_load;
+  logic in_clk;
+
+  assign in_load = take_ticket;
+
+  clock_gate u_in_gate (
+    .clk         (clk),
+    .enable      (in_load),
+    .test_enable (scan_en),
+    .gated_clk   (in_clk)
+  );
+
+  always_ff @(posedge in_clk) begin
+    in_data       <= take_data;
+    in_phase      <= take_offset[1:0];
+    in_first_word <= take_offset[7:2] + ((take_offset[1:0] == 2'd0) ? 6'd1 : 6'd2);
+    in_beats      <= 5'((take_length + 8'd7) >> 3);
+  end
+
+  // Word window
+  logic word_load;
+  logic word_clk;
+
+  assign word_load = pp_valid;
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_load),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word_older <= word_old;
+    word_old   <= pp_word;
   end
 
   // ----------------------------------------------------------------------------
@@ -147,14 +173,31 @@ module pes_parser
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tail_pending <= 1'b0;
-      in_made      <= '0;
     end else begin
       tail_pending <= pp_valid && pp_last && in_active && in_data && ((in_made + 5'(emit_word)) != in_beats);
-      if (take_ticket) begin
-        in_made <= '0;
-      end else if (emit) begin
-        in_made <= in_made + 5'd1;
-      end
+    end
+  end
+
+  // Beat counter
+  logic made_load;
+  logic made_clk;
+
+  assign made_load = take_ticket || emit;
+
+  clock_gate u_made_gate (
+    .clk         (clk),
+    .enable      (made_load),
+    .test_enable (scan_en),
+    .gated_clk   (made_clk)
+  );
+
+  always_ff @(posedge made_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_made <= '0;
+    end else if (take_ticket) begin
+      in_made <= '0;
+    end else begin
+      in_made <= in_made + 5'd1;
     end
   end
 
@@ -183,27 +226,89 @@ module pes_parser
 
   always_ff @(posedge clk) begin
     if (emit && in_made == 5'd0) begin
-      start_code       <= (beat[23:0] == 24'h010000);
-      stream_id        <= beat[31:24];
-      header_length    <= {beat[39:32], beat[47:40]};
-      flag_bits        <= beat[63:62];
       fields_parity[0] <= in_parity;
     end
     if (emit && in_made == 5'd1) begin
-      pts              <= {beat[11:9], beat[23:16], beat[31:25], beat[39:32], beat[47:41]};
-      dts_high         <= {beat[51:49], beat[63:56]};
       fields_parity[1] <= in_parity;
     end
     if (emit && in_made == 5'd2) begin
-      dts_low          <= {beat[7:1], beat[15:8], beat[23:17]};
       fields_parity[2] <= in_parity;
     end
-    if (pcr_take) begin
-      pcr        <= {pp_word[8], pp_word[7:0],
-                     word_old[15:8], word_old[7:0], pp_word[31:24], pp_word[23:16], pp_word[15]};
-      pcr_stamp  <= pp_info.stamp;
-      pcr_parity <= in_parity;
-    end
+  end
+
+  // Header bank
+  logic header_load;
+  logic header_clk;
+
+  assign header_load = emit && in_made == 5'd0;
+
+  clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (header_load),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    start_code    <= (beat[23:0] == 24'h010000);
+    stream_id     <= beat[31:24];
+    header_length <= {beat[39:32], beat[47:40]};
+    flag_bits     <= beat[63:62];
+  end
+
+  // PTS bank
+  logic pts_load;
+  logic pts_clk;
+
+  assign pts_load = emit && in_made == 5'd1;
+
+  clock_gate u_pts_gate (
+    .clk         (clk),
+    .enable      (pts_load),
+    .test_enable (scan_en),
+    .gated_clk   (pts_clk)
+  );
+
+  always_ff @(posedge pts_clk) begin
+    pts      <= {beat[11:9], beat[23:16], beat[31:25], beat[39:32], beat[47:41]};
+    dts_high <= {beat[51:49], beat[63:56]};
+  end
+
+  // DTS bank
+  logic dts_load;
+  logic dts_clk;
+
+  assign dts_load = emit && in_made == 5'd2;
+
+  clock_gate u_dts_gate (
+    .clk         (clk),
+    .enable      (dts_load),
+    .test_enable (scan_en),
+    .gated_clk   (dts_clk)
+  );
+
+  always_ff @(posedge dts_clk) begin
+    dts_low <= {beat[7:1], beat[15:8], beat[23:17]};
+  end
+
+  // PCR bank
+  logic pcr_load;
+  logic pcr_clk;
+
+  assign pcr_load = pcr_take;
+
+  clock_gate u_pcr_gate (
+    .clk         (clk),
+    .enable      (pcr_load),
+    .test_enable (scan_en),
+    .gated_clk   (pcr_clk)
+  );
+
+  always_ff @(posedge pcr_clk) begin
+    pcr        <= {pp_word[8], pp_word[7:0],
+                   word_old[15:8], word_old[7:0], pp_word[31:24], pp_word[23:16], pp_word[15]};
+    pcr_stamp  <= pp_info.stamp;
+    pcr_parity <= in_parity;
   end
 
   // ----------------------------------------------------------------------------
@@ -243,19 +348,57 @@ module pes_parser
     end
   end
 
+  for (genvar slot = 0; slot < 2; slot++) begin : g_ticket
+    logic       ticket_load;
+    logic       ticket_clk;
+    logic       slot_packet;
+    logic       slot_pcr;
+    logic       slot_header;
+    logic       slot_data;
+    logic [7:0] slot_length;
+    logic [2:0] slot_port;
+    logic [7:0] slot_index;
+    logic       slot_pusi;
+    logic       slot_discontinuity;
+    logic       slot_parity;
+
+    assign ticket_load = take_ticket && ticket_tail == 1'(slot);
+
+    clock_gate u_ticket_gate (
+      .clk         (clk),
+      .enable      (ticket_load),
+      .test_enable (scan_en),
+      .gated_clk   (ticket_clk)
+    );
+
+    always_ff @(posedge ticket_clk) begin
+      slot_packet        <= !take_pes;
+      slot_pcr           <= take_pcr;
+      slot_header        <= take_pes && take_data && pp_info.pusi && pp_info.context_word.header_enable;
+      slot_data          <= take_data;
+      slot_length        <= take_length;
+      slot_port          <= pp_info.port;
+      slot_index         <= pp_info.index;
+      slot_pusi          <= pp_info.pusi;
+      slot_discontinuity <= pp_info.discontinuity;
+      slot_parity        <= !in_parity;
+    end
+
+    assign ticket_packet[slot]        = slot_packet;
+    assign ticket_pcr[slot]           = slot_pcr;
+    assign ticket_header[slot]        = slot_header;
+    assign ticket_data[slot]          = slot_data;
+    assign ticket_length[slot]        = slot_length;
+    assign ticket_port[slot]          = slot_port;
+    assign ticket_index[slot]         = slot_index;
+    assign ticket_pusi[slot]          = slot_pusi;
+    assign ticket_discontinuity[slot] = slot_discontinuity;
+    assign ticket_parity[slot]        = slot_parity;
+  end
+
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 2; slot++) begin
       if (take_ticket && ticket_tail == 1'(slot)) begin
-        ticket_packet[slot]        <= !take_pes;
-        ticket_pcr[slot]           <= take_pcr;
-        ticket_header[slot]        <= take_pes && take_data && pp_info.pusi && pp_info.context_word.header_enable;
-        ticket_data[slot]          <= take_data;
-        ticket_length[slot]        <= take_length;
-        ticket_port[slot]          <= pp_info.port;
-        ticket_index[slot]         <= pp_info.index;
-        ticket_pusi[slot]          <= pp_info.pusi;
-        ticket_discontinuity[slot] <= pp_info.discontinuity;
-        ticket_parity[slot]        <= !in_parity;
         ticket_pcr_ready[slot]     <= 1'b0;
         ticket_fields_ready[slot]  <= 1'b0;
       end else if (in_ticket == 1'(slot)) begin
@@ -281,20 +424,55 @@ module pes_parser
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fifo_head  <= '0;
-      fifo_tail  <= '0;
+      fifo_head <= '0;
+      fifo_tail <= '0;
+    end else begin
+      fifo_tail <= fifo_tail + FIFO_BITS'(emit);
+      fifo_head <= fifo_head + FIFO_BITS'(fifo_pop);
+    end
+  end
+
+  // Fill count
+  logic fifo_count_load;
+  logic fifo_count_clk;
+
+  assign fifo_count_load = emit || fifo_pop;
+
+  clock_gate u_fifo_count_gate (
+    .clk         (clk),
+    .enable      (fifo_count_load),
+    .test_enable (scan_en),
+    .gated_clk   (fifo_count_clk)
+  );
+
+  always_ff @(posedge fifo_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
       fifo_count <= '0;
     end else begin
-      fifo_tail  <= fifo_tail + FIFO_BITS'(emit);
-      fifo_head  <= fifo_head + FIFO_BITS'(fifo_pop);
       fifo_count <= fifo_count + (FIFO_BITS+1)'(emit) - (FIFO_BITS+1)'(fifo_pop);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (emit) begin
-      fifo_beat[fifo_tail] <= beat;
+  // Beat entries
+  for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_entry
+    logic        entry_load;
+    logic        entry_clk;
+    logic [63:0] stored;
+
+    assign entry_load = emit && fifo_tail == FIFO_BITS'(entry);
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= beat;
     end
+
+    assign fifo_beat[entry] = stored;
   end
 
   // ----------------------------------------------------------------------------
@@ -463,10 +641,22 @@ module pes_parser
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic data_left_load;
+  logic data_left_clk;
+
+  assign data_left_load = (step == STEP_DATA) || fifo_pop;
+
+  clock_gate u_data_left_gate (
+    .clk         (clk),
+    .enable      (data_left_load),
+    .test_enable (scan_en),
+    .gated_clk   (data_left_clk)
+  );
+
+  always_ff @(posedge data_left_clk) begin
     if (step == STEP_DATA) begin
       data_left <= 5'((length + 8'd7) >> 3);
-    end else if (fifo_pop) begin
+    end else begin
       data_left <= data_left - 5'd1;
     end
   end
@@ -489,13 +679,23 @@ module pes_parser
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_valid) begin
-      pes_first_q <= out_first;
-      pes_last_q  <= out_last;
-      pes_data_q  <= out_data;
-      pes_desc_q  <= out_desc;
-    end
+  logic out_load;
+  logic out_clk;
+
+  assign out_load = out_valid;
+
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_load),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    pes_first_q <= out_first;
+    pes_last_q  <= out_last;
+    pes_data_q  <= out_data;
+    pes_desc_q  <= out_desc;
   end
 
   assign pes_valid = pes_valid_q;

@@ -1135,6 +1135,7 @@ module tsd
   pes_parser u_pes_parser (
     .clk           (core_clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .pp_valid      (pp_valid),
     .pp_word       (pp_word),
     .pp_count      (pp_count),
