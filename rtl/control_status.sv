@@ -190,25 +190,57 @@ module control_status
     end
   end
 
+  // Consumed is cleared in every idle cycle, so it stays on the free clock.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state       <= S_IDLE;
-      consumed    <= '0;
-      shift_left  <= '0;
-      beat        <= '0;
-      last_result <= '0;
+      consumed   <= '0;
+      shift_left <= '0;
+    end else begin
+      if (state == S_IDLE) begin
+        consumed <= '0;
+      end
+      if (state == S_DECODE) begin
+        shift_left <= (opcode == OPCODE_FILTER_WRITE) ? 3'd6 : 3'd2;
+      end
+      if (state == S_SHIFT) begin
+        consumed   <= consumed + 6'd1;
+        shift_left <= shift_left - 3'd1;
+      end
+    end
+  end
+
+  // State register
+  logic state_load;
+  logic state_clk;
+
+  assign state_load = ((state == S_IDLE) & packet_end)
+                    | (state == S_DECODE)
+                    | ((state == S_QUIESCE) & quiet)
+                    | (state == S_DISCARD)
+                    | ((state == S_TABLE) & table_done)
+                    | ((state == S_FILTER) & filter_write_done)
+                    | ((state == S_RING) & ring_done)
+                    | ((state == S_STATUS) & status_ready & status_last)
+                    | ((state == S_SHIFT) & (shift_left == 3'd1))
+                    | (state == S_FINISH);
+
+  clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (state_load),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
+  always_ff @(posedge state_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= S_IDLE;
     end else begin
       unique case (state)
         S_IDLE: begin
-          consumed <= '0;
-          if (packet_end) begin
-            state <= packet_bad ? S_FINISH : S_DECODE;
-          end
+          state <= packet_bad ? S_FINISH : S_DECODE;
         end
 
         S_DECODE: begin
-          beat       <= '0;
-          shift_left <= (opcode == OPCODE_FILTER_WRITE) ? 3'd6 : 3'd2;
           unique case (opcode)
             OPCODE_HASH_INSERT:    state <= S_TABLE;
             OPCODE_HASH_REMOVE:    state <= S_QUIESCE;
@@ -225,9 +257,7 @@ module control_status
         // A context write discards the old state before the write; a remove
         // learns its index from the table and discards after it.
         S_QUIESCE: begin
-          if (quiet) begin
-            state <= (opcode == OPCODE_CONTEXT_WRITE) ? S_DISCARD : S_TABLE;
-          end
+          state <= (opcode == OPCODE_CONTEXT_WRITE) ? S_DISCARD : S_TABLE;
         end
 
         S_DISCARD: begin
@@ -235,47 +265,73 @@ module control_status
         end
 
         S_TABLE: begin
-          if (table_done) begin
-            if (opcode == OPCODE_HASH_INSERT) begin
-              last_result <= table_result;
-            end
-            state <= (opcode == OPCODE_HASH_REMOVE) ? S_DISCARD : S_SHIFT;
-          end
+          state <= (opcode == OPCODE_HASH_REMOVE) ? S_DISCARD : S_SHIFT;
         end
 
         S_FILTER: begin
-          if (filter_write_done) begin
-            state <= S_SHIFT;
-          end
+          state <= S_SHIFT;
         end
 
         S_RING: begin
-          if (ring_done) begin
-            state <= S_SHIFT;
-          end
+          state <= S_SHIFT;
         end
 
         S_STATUS: begin
-          if (status_ready) begin
-            beat <= beat + 4'd1;
-            if (status_last) begin
-              state <= S_SHIFT;
-            end
-          end
+          state <= S_SHIFT;
         end
 
         S_SHIFT: begin
-          consumed   <= consumed + 6'd1;
-          shift_left <= shift_left - 3'd1;
-          if (shift_left == 3'd1) begin
-            state <= S_DECODE;
-          end
+          state <= S_DECODE;
         end
 
         S_FINISH: begin
           state <= S_IDLE;
         end
       endcase
+    end
+  end
+
+  // Status beat counter
+  logic beat_load;
+  logic beat_clk;
+
+  assign beat_load = (state == S_DECODE) | ((state == S_STATUS) & status_ready);
+
+  clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (beat_load),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat <= '0;
+    end else if (state == S_DECODE) begin
+      beat <= '0;
+    end else begin
+      beat <= beat + 4'd1;
+    end
+  end
+
+  // Insert result
+  logic result_load;
+  logic result_clk;
+
+  assign result_load = (state == S_TABLE) & table_done & (opcode == OPCODE_HASH_INSERT);
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_load),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_result <= '0;
+    end else begin
+      last_result <= table_result;
     end
   end
 
