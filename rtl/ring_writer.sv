@@ -10,6 +10,7 @@ module ring_writer
   input  logic         rst_n,
   input  logic         hard_rst_n,
   /* verilator lint_on SYNCASYNCNET */
+  input  logic         scan_en,
   input  logic         drain_request,
   output logic         drain_done,
 
@@ -126,19 +127,31 @@ module ring_writer
   logic       awake;
   logic [8:0] init_count;
   logic       init_write;
+  logic       init_count_clk;
 
   assign init_done  = init_count[8];
   assign init_write = awake && !init_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      awake      <= 1'b0;
-      init_count <= '0;
+      awake <= 1'b0;
     end else begin
       awake <= 1'b1;
-      if (init_write) begin
-        init_count <= init_count + 9'd1;
-      end
+    end
+  end
+
+  clock_gate u_init_count_gate (
+    .clk         (clk),
+    .enable      (init_write),
+    .test_enable (scan_en),
+    .gated_clk   (init_count_clk)
+  );
+
+  always_ff @(posedge init_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_count <= '0;
+    end else begin
+      init_count <= init_count + 9'd1;
     end
   end
 
@@ -152,22 +165,40 @@ module ring_writer
   logic [31:0] pointer_base;
   logic        apply_setup;
   logic        apply_pointer_base;
+  logic        setup_clk;
+  logic        pointer_base_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_setup_gate (
+    .clk         (clk),
+    .enable      (apply_setup),
+    .test_enable (scan_en),
+    .gated_clk   (setup_clk)
+  );
+
+  always_ff @(posedge setup_clk or negedge rst_n) begin
     if (!rst_n) begin
-      size_code    <= '0;
-      size_mask    <= 16'h01FF;
-      ring_base    <= '0;
+      size_code <= '0;
+      size_mask <= 16'h01FF;
+      ring_base <= '0;
+    end else begin
+      size_code <= ring_size_code;
+      size_mask <= (16'h0200 << ring_size_code) - 16'd1;
+      ring_base <= ring_address;
+    end
+  end
+
+  clock_gate u_pointer_base_gate (
+    .clk         (clk),
+    .enable      (apply_pointer_base),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_base_clk)
+  );
+
+  always_ff @(posedge pointer_base_clk or negedge rst_n) begin
+    if (!rst_n) begin
       pointer_base <= '0;
     end else begin
-      if (apply_setup) begin
-        size_code <= ring_size_code;
-        size_mask <= (16'h0200 << ring_size_code) - 16'd1;
-        ring_base <= ring_address;
-      end
-      if (apply_pointer_base) begin
-        pointer_base <= ring_address;
-      end
+      pointer_base <= ring_address;
     end
   end
 
@@ -290,9 +321,12 @@ module ring_writer
   // Ring state cache of the PES source
   // ----------------------------------------------------------------------------
 
+  // Entries are written on separate gated clocks.
+  /* verilator lint_off MULTIDRIVEN */
   logic                     cache_valid [CACHE_ENTRIES];
   logic [7:0]               cache_index [CACHE_ENTRIES];
   logic [31:0]              cache_word  [CACHE_ENTRIES];
+  /* verilator lint_on MULTIDRIVEN */
   logic                     cache_fill;
 
   assign cache_fill = read_valid[3] && !read_aux[3];
@@ -300,25 +334,52 @@ module ring_writer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cache_fill_slot <= '0;
-      for (int entry = 0; entry < CACHE_ENTRIES; entry++) begin
-        cache_valid[entry] <= 1'b0;
-      end
     end else begin
       cache_fill_slot <= cache_fill_slot + 2'(cache_fill);
-      for (int entry = 0; entry < CACHE_ENTRIES; entry++) begin
-        if (cache_fill && cache_fill_slot == 2'(entry)) begin
-          cache_valid[entry] <= 1'b1;
-        end
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < CACHE_ENTRIES; entry++) begin
-      if (cache_fill && cache_fill_slot == 2'(entry)) begin
-        cache_index[entry] <= read_slot_index[3];
-        cache_word[entry]  <= read_result;
-      end else if (ctx_write && ctx_write_index == cache_index[entry]) begin
+  for (genvar entry = 0; entry < CACHE_ENTRIES; entry++) begin : g_cache
+    logic cache_tag_load;
+    logic cache_word_load;
+    logic cache_tag_clk;
+    logic cache_word_clk;
+
+    assign cache_tag_load  = cache_fill && cache_fill_slot == 2'(entry);
+    assign cache_word_load = cache_tag_load || (ctx_write && ctx_write_index == cache_index[entry]);
+
+    // Index and valid bit
+    clock_gate u_cache_tag_gate (
+      .clk         (clk),
+      .enable      (cache_tag_load),
+      .test_enable (scan_en),
+      .gated_clk   (cache_tag_clk)
+    );
+
+    always_ff @(posedge cache_tag_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cache_valid[entry] <= 1'b0;
+      end else begin
+        cache_valid[entry] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge cache_tag_clk) begin
+      cache_index[entry] <= read_slot_index[3];
+    end
+
+    // Ring state word
+    clock_gate u_cache_word_gate (
+      .clk         (clk),
+      .enable      (cache_word_load),
+      .test_enable (scan_en),
+      .gated_clk   (cache_word_clk)
+    );
+
+    always_ff @(posedge cache_word_clk) begin
+      if (cache_tag_load) begin
+        cache_word[entry] <= read_result;
+      end else begin
         cache_word[entry] <= ctx_write_word;
       end
     end
@@ -412,6 +473,11 @@ module ring_writer
   logic         start_command;
   logic         start_status;
   logic         start_section;
+  logic         aux_start_load;
+  logic         aux_word_load;
+  logic         aux_start_clk;
+  logic         aux_offset_clk;
+  logic         aux_word_clk;
   logic [PES_QUEUE_BITS:0] pes_alloc_pointer;
   logic                    pes_match;
 
@@ -449,24 +515,19 @@ module ring_writer
   assign apply_pointer_base = (aux_state == AUX_IDLE) && ring_valid && !ring_done_q
                               && (ring_op == RING_POINTER_BASE) && settings_idle;
 
+  assign aux_start_load = start_command || start_status || start_section;
+  assign aux_word_load  = (read_valid[3] && read_aux[3]) || (ctx_write && ctx_write_index == aux_index);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       aux_state   <= AUX_IDLE;
-      aux_source  <= SOURCE_SECTION;
       ring_done_q <= 1'b0;
     end else begin
       ring_done_q <= apply_setup || apply_pointer_base || command_write;
       case (aux_state)
         AUX_IDLE: begin
-          if (start_command) begin
-            aux_source <= SOURCE_COMMAND;
-            aux_state  <= AUX_READ;
-          end else if (start_status) begin
-            aux_source <= SOURCE_STATUS;
-            aux_state  <= AUX_READ;
-          end else if (start_section) begin
-            aux_source <= SOURCE_SECTION;
-            aux_state  <= AUX_READ;
+          if (aux_start_load) begin
+            aux_state <= AUX_READ;
           end
         end
         AUX_READ: begin
@@ -500,18 +561,60 @@ module ring_writer
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Source and index of a started record or command
+  clock_gate u_aux_start_gate (
+    .clk         (clk),
+    .enable      (aux_start_load),
+    .test_enable (scan_en),
+    .gated_clk   (aux_start_clk)
+  );
+
+  always_ff @(posedge aux_start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aux_source <= SOURCE_SECTION;
+    end else if (start_command) begin
+      aux_source <= SOURCE_COMMAND;
+    end else if (start_status) begin
+      aux_source <= SOURCE_STATUS;
+    end else begin
+      aux_source <= SOURCE_SECTION;
+    end
+  end
+
+  always_ff @(posedge aux_start_clk) begin
     if (start_command) begin
-      aux_index  <= ring_index;
-      aux_offset <= ring_offset;
+      aux_index <= ring_index;
     end else if (start_status) begin
       aux_index <= status_desc.index;
-    end else if (start_section) begin
+    end else begin
       aux_index <= section_desc.index;
     end
+  end
+
+  // Read offset of a command
+  clock_gate u_aux_offset_gate (
+    .clk         (clk),
+    .enable      (start_command),
+    .test_enable (scan_en),
+    .gated_clk   (aux_offset_clk)
+  );
+
+  always_ff @(posedge aux_offset_clk) begin
+    aux_offset <= ring_offset;
+  end
+
+  // Ring state word
+  clock_gate u_aux_word_gate (
+    .clk         (clk),
+    .enable      (aux_word_load),
+    .test_enable (scan_en),
+    .gated_clk   (aux_word_clk)
+  );
+
+  always_ff @(posedge aux_word_clk) begin
     if (read_valid[3] && read_aux[3]) begin
       aux_word <= read_result;
-    end else if (ctx_write && ctx_write_index == aux_index) begin
+    end else begin
       aux_word <= ctx_write_word;
     end
   end
@@ -522,9 +625,12 @@ module ring_writer
   // Burst buffer writes, applied at the macros one cycle later
   // ----------------------------------------------------------------------------
 
+  // Region pointers are written on separate gated clocks.
+  /* verilator lint_off MULTIDRIVEN */
   logic [8:0]  write_pointer [2];
   logic [8:0]  issue_pointer [2];
   logic [8:0]  free_pointer  [2];
+  /* verilator lint_on MULTIDRIVEN */
   logic [8:0]  region_used   [2];
   logic        axb_write;
   logic        axb_region;
@@ -663,9 +769,11 @@ module ring_writer
   // ----------------------------------------------------------------------------
 
   logic        engine_active [2];
+  /* verilator lint_off MULTIDRIVEN */
   logic [7:0]  engine_index  [2];
   logic [15:0] engine_offset [2];
   logic [9:0]  engine_left   [2];
+  /* verilator lint_on MULTIDRIVEN */
   logic [4:0]  engine_length [2];
   logic        engine_ready  [2];
   logic [31:0] engine_address [2];
@@ -694,7 +802,6 @@ module ring_writer
       engine_turn <= 1'b0;
       for (int region = 0; region < 2; region++) begin
         engine_active[region] <= 1'b0;
-        issue_pointer[region] <= '0;
       end
     end else begin
       if (engine_grant[0] || engine_grant[1]) begin
@@ -706,20 +813,59 @@ module ring_writer
         end else if (engine_grant[region] && engine_left[region] == {5'd0, engine_length[region]}) begin
           engine_active[region] <= 1'b0;
         end
-        if (engine_grant[region]) begin
-          issue_pointer[region] <= issue_pointer[region] + {4'd0, engine_length[region]};
-        end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int region = 0; region < 2; region++) begin
+  for (genvar region = 0; region < 2; region++) begin : g_engine
+    logic engine_position_load;
+    logic issue_pointer_clk;
+    logic engine_index_clk;
+    logic engine_position_clk;
+
+    assign engine_position_load = queue_issue_take[region] || engine_grant[region];
+
+    // Issue pointer
+    clock_gate u_issue_pointer_gate (
+      .clk         (clk),
+      .enable      (engine_grant[region]),
+      .test_enable (scan_en),
+      .gated_clk   (issue_pointer_clk)
+    );
+
+    always_ff @(posedge issue_pointer_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        issue_pointer[region] <= '0;
+      end else begin
+        issue_pointer[region] <= issue_pointer[region] + {4'd0, engine_length[region]};
+      end
+    end
+
+    // Record index
+    clock_gate u_engine_index_gate (
+      .clk         (clk),
+      .enable      (queue_issue_take[region]),
+      .test_enable (scan_en),
+      .gated_clk   (engine_index_clk)
+    );
+
+    always_ff @(posedge engine_index_clk) begin
+      engine_index[region] <= queue_issue_index[region];
+    end
+
+    // Offset and beats left
+    clock_gate u_engine_position_gate (
+      .clk         (clk),
+      .enable      (engine_position_load),
+      .test_enable (scan_en),
+      .gated_clk   (engine_position_clk)
+    );
+
+    always_ff @(posedge engine_position_clk) begin
       if (queue_issue_take[region]) begin
-        engine_index[region]  <= queue_issue_index[region];
         engine_offset[region] <= queue_issue_start[region];
         engine_left[region]   <= queue_issue_beats[region];
-      end else if (engine_grant[region]) begin
+      end else begin
         engine_offset[region] <= (engine_offset[region] + {11'd0, engine_length[region]}) & size_mask;
         engine_left[region]   <= engine_left[region] - {5'd0, engine_length[region]};
       end
@@ -772,10 +918,12 @@ module ring_writer
   // Issued bursts: data read order and response order
   // ----------------------------------------------------------------------------
 
+  /* verilator lint_off MULTIDRIVEN */
   logic        track_pointer [TRACK_DEPTH];
   logic        track_region  [TRACK_DEPTH];
   logic        track_end     [TRACK_DEPTH];
   logic [15:0] track_value   [TRACK_DEPTH];
+  /* verilator lint_on MULTIDRIVEN */
   logic [1:0]  track_tail;
   logic [1:0]  read_head;
   logic [1:0]  response_head;
@@ -786,13 +934,25 @@ module ring_writer
 
   assign request_take = request_valid && request_ready;
 
-  always_ff @(posedge clk) begin
-    if (request_take) begin
-      track_pointer[track_tail] <= publish_any;
-      track_region[track_tail]  <= publish_any ? publish_region : burst_region;
-      track_end[track_tail]     <= !publish_any && record_end;
-      track_value[track_tail]   <= publish_any ? publish_offset
-                                               : {4'd0, issue_pointer[burst_region][7:0], request_length};
+  for (genvar entry = 0; entry < TRACK_DEPTH; entry++) begin : g_track
+    logic track_load;
+    logic track_clk;
+
+    assign track_load = request_take && track_tail == 2'(entry);
+
+    clock_gate u_track_gate (
+      .clk         (clk),
+      .enable      (track_load),
+      .test_enable (scan_en),
+      .gated_clk   (track_clk)
+    );
+
+    always_ff @(posedge track_clk) begin
+      track_pointer[entry] <= publish_any;
+      track_region[entry]  <= publish_any ? publish_region : burst_region;
+      track_end[entry]     <= !publish_any && record_end;
+      track_value[entry]   <= publish_any ? publish_offset
+                                          : {4'd0, issue_pointer[burst_region][7:0], request_length};
     end
   end
 
@@ -807,13 +967,16 @@ module ring_writer
   logic        fetch_valid [1:2];
   logic        fetch_pointer [1:2];
   logic [15:0] fetch_value [1:2];
+  /* verilator lint_off MULTIDRIVEN */
   logic [63:0] fifo_word [FIFO_DEPTH];
+  /* verilator lint_on MULTIDRIVEN */
   logic [1:0]  fifo_head;
   logic [1:0]  fifo_tail;
   logic [2:0]  fifo_count;
   logic        fifo_pop;
   logic        fetch_region;
   logic [15:0] fetch_track;
+  logic        fetch_beat_clk;
 
   assign fetch_region = track_region[read_head];
   assign fetch_track  = track_value[read_head];
@@ -832,36 +995,77 @@ module ring_writer
       read_head      <= '0;
       response_head  <= '0;
       read_count     <= '0;
-      fetch_beat     <= '0;
       fetch_valid[1] <= 1'b0;
       fetch_valid[2] <= 1'b0;
       fifo_head      <= '0;
       fifo_tail      <= '0;
       fifo_count     <= '0;
-      write_pointer[0] <= '0;
-      write_pointer[1] <= '0;
-      free_pointer[0]  <= '0;
-      free_pointer[1]  <= '0;
     end else begin
       track_tail    <= track_tail + 2'(request_take);
       read_head     <= read_head + 2'(fetch_go && fetch_last);
       response_head <= response_head + 2'(response_valid);
       read_count    <= read_count + 3'(request_take) - 3'(fetch_go && fetch_last);
-      if (fetch_go) begin
-        fetch_beat <= fetch_last ? 4'd0 : fetch_beat + 4'd1;
-      end
       fetch_valid[1] <= fetch_go;
       fetch_valid[2] <= fetch_valid[1];
       fifo_tail  <= fifo_tail + 2'(fetch_valid[2]);
       fifo_head  <= fifo_head + 2'(fifo_pop);
       fifo_count <= fifo_count + 3'(fetch_valid[2]) - 3'(fifo_pop);
-      for (int region = 0; region < 2; region++) begin
-        if (axb_write && axb_region == 1'(region)) begin
-          write_pointer[region] <= write_pointer[region] + 9'd1;
-        end
-        if (axb0_b_enable && fetch_region == 1'(region)) begin
-          free_pointer[region] <= free_pointer[region] + 9'd1;
-        end
+    end
+  end
+
+  // Beat of the burst being read
+  clock_gate u_fetch_beat_gate (
+    .clk         (clk),
+    .enable      (fetch_go),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_beat_clk)
+  );
+
+  always_ff @(posedge fetch_beat_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_beat <= '0;
+    end else begin
+      fetch_beat <= fetch_last ? 4'd0 : fetch_beat + 4'd1;
+    end
+  end
+
+  // Write and free pointers of each region
+  for (genvar region = 0; region < 2; region++) begin : g_region
+    logic write_pointer_load;
+    logic free_pointer_load;
+    logic write_pointer_clk;
+    logic free_pointer_clk;
+
+    assign write_pointer_load = axb_write && axb_region == 1'(region);
+    assign free_pointer_load  = axb0_b_enable && fetch_region == 1'(region);
+
+    clock_gate u_write_pointer_gate (
+      .clk         (clk),
+      .enable      (write_pointer_load),
+      .test_enable (scan_en),
+      .gated_clk   (write_pointer_clk)
+    );
+
+    always_ff @(posedge write_pointer_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_pointer[region] <= '0;
+      end else begin
+        write_pointer[region] <= write_pointer[region] + 9'd1;
+      end
+    end
+
+    clock_gate u_free_pointer_gate (
+      .clk         (clk),
+      .enable      (free_pointer_load),
+      .test_enable (scan_en),
+      .gated_clk   (free_pointer_clk)
+    );
+
+    always_ff @(posedge free_pointer_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        free_pointer[region] <= '0;
+      end else begin
+        free_pointer[region] <= free_pointer[region] + 9'd1;
       end
     end
   end
@@ -871,8 +1075,24 @@ module ring_writer
     fetch_value[1]   <= fetch_track;
     fetch_pointer[2] <= fetch_pointer[1];
     fetch_value[2]   <= fetch_value[1];
-    if (fetch_valid[2]) begin
-      fifo_word[fifo_tail] <= fetch_pointer[2] ? {45'd0, fetch_value[2], 3'd0} : {axb1_b_q, axb0_b_q};
+  end
+
+  // Data FIFO entries
+  for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_fifo
+    logic fifo_word_load;
+    logic fifo_word_clk;
+
+    assign fifo_word_load = fetch_valid[2] && fifo_tail == 2'(entry);
+
+    clock_gate u_fifo_word_gate (
+      .clk         (clk),
+      .enable      (fifo_word_load),
+      .test_enable (scan_en),
+      .gated_clk   (fifo_word_clk)
+    );
+
+    always_ff @(posedge fifo_word_clk) begin
+      fifo_word[entry] <= fetch_pointer[2] ? {45'd0, fetch_value[2], 3'd0} : {axb1_b_q, axb0_b_q};
     end
   end
 

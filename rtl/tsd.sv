@@ -1156,6 +1156,7 @@ module tsd
     .clk                   (core_clk),
     .rst_n                 (rst_n),
     .hard_rst_n            (hard_rst_n),
+    .scan_en               (scan_en),
     .drain_request         (drain_request),
     .drain_done            (drain_done),
     .next_valid            (next_valid),
