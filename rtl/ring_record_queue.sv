@@ -10,6 +10,7 @@ module ring_record_queue #(
   /* verilator lint_off SYNCASYNCNET */
   input  logic                  rst_n,
   /* verilator lint_on SYNCASYNCNET */
+  input  logic                  scan_en,
 
   // Allocation
   input  logic                  push,
@@ -48,10 +49,13 @@ module ring_record_queue #(
 
   localparam int DEPTH = 1 << DEPTH_BITS;
 
+  // Entries are written on separate gated clocks.
+  /* verilator lint_off MULTIDRIVEN */
   logic [7:0]          entry_index   [DEPTH];
   logic [15:0]         entry_start   [DEPTH];
   logic [9:0]          entry_beats   [DEPTH];
   logic [OTHER_BITS:0] entry_pointer [DEPTH];
+  /* verilator lint_on MULTIDRIVEN */
   logic [DEPTH-1:0]    entry_valid;
   logic [DEPTH-1:0]    entry_wait;
 
@@ -74,17 +78,85 @@ module ring_record_queue #(
   // Pointers
   // ----------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      alloc_pointer    <= '0;
-      issue_pointer    <= '0;
-      complete_pointer <= '0;
-      retire_pointer   <= '0;
-    end else begin
-      alloc_pointer    <= alloc_pointer + (DEPTH_BITS+1)'(push);
-      issue_pointer    <= issue_pointer + (DEPTH_BITS+1)'(issue_take);
-      complete_pointer <= complete_pointer + (DEPTH_BITS+1)'(complete);
-      retire_pointer   <= retire_pointer + (DEPTH_BITS+1)'(retire);
+  // Pointers of four bits or more run on gated clocks, shorter ones on clk.
+  if (DEPTH_BITS >= 3) begin : g_gated_pointers
+    logic alloc_pointer_clk;
+    logic issue_pointer_clk;
+    logic complete_pointer_clk;
+    logic retire_pointer_clk;
+
+    clock_gate u_alloc_pointer_gate (
+      .clk         (clk),
+      .enable      (push),
+      .test_enable (scan_en),
+      .gated_clk   (alloc_pointer_clk)
+    );
+
+    always_ff @(posedge alloc_pointer_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        alloc_pointer <= '0;
+      end else begin
+        alloc_pointer <= alloc_pointer + (DEPTH_BITS+1)'(1);
+      end
+    end
+
+    clock_gate u_issue_pointer_gate (
+      .clk         (clk),
+      .enable      (issue_take),
+      .test_enable (scan_en),
+      .gated_clk   (issue_pointer_clk)
+    );
+
+    always_ff @(posedge issue_pointer_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        issue_pointer <= '0;
+      end else begin
+        issue_pointer <= issue_pointer + (DEPTH_BITS+1)'(1);
+      end
+    end
+
+    clock_gate u_complete_pointer_gate (
+      .clk         (clk),
+      .enable      (complete),
+      .test_enable (scan_en),
+      .gated_clk   (complete_pointer_clk)
+    );
+
+    always_ff @(posedge complete_pointer_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        complete_pointer <= '0;
+      end else begin
+        complete_pointer <= complete_pointer + (DEPTH_BITS+1)'(1);
+      end
+    end
+
+    clock_gate u_retire_pointer_gate (
+      .clk         (clk),
+      .enable      (retire),
+      .test_enable (scan_en),
+      .gated_clk   (retire_pointer_clk)
+    );
+
+    always_ff @(posedge retire_pointer_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        retire_pointer <= '0;
+      end else begin
+        retire_pointer <= retire_pointer + (DEPTH_BITS+1)'(1);
+      end
+    end
+  end else begin : g_free_pointers
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        alloc_pointer    <= '0;
+        issue_pointer    <= '0;
+        complete_pointer <= '0;
+        retire_pointer   <= '0;
+      end else begin
+        alloc_pointer    <= alloc_pointer + (DEPTH_BITS+1)'(push);
+        issue_pointer    <= issue_pointer + (DEPTH_BITS+1)'(issue_take);
+        complete_pointer <= complete_pointer + (DEPTH_BITS+1)'(complete);
+        retire_pointer   <= retire_pointer + (DEPTH_BITS+1)'(retire);
+      end
     end
   end
 
@@ -94,12 +166,24 @@ module ring_record_queue #(
   // Entries
   // ----------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry_index[alloc_slot]   <= push_index;
-      entry_start[alloc_slot]   <= push_start;
-      entry_beats[alloc_slot]   <= push_beats;
-      entry_pointer[alloc_slot] <= push_wait_pointer;
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
+    logic entry_load;
+    logic entry_clk;
+
+    assign entry_load = push && alloc_slot == DEPTH_BITS'(slot);
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_index[slot]   <= push_index;
+      entry_start[slot]   <= push_start;
+      entry_beats[slot]   <= push_beats;
+      entry_pointer[slot] <= push_wait_pointer;
     end
   end
 

@@ -703,6 +703,7 @@ module ring_writer
   ) u_pes_queue (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .push                 (pes_alloc),
     .push_index           (pes_desc.index),
     .push_start           (pes_word[15:0]),
@@ -735,6 +736,7 @@ module ring_writer
   ) u_aux_queue (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .push                 (aux_alloc),
     .push_index           (aux_index),
     .push_start           (aux_word[15:0]),
