@@ -7,6 +7,7 @@ module axi_write_master (
   /* verilator lint_off SYNCASYNCNET */
   input  logic        hard_rst_n,
   /* verilator lint_on SYNCASYNCNET */
+  input  logic        scan_en,
   input  logic        drain_request,
   output logic        drain_done,
 
@@ -55,6 +56,7 @@ module axi_write_master (
   logic [31:0] awaddr_q;
   logic [3:0]  awlen_q;
   logic        aw_load;
+  logic        aw_clk;
 
   // A new address is taken only into an empty register, so awready drives one flop.
   assign request_ready = !awvalid_q && !drain_request && (outstanding != 3'(OUTSTANDING));
@@ -70,11 +72,17 @@ module axi_write_master (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (aw_load) begin
-      awaddr_q <= request_address;
-      awlen_q  <= request_length;
-    end
+  // Address, length and length queue tail of a taken request
+  clock_gate u_aw_gate (
+    .clk         (clk),
+    .enable      (aw_load),
+    .test_enable (scan_en),
+    .gated_clk   (aw_clk)
+  );
+
+  always_ff @(posedge aw_clk) begin
+    awaddr_q <= request_address;
+    awlen_q  <= request_length;
   end
 
   assign axi_awid    = 4'd0;
@@ -88,41 +96,65 @@ module axi_write_master (
   // Lengths of committed bursts
   // ----------------------------------------------------------------------------
 
+  // Entries are written on separate gated clocks.
+  /* verilator lint_off MULTIDRIVEN */
   logic [3:0] burst_length [OUTSTANDING];
+  /* verilator lint_on MULTIDRIVEN */
   logic [1:0] length_head;
   logic [1:0] length_tail;
   logic [2:0] length_count;
   logic [3:0] beat;
   logic       w_load;
   logic       w_final;
+  logic       w_clk;
 
   assign w_final = w_load && (beat == burst_length[length_head]);
 
   always_ff @(posedge clk or negedge hard_rst_n) begin
     if (!hard_rst_n) begin
       length_head  <= '0;
-      length_tail  <= '0;
       length_count <= '0;
-      beat         <= '0;
     end else begin
-      if (aw_load) begin
-        length_tail <= length_tail + 2'd1;
-      end
       if (w_final) begin
         length_head <= length_head + 2'd1;
       end
       length_count <= length_count + 3'(aw_load) - 3'(w_final);
-      if (w_final) begin
-        beat <= '0;
-      end else if (w_load) begin
-        beat <= beat + 4'd1;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (aw_load) begin
-      burst_length[length_tail] <= request_length;
+  always_ff @(posedge aw_clk or negedge hard_rst_n) begin
+    if (!hard_rst_n) begin
+      length_tail <= '0;
+    end else begin
+      length_tail <= length_tail + 2'd1;
+    end
+  end
+
+  always_ff @(posedge w_clk or negedge hard_rst_n) begin
+    if (!hard_rst_n) begin
+      beat <= '0;
+    end else if (w_final) begin
+      beat <= '0;
+    end else begin
+      beat <= beat + 4'd1;
+    end
+  end
+
+  for (genvar entry = 0; entry < OUTSTANDING; entry++) begin : g_length
+    logic burst_length_load;
+    logic burst_length_clk;
+
+    assign burst_length_load = aw_load && length_tail == 2'(entry);
+
+    clock_gate u_burst_length_gate (
+      .clk         (clk),
+      .enable      (burst_length_load),
+      .test_enable (scan_en),
+      .gated_clk   (burst_length_clk)
+    );
+
+    always_ff @(posedge burst_length_clk) begin
+      burst_length[entry] <= request_length;
     end
   end
 
@@ -140,6 +172,14 @@ module axi_write_master (
   assign w_load     = (!wvalid_q || axi_wready) && (length_count != 3'd0) && (data_valid || drain_request);
   assign data_ready = w_load && !drain_request;
 
+  // Beat data, strobes, wlast and the beat count of a loaded beat
+  clock_gate u_w_gate (
+    .clk         (clk),
+    .enable      (w_load),
+    .test_enable (scan_en),
+    .gated_clk   (w_clk)
+  );
+
   always_ff @(posedge clk or negedge hard_rst_n) begin
     if (!hard_rst_n) begin
       wvalid_q <= 1'b0;
@@ -151,19 +191,17 @@ module axi_write_master (
   end
 
   // wlast is a control output, so it is known from reset on
-  always_ff @(posedge clk or negedge hard_rst_n) begin
+  always_ff @(posedge w_clk or negedge hard_rst_n) begin
     if (!hard_rst_n) begin
       wlast_q <= 1'b0;
-    end else if (w_load) begin
+    end else begin
       wlast_q <= w_final;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (w_load) begin
-      wdata_q <= drain_request ? 64'd0 : data;
-      wstrb_q <= drain_request ? 8'h00 : 8'hFF;
-    end
+  always_ff @(posedge w_clk) begin
+    wdata_q <= drain_request ? 64'd0 : data;
+    wstrb_q <= drain_request ? 8'h00 : 8'hFF;
   end
 
   assign axi_wdata  = wdata_q;

@@ -1111,6 +1111,7 @@ module ring_writer
   axi_write_master u_axi_write_master (
     .clk             (clk),
     .hard_rst_n      (hard_rst_n),
+    .scan_en         (scan_en),
     .drain_request   (drain_request),
     .drain_done      (drain_done),
     .request_valid   (request_valid),
