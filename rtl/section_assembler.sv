@@ -579,77 +579,173 @@ module section_assembler
   assign a_end_found = 13'(a_length_position) + 13'(a_field);
   assign n_open      = !n_short;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // register loads
+  logic a_section_load;
+  logic a_length_load;
+  logic a_nibble_load;
+  logic a_position_load;
+  logic a_page_load;
+  logic a_first_page_load;
+  logic a_section_clk;
+  logic a_length_clk;
+  logic a_nibble_clk;
+  logic a_position_clk;
+  logic a_page_clk;
+  logic a_first_page_clk;
+
+  assign a_section_load    = packet_start || start_go || a_any;
+  assign a_length_load     = packet_start || start_go || (a_any && a_length_here);
+  assign a_nibble_load     = packet_start || start_go || (a_any && a_nibble_here);
+  assign a_position_load   = packet_start || start_go;
+  assign a_page_load       = packet_start || start_go || (a_any && need_page && !lost);
+  assign a_first_page_load = packet_start || start_go || (a_any && need_first && !lost);
+
+  clock_gate u_a_section_gate (
+    .clk         (clk),
+    .enable      (a_section_load),
+    .test_enable (scan_en),
+    .gated_clk   (a_section_clk)
+  );
+
+  clock_gate u_a_length_gate (
+    .clk         (clk),
+    .enable      (a_length_load),
+    .test_enable (scan_en),
+    .gated_clk   (a_length_clk)
+  );
+
+  clock_gate u_a_nibble_gate (
+    .clk         (clk),
+    .enable      (a_nibble_load),
+    .test_enable (scan_en),
+    .gated_clk   (a_nibble_clk)
+  );
+
+  clock_gate u_a_position_gate (
+    .clk         (clk),
+    .enable      (a_position_load),
+    .test_enable (scan_en),
+    .gated_clk   (a_position_clk)
+  );
+
+  clock_gate u_a_page_gate (
+    .clk         (clk),
+    .enable      (a_page_load),
+    .test_enable (scan_en),
+    .gated_clk   (a_page_clk)
+  );
+
+  clock_gate u_a_first_page_gate (
+    .clk         (clk),
+    .enable      (a_first_page_load),
+    .test_enable (scan_en),
+    .gated_clk   (a_first_page_clk)
+  );
+
+  // section state and CRC
+  always_ff @(posedge a_section_clk or negedge rst_n) begin
     if (!rst_n) begin
-      a_open            <= 1'b0;
-      a_skip            <= 1'b0;
-      a_known           <= 1'b0;
-      a_length_field    <= '0;
-      a_end             <= '0;
+      a_open     <= 1'b0;
+      a_skip     <= 1'b0;
+      a_known    <= 1'b0;
+      a_word     <= '0;
+      a_pending  <= '0;
+      a_assembly <= '0;
+      a_crc      <= '0;
+    end else if (packet_start) begin
+      a_open     <= load_hit && !s0_discontinuity;
+      a_skip     <= loaded.skip;
+      a_known    <= loaded_known;
+      a_word     <= loaded.count[12:2];
+      a_pending  <= loaded.count[1:0];
+      a_assembly <= loaded.assembly;
+      a_crc      <= loaded.crc;
+    end else if (start_go) begin
+      a_open     <= n_open;
+      a_skip     <= n_oversize || n_lost;
+      a_known    <= n_known;
+      a_word     <= (start_lane == 2'd0) ? 11'd1 : 11'd0;
+      a_pending  <= 2'd0 - start_lane;
+      a_assembly <= (start_lane == 2'd0) ? 24'd0 : 24'((n_data << (8 * start_lane)) >> 8);
+      a_crc      <= n_crc_out;
+    end else begin
+      a_open     <= !a_ends && !a_short;
+      a_skip     <= a_skip || a_oversize || a_lost;
+      a_known    <= a_known || a_length_here;
+      a_word     <= a_word + 11'(full);
+      a_pending  <= total[1:0];
+      a_assembly <= rest[31:8];
+      a_crc      <= a_crc_out;
+    end
+  end
+
+  // length field and end
+  always_ff @(posedge a_length_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_length_field <= '0;
+      a_end          <= '0;
+    end else if (packet_start) begin
+      a_length_field <= loaded.length_field;
+      a_end          <= loaded_end;
+    end else if (start_go) begin
+      a_length_field <= n_field;
+      a_end          <= n_end;
+    end else begin
+      a_length_field <= a_field;
+      a_end          <= a_end_found;
+    end
+  end
+
+  // high nibble of the length field
+  always_ff @(posedge a_nibble_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_nibble_valid <= 1'b0;
+      a_nibble       <= '0;
+    end else if (packet_start) begin
+      a_nibble_valid <= (loaded.count > 13'd1);
+      a_nibble       <= loaded.assembly[11:8];
+    end else if (start_go) begin
+      a_nibble_valid <= (start_lane <= 2'd2);
+      a_nibble       <= lane_byte[start_lane + 2'd1][3:0];
+    end else begin
+      a_nibble_valid <= 1'b1;
+      a_nibble       <= lane_byte[a_nibble_position[1:0]][3:0];
+    end
+  end
+
+  // length field positions
+  always_ff @(posedge a_position_clk or negedge rst_n) begin
+    if (!rst_n) begin
       a_length_position <= '0;
       a_nibble_position <= '0;
-      a_nibble_valid    <= 1'b0;
-      a_nibble          <= '0;
-      a_word            <= '0;
-      a_pending         <= '0;
-      a_assembly        <= '0;
-      a_crc             <= '0;
-      a_first_page      <= '0;
-      a_page            <= '0;
     end else if (packet_start) begin
-      a_open            <= load_hit && !s0_discontinuity;
-      a_skip            <= loaded.skip;
-      a_known           <= loaded_known;
-      a_length_field    <= loaded.length_field;
-      a_end             <= loaded_end;
       a_length_position <= start_from + 9'd2 - 9'(loaded.count);
       a_nibble_position <= start_from + 9'd1 - 9'(loaded.count);
-      a_nibble_valid    <= (loaded.count > 13'd1);
-      a_nibble          <= loaded.assembly[11:8];
-      a_word            <= loaded.count[12:2];
-      a_pending         <= loaded.count[1:0];
-      a_assembly        <= loaded.assembly;
-      a_crc             <= loaded.crc;
-      a_first_page      <= loaded.first_page;
-      a_page            <= loaded.page;
-    end else if (start_go) begin
-      a_open            <= n_open;
-      a_skip            <= n_oversize || n_lost;
-      a_known           <= n_known;
-      a_length_field    <= n_field;
-      a_end             <= n_end;
+    end else begin
       a_length_position <= 9'(start_at) + 9'd2;
       a_nibble_position <= 9'(start_at) + 9'd1;
-      a_nibble_valid    <= (start_lane <= 2'd2);
-      a_nibble          <= lane_byte[start_lane + 2'd1][3:0];
-      a_word            <= (start_lane == 2'd0) ? 11'd1 : 11'd0;
-      a_pending         <= 2'd0 - start_lane;
-      a_assembly        <= (start_lane == 2'd0) ? 24'd0 : 24'((n_data << (8 * start_lane)) >> 8);
-      a_crc             <= n_crc_out;
-      a_first_page      <= new_page;
-      a_page            <= new_page;
-    end else if (a_any) begin
-      a_open            <= !a_ends && !a_short;
-      a_skip            <= a_skip || a_oversize || a_lost;
-      a_known           <= a_known || a_length_here;
-      if (a_length_here) begin
-        a_length_field  <= a_field;
-        a_end           <= a_end_found;
-      end
-      if (a_nibble_here) begin
-        a_nibble_valid  <= 1'b1;
-        a_nibble        <= lane_byte[a_nibble_position[1:0]][3:0];
-      end
-      a_word            <= a_word + 11'(full);
-      a_pending         <= total[1:0];
-      a_assembly        <= rest[31:8];
-      a_crc             <= a_crc_out;
-      if (need_page && !lost) begin
-        a_page          <= new_page;
-      end
-      if (need_first && !lost) begin
-        a_first_page    <= new_page;
-      end
+    end
+  end
+
+  // current page
+  always_ff @(posedge a_page_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_page <= '0;
+    end else if (packet_start) begin
+      a_page <= loaded.page;
+    end else begin
+      a_page <= new_page;
+    end
+  end
+
+  // first page
+  always_ff @(posedge a_first_page_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_first_page <= '0;
+    end else if (packet_start) begin
+      a_first_page <= loaded.first_page;
+    end else begin
+      a_first_page <= new_page;
     end
   end
 
@@ -661,30 +757,86 @@ module section_assembler
 
   assign pointer_target = s0_pointer_target;
 
+  // register loads
+  logic packet_load;
+  logic pointer_load;
+  logic start_position_load;
+  logic packet_clk;
+  logic pointer_clk;
+  logic start_position_clk;
+
+  assign packet_load         = packet_start;
+  assign pointer_load        = packet_start || (parse_word && pointer_word);
+  assign start_position_load = parse_word && ((pointer_word && !start_any) || (start_go && n_known) ||
+                                              (a_length_here && !a_short && a_new_section));
+
+  clock_gate u_packet_gate (
+    .clk         (clk),
+    .enable      (packet_load),
+    .test_enable (scan_en),
+    .gated_clk   (packet_clk)
+  );
+
+  clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (pointer_load),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
+  clock_gate u_start_position_gate (
+    .clk         (clk),
+    .enable      (start_position_load),
+    .test_enable (scan_en),
+    .gated_clk   (start_position_clk)
+  );
+
+  always_ff @(posedge packet_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      from_position      <= '0;
+      pointer_word_index <= '0;
+    end else begin
+      from_position      <= start_from;
+      pointer_word_index <= s0_offset[7:2];
+    end
+  end
+
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pointer_live   <= 1'b0;
+      continue_limit <= '0;
+    end else if (packet_start) begin
+      pointer_live   <= s0_pusi && s0_has_payload;
+      continue_limit <= 9'h1FF;
+    end else begin
+      pointer_live   <= 1'b0;
+      continue_limit <= pointer_target;
+    end
+  end
+
+  // Same priority as for start_valid below, where the last write wins.
+  always_ff @(posedge start_position_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_position <= '0;
+    end else if (a_length_here && !a_short && a_new_section) begin
+      start_position <= 9'(a_end_found) + 9'd1;
+    end else if (start_go && n_known) begin
+      start_position <= 9'(n_end) + 9'd1;
+    end else begin
+      start_position <= pointer_target;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      from_position    <= '0;
-      pointer_live     <= 1'b0;
-      pointer_word_index <= '0;
-      start_valid      <= 1'b0;
-      start_position   <= '0;
-      starts_stopped   <= 1'b0;
-      continue_limit   <= '0;
+      start_valid    <= 1'b0;
+      starts_stopped <= 1'b0;
     end else if (packet_start) begin
-      from_position    <= start_from;
-      pointer_live     <= s0_pusi && s0_has_payload;
-      pointer_word_index <= s0_offset[7:2];
-      start_valid      <= 1'b0;
-      starts_stopped   <= !s0_pusi;
-      continue_limit   <= 9'h1FF;
+      start_valid    <= 1'b0;
+      starts_stopped <= !s0_pusi;
     end else if (parse_word) begin
-      if (pointer_word) begin
-        pointer_live   <= 1'b0;
-        continue_limit <= pointer_target;
-      end
       if (pointer_word && !start_any) begin
         start_valid    <= (pointer_target < 9'(PACKET_END));
-        start_position <= pointer_target;
       end
       if (start_any && stuffing) begin
         starts_stopped <= 1'b1;
@@ -697,11 +849,9 @@ module section_assembler
       end
       if (start_go && n_known) begin
         start_valid    <= (n_end < (PACKET_END - 13'd1));
-        start_position <= 9'(n_end) + 9'd1;
       end
       if (a_length_here && !a_short && a_new_section) begin
         start_valid    <= (a_end_found < (PACKET_END - 13'd1));
-        start_position <= 9'(a_end_found) + 9'd1;
       end
     end
   end
@@ -749,27 +899,51 @@ module section_assembler
     end
   end
 
+  // register loads
+  logic discard_load;
+  logic notice_load;
+  logic older_load;
+  logic discard_clk;
+  logic notice_clk;
+  logic older_clk;
+
+  assign discard_load = discard_valid;
+  assign notice_load  = next_valid;
+  assign older_load   = writeback_write;
+
+  clock_gate u_discard_gate (
+    .clk         (clk),
+    .enable      (discard_load),
+    .test_enable (scan_en),
+    .gated_clk   (discard_clk)
+  );
+
+  clock_gate u_notice_gate (
+    .clk         (clk),
+    .enable      (notice_load),
+    .test_enable (scan_en),
+    .gated_clk   (notice_clk)
+  );
+
+  clock_gate u_older_gate (
+    .clk         (clk),
+    .enable      (older_load),
+    .test_enable (scan_en),
+    .gated_clk   (older_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      e_valid               <= '0;
-      e_paged               <= '0;
-      e_older               <= '0;
-      discard_pending       <= 1'b0;
-      discard_pending_index <= '0;
-      load_select           <= '0;
-      load_index            <= '0;
+      e_valid         <= '0;
+      discard_pending <= 1'b0;
+      load_select     <= '0;
     end else begin
       if (discard_valid) begin
-        discard_pending       <= 1'b1;
-        discard_pending_index <= discard_index;
+        discard_pending <= 1'b1;
       end else if (discard_now) begin
         discard_pending <= 1'b0;
       end
 
-      // early notice of the next packet
-      if (next_valid) begin
-        load_index <= next_index;
-      end
       if (packet_start) begin
         load_select <= '0;
       end else begin
@@ -781,29 +955,48 @@ module section_assembler
       e_valid <= (e_valid & ~(page_evict ? page_victim : '0) & ~(discard_now ? discard_hit : '0) &
                   ~(writeback_evict ? writeback_victim : '0) & ~(packet_start ? load_live : '0)) |
                  (writeback_write ? writeback_target : '0);
-      if (writeback_write) begin
-        for (int e = 0; e < ENTRIES; e++) begin
-          if (writeback_target[e]) begin
-            e_paged[e] <= !a_skip && (a_word != 11'd0);
+    end
+  end
+
+  always_ff @(posedge discard_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      discard_pending_index <= '0;
+    end else begin
+      discard_pending_index <= discard_index;
+    end
+  end
+
+  // early notice of the next packet
+  always_ff @(posedge notice_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_index <= '0;
+    end else begin
+      load_index <= next_index;
+    end
+  end
+
+  always_ff @(posedge older_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      e_older <= '0;
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        for (int j = i + 1; j < ENTRIES; j++) begin
+          if (writeback_target[i]) begin
+            e_older[pair(i, j)] <= 1'b0;
           end
-        end
-        for (int i = 0; i < ENTRIES; i++) begin
-          for (int j = i + 1; j < ENTRIES; j++) begin
-            if (writeback_target[i]) begin
-              e_older[pair(i, j)] <= 1'b0;
-            end
-            if (writeback_target[j]) begin
-              e_older[pair(i, j)] <= 1'b1;
-            end
+          if (writeback_target[j]) begin
+            e_older[pair(i, j)] <= 1'b1;
           end
         end
       end
     end
   end
 
+  // The paged flag is written with its entry.
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic   entry_clk;
     entry_t stored;
+    logic   paged;
 
     clock_gate u_entry_gate (
       .clk         (clk),
@@ -815,12 +1008,15 @@ module section_assembler
     always_ff @(posedge entry_clk or negedge rst_n) begin
       if (!rst_n) begin
         stored <= '0;
+        paged  <= 1'b0;
       end else begin
         stored <= working;
+        paged  <= !a_skip && (a_word != 11'd0);
       end
     end
 
-    assign entry[e] = stored;
+    assign entry[e]   = stored;
+    assign e_paged[e] = paged;
   end
 
   // ----------------------------------------------------------------------------
@@ -892,31 +1088,106 @@ module section_assembler
     free_c_tag   = page_evict ? new_page : first_page_of(writeback_victim, entry);
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // pages freed in this cycle
+  logic [PAGES-1:0] page_free;
+  logic             page_free_any;
+
+  always_comb begin
+    for (int p = 0; p < PAGES; p++) begin
+      page_free[p] = (free_a_valid && (page_owner[p] == free_a_tag)) ||
+                     (free_b_valid && (page_owner[p] == free_b_tag)) ||
+                     (free_c_valid && (page_owner[p] == free_c_tag));
+    end
+  end
+
+  assign page_free_any = free_a_valid || free_b_valid || free_c_valid;
+
+  // register loads
+  logic page_used_load;
+  logic page_complete_load;
+  logic page_owner_load;
+  logic page_link_load;
+  logic page_used_clk;
+  logic page_complete_clk;
+  logic page_owner_clk;
+  logic page_link_clk;
+
+  assign page_used_load     = page_free_any || (need_page && !lost);
+  assign page_complete_load = page_free_any || s2_good;
+  assign page_owner_load    = need_page && !lost;
+  assign page_link_load     = need_page && !lost && !need_first;
+
+  clock_gate u_page_used_gate (
+    .clk         (clk),
+    .enable      (page_used_load),
+    .test_enable (scan_en),
+    .gated_clk   (page_used_clk)
+  );
+
+  clock_gate u_page_complete_gate (
+    .clk         (clk),
+    .enable      (page_complete_load),
+    .test_enable (scan_en),
+    .gated_clk   (page_complete_clk)
+  );
+
+  clock_gate u_page_owner_gate (
+    .clk         (clk),
+    .enable      (page_owner_load),
+    .test_enable (scan_en),
+    .gated_clk   (page_owner_clk)
+  );
+
+  clock_gate u_page_link_gate (
+    .clk         (clk),
+    .enable      (page_link_load),
+    .test_enable (scan_en),
+    .gated_clk   (page_link_clk)
+  );
+
+  always_ff @(posedge page_used_clk or negedge rst_n) begin
     if (!rst_n) begin
-      page_used     <= '0;
-      page_complete <= '0;
-      page_owner    <= '{default: '0};
-      page_link     <= '{default: '0};
+      page_used <= '0;
     end else begin
       for (int p = 0; p < PAGES; p++) begin
-        if ((free_a_valid && (page_owner[p] == free_a_tag)) ||
-            (free_b_valid && (page_owner[p] == free_b_tag)) ||
-            (free_c_valid && (page_owner[p] == free_c_tag))) begin
-          page_used[p]     <= 1'b0;
+        if (page_free[p]) begin
+          page_used[p] <= 1'b0;
+        end
+      end
+      if (need_page && !lost) begin
+        page_used[new_page] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge page_complete_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      page_complete <= '0;
+    end else begin
+      for (int p = 0; p < PAGES; p++) begin
+        if (page_free[p]) begin
           page_complete[p] <= 1'b0;
         end
         if (s2_good && page_used[p] && (page_owner[p] == s2_tag)) begin
           page_complete[p] <= 1'b1;
         end
       end
-      if (need_page && !lost) begin
-        page_used[new_page]  <= 1'b1;
-        page_owner[new_page] <= need_first ? new_page : a_first_page;
-        if (!need_first) begin
-          page_link[a_page] <= new_page;
-        end
-      end
+    end
+  end
+
+  always_ff @(posedge page_owner_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      page_owner <= '{default: '0};
+    end else begin
+      page_owner[new_page] <= need_first ? new_page : a_first_page;
+    end
+  end
+
+  always_ff @(posedge page_link_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      page_link <= '{default: '0};
+    end else begin
+      page_link[a_page] <= new_page;
     end
   end
 
@@ -961,15 +1232,26 @@ module section_assembler
   logic [4:0] done_tag;
   logic       results_any;
 
-  assign order_any = (order_head != order_tail);
-  assign fetch_tag = order[order_head[4:0]];
-  assign done_tag  = order[order_done[4:0]];
+  logic       order_load;
+  logic       order_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign order_any  = (order_head != order_tail);
+  assign fetch_tag  = order[order_head[4:0]];
+  assign done_tag   = order[order_done[4:0]];
+  assign order_load = s2_good;
+
+  clock_gate u_order_gate (
+    .clk         (clk),
+    .enable      (order_load),
+    .test_enable (scan_en),
+    .gated_clk   (order_clk)
+  );
+
+  always_ff @(posedge order_clk or negedge rst_n) begin
     if (!rst_n) begin
       order      <= '{default: '0};
       order_tail <= '0;
-    end else if (s2_good) begin
+    end else begin
       order[order_tail[4:0]] <= s2_tag;
       order_tail             <= order_tail + 6'd1;
     end
@@ -1117,41 +1399,99 @@ module section_assembler
   assign match_first  = record[head_tag].filter_first;
   assign match_last   = record[head_tag].filter_last;
 
+  // register loads
+  logic order_head_load;
+  logic order_done_load;
+  logic head_load;
+  logic queue_load;
+  logic order_head_clk;
+  logic order_done_clk;
+  logic head_clk;
+  logic queue_clk;
+
+  assign order_head_load = fetch_issue;
+  assign order_done_load = result_pop;
+  assign head_load       = !head_valid || take;
+  assign queue_load      = queue_pop || queue_push;
+
+  clock_gate u_order_head_gate (
+    .clk         (clk),
+    .enable      (order_head_load),
+    .test_enable (scan_en),
+    .gated_clk   (order_head_clk)
+  );
+
+  clock_gate u_order_done_gate (
+    .clk         (clk),
+    .enable      (order_done_load),
+    .test_enable (scan_en),
+    .gated_clk   (order_done_clk)
+  );
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (queue_load),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_pipe     <= '0;
       fetch_pipe_tag <= '{default: '0};
-      order_head     <= '0;
-      order_done     <= '0;
-      queue_header   <= '{default: '0};
-      queue_tag      <= '{default: '0};
       queue_fill     <= '0;
-      head_valid     <= 1'b0;
-      head_header    <= '0;
-      head_tag       <= '0;
     end else begin
       fetch_pipe        <= {fetch_pipe[0], fetch_issue};
       fetch_pipe_tag[0] <= fetch_tag;
       fetch_pipe_tag[1] <= fetch_pipe_tag[0];
-      if (fetch_issue) begin
-        order_head <= order_head + 6'd1;
-      end
-      if (result_pop) begin
-        order_done <= order_done + 6'd1;
-      end
+      queue_fill        <= queue_fill + 3'(queue_push) - 3'(queue_pop);
+    end
+  end
 
-      if (!head_valid || take) begin
-        if (queue_fill != '0) begin
-          head_valid  <= 1'b1;
-          head_header <= queue_header[0];
-          head_tag    <= queue_tag[0];
-        end else begin
-          head_valid  <= fetched;
-          head_header <= {bank_q[0], bank_q[1]};
-          head_tag    <= fetch_pipe_tag[1];
-        end
-      end
+  always_ff @(posedge order_head_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      order_head <= '0;
+    end else begin
+      order_head <= order_head + 6'd1;
+    end
+  end
 
+  always_ff @(posedge order_done_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      order_done <= '0;
+    end else begin
+      order_done <= order_done + 6'd1;
+    end
+  end
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid  <= 1'b0;
+      head_header <= '0;
+      head_tag    <= '0;
+    end else if (queue_fill != '0) begin
+      head_valid  <= 1'b1;
+      head_header <= queue_header[0];
+      head_tag    <= queue_tag[0];
+    end else begin
+      head_valid  <= fetched;
+      head_header <= {bank_q[0], bank_q[1]};
+      head_tag    <= fetch_pipe_tag[1];
+    end
+  end
+
+  always_ff @(posedge queue_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_header <= '{default: '0};
+      queue_tag    <= '{default: '0};
+    end else begin
       if (queue_pop) begin
         for (int i = 0; i < HEADER_QUEUE - 1; i++) begin
           queue_header[i] <= queue_header[i + 1];
@@ -1162,7 +1502,6 @@ module section_assembler
         queue_header[queue_slot] <= {bank_q[0], bank_q[1]};
         queue_tag[queue_slot]    <= fetch_pipe_tag[1];
       end
-      queue_fill <= queue_fill + 3'(queue_push) - 3'(queue_pop);
     end
   end
 
@@ -1180,25 +1519,72 @@ module section_assembler
     return (32'(position) == RESULT_DEPTH - 1) ? '0 : position + 1'b1;
   endfunction
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // register loads
+  logic result_load;
+  logic rq_fill_load;
+  logic flight_load;
+  logic result_clk;
+  logic rq_fill_clk;
+  logic flight_clk;
+
+  assign result_load  = result_valid;
+  assign rq_fill_load = result_valid || result_pop;
+  assign flight_load  = take || result_pop;
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_load),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  clock_gate u_rq_fill_gate (
+    .clk         (clk),
+    .enable      (rq_fill_load),
+    .test_enable (scan_en),
+    .gated_clk   (rq_fill_clk)
+  );
+
+  clock_gate u_flight_gate (
+    .clk         (clk),
+    .enable      (flight_load),
+    .test_enable (scan_en),
+    .gated_clk   (flight_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       rq_match  <= '{default: 1'b0};
       rq_filter <= '{default: '0};
-      rq_head   <= '0;
       rq_tail   <= '0;
-      rq_fill   <= '0;
-      flight    <= '0;
     end else begin
-      if (result_valid) begin
-        rq_match[rq_tail]  <= result_match;
-        rq_filter[rq_tail] <= result_filter;
-        rq_tail            <= rq_next(rq_tail);
-      end
-      if (result_pop) begin
-        rq_head <= rq_next(rq_head);
-      end
+      rq_match[rq_tail]  <= result_match;
+      rq_filter[rq_tail] <= result_filter;
+      rq_tail            <= rq_next(rq_tail);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rq_head <= '0;
+    end else if (result_pop) begin
+      rq_head <= rq_next(rq_head);
+    end
+  end
+
+  always_ff @(posedge rq_fill_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rq_fill <= '0;
+    end else begin
       rq_fill <= rq_fill + (RESULT_BITS+1)'(result_valid) - (RESULT_BITS+1)'(result_pop);
-      flight  <= flight + 5'(take) - 5'(result_pop);
+    end
+  end
+
+  always_ff @(posedge flight_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flight <= '0;
+    end else begin
+      flight <= flight + 5'(take) - 5'(result_pop);
     end
   end
 
@@ -1288,49 +1674,114 @@ module section_assembler
     beat_data  = {(beat_first || ((word_start + 13'd4) < beat_length)) ? swap_bytes(odd_q) : 32'd0, swap_bytes(even_q)};
   end
 
+  // register loads
+  logic delivery_load;
+  logic d_beat_load;
+  logic d_page_load;
+  logic d_length_load;
+  logic delivery_clk;
+  logic d_beat_clk;
+  logic d_page_clk;
+  logic d_length_clk;
+
+  assign delivery_load = start_delivery;
+  assign d_beat_load   = start_delivery || deliver_issue;
+  assign d_page_load   = start_delivery || (deliver_issue && (d_beat[4:0] == 5'd31));
+  assign d_length_load = !start_delivery && deliver_pipe[1] && beat_first;
+
+  clock_gate u_delivery_gate (
+    .clk         (clk),
+    .enable      (delivery_load),
+    .test_enable (scan_en),
+    .gated_clk   (delivery_clk)
+  );
+
+  clock_gate u_d_beat_gate (
+    .clk         (clk),
+    .enable      (d_beat_load),
+    .test_enable (scan_en),
+    .gated_clk   (d_beat_clk)
+  );
+
+  clock_gate u_d_page_gate (
+    .clk         (clk),
+    .enable      (d_page_load),
+    .test_enable (scan_en),
+    .gated_clk   (d_page_clk)
+  );
+
+  clock_gate u_d_length_gate (
+    .clk         (clk),
+    .enable      (d_length_load),
+    .test_enable (scan_en),
+    .gated_clk   (d_length_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       deliver_pipe      <= '0;
       deliver_pipe_beat <= '{default: '0};
       d_busy            <= 1'b0;
-      d_tag             <= '0;
-      d_filter          <= '0;
-      d_index           <= '0;
-      d_port            <= '0;
-      d_beat            <= '0;
-      d_page            <= '0;
       d_known           <= 1'b0;
-      d_length          <= '0;
-      d_beats           <= '0;
     end else begin
       deliver_pipe         <= {deliver_pipe[0], deliver_issue};
       deliver_pipe_beat[0] <= d_beat;
       deliver_pipe_beat[1] <= deliver_pipe_beat[0];
       if (start_delivery) begin
-        d_busy   <= 1'b1;
-        d_tag    <= done_tag;
-        d_filter <= rq_filter[rq_head];
-        d_index  <= record[done_tag].index;
-        d_port   <= record[done_tag].port;
-        d_beat   <= '0;
-        d_page   <= done_tag;
-        d_known  <= 1'b0;
+        d_busy  <= 1'b1;
+        d_known <= 1'b0;
       end else begin
-        if (deliver_issue) begin
-          d_beat <= d_beat + 10'd1;
-          if (d_beat[4:0] == 5'd31) begin
-            d_page <= page_link[d_page];
-          end
-        end
         if (deliver_pipe[1] && beat_first) begin
-          d_known  <= 1'b1;
-          d_length <= q_length;
-          d_beats  <= beat_count;
+          d_known <= 1'b1;
         end
         if (last_pop) begin
           d_busy <= 1'b0;
         end
       end
+    end
+  end
+
+  always_ff @(posedge delivery_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      d_tag    <= '0;
+      d_filter <= '0;
+      d_index  <= '0;
+      d_port   <= '0;
+    end else begin
+      d_tag    <= done_tag;
+      d_filter <= rq_filter[rq_head];
+      d_index  <= record[done_tag].index;
+      d_port   <= record[done_tag].port;
+    end
+  end
+
+  always_ff @(posedge d_beat_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      d_beat <= '0;
+    end else if (start_delivery) begin
+      d_beat <= '0;
+    end else begin
+      d_beat <= d_beat + 10'd1;
+    end
+  end
+
+  always_ff @(posedge d_page_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      d_page <= '0;
+    end else if (start_delivery) begin
+      d_page <= done_tag;
+    end else begin
+      d_page <= page_link[d_page];
+    end
+  end
+
+  always_ff @(posedge d_length_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      d_length <= '0;
+      d_beats  <= '0;
+    end else begin
+      d_length <= q_length;
+      d_beats  <= beat_count;
     end
   end
 
@@ -1344,25 +1795,40 @@ module section_assembler
   logic        bq_head;
   logic        bq_tail;
 
-  assign beat_pop = section_valid && section_ready;
-  assign last_pop = beat_pop && section_last;
+  logic        beat_queue_load;
+  logic        beat_queue_clk;
+
+  assign beat_pop        = section_valid && section_ready;
+  assign last_pop        = beat_pop && section_last;
+  assign beat_queue_load = beat_keep;
+
+  clock_gate u_beat_queue_gate (
+    .clk         (clk),
+    .enable      (beat_queue_load),
+    .test_enable (scan_en),
+    .gated_clk   (beat_queue_clk)
+  );
+
+  always_ff @(posedge beat_queue_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bq_data  <= '{default: '0};
+      bq_first <= '{default: 1'b0};
+      bq_last  <= '{default: 1'b0};
+      bq_tail  <= 1'b0;
+    end else begin
+      bq_data[bq_tail]  <= beat_data;
+      bq_first[bq_tail] <= beat_first;
+      bq_last[bq_tail]  <= beat_last;
+      bq_tail           <= !bq_tail;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bq_data   <= '{default: '0};
-      bq_first  <= '{default: 1'b0};
-      bq_last   <= '{default: 1'b0};
       bq_head   <= 1'b0;
-      bq_tail   <= 1'b0;
       beat_fill <= '0;
       beat_owed <= '0;
     end else begin
-      if (beat_keep) begin
-        bq_data[bq_tail]  <= beat_data;
-        bq_first[bq_tail] <= beat_first;
-        bq_last[bq_tail]  <= beat_last;
-        bq_tail           <= !bq_tail;
-      end
       if (beat_pop) begin
         bq_head <= !bq_head;
       end
@@ -1389,20 +1855,39 @@ module section_assembler
   // Release
   // ----------------------------------------------------------------------------
 
+  logic release_tag_load;
+  logic release_tag_clk;
+
+  assign release_tag_load = last_pop || start_release;
+
+  clock_gate u_release_tag_gate (
+    .clk         (clk),
+    .enable      (release_tag_load),
+    .test_enable (scan_en),
+    .gated_clk   (release_tag_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       release_pending <= 1'b0;
-      release_tag     <= '0;
     end else begin
       if (last_pop) begin
         release_pending <= 1'b1;
-        release_tag     <= d_tag;
       end else if (start_release) begin
         release_pending <= 1'b1;
-        release_tag     <= done_tag;
       end else if (release_now) begin
         release_pending <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge release_tag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_tag <= '0;
+    end else if (last_pop) begin
+      release_tag <= d_tag;
+    end else begin
+      release_tag <= done_tag;
     end
   end
 
