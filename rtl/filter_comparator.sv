@@ -104,26 +104,42 @@ module filter_comparator (
   logic       lower;
   logic       found;
   logic [5:0] lowest;
+  logic       lowest_load;
+  logic       lowest_clk;
 
   assign hit           = compare_live && in_range && (mismatch == 8'd0);
   assign lower         = !found || (compare_index < lowest);
   assign done          = compare_end;
   assign result_match  = found || hit;
   assign result_filter = (hit && lower) ? compare_index : lowest;
+  assign lowest_load   = !compare_end && hit && lower;
+
+  clock_gate u_lowest_gate (
+    .clk         (clk),
+    .enable      (lowest_load),
+    .test_enable (scan_en),
+    .gated_clk   (lowest_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy   <= 1'b0;
-      found  <= 1'b0;
-      lowest <= '0;
+      busy  <= 1'b0;
+      found <= 1'b0;
     end else begin
       busy <= load || (busy && !ending);
       if (compare_end) begin
         found <= 1'b0;
       end else if (hit && lower) begin
-        found  <= 1'b1;
-        lowest <= compare_index;
+        found <= 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge lowest_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lowest <= '0;
+    end else begin
+      lowest <= compare_index;
     end
   end
 
