@@ -105,8 +105,10 @@ finish: route
 # eqcheck refuses paths through a link, so it runs in the real build folder.
 EQ_DIR = $(realpath $(BUILD))/eqcheck
 
-equivalence: place
-	$(call stage,eqcheck,$(STAMPS)/place $(RTL) tools/eqcheck.job,$(BUILD)/eqcheck/eqcheck.log, \
+equivalence: equivalence-placed equivalence-final
+
+equivalence-placed: place
+	$(call stage,eqcheck,$(STAMPS)/place $(RTL) tools/eqcheck.job tools/eqcheck_verdict.py,$(BUILD)/eqcheck/eqcheck.log, \
 	    rm -rf $(BUILD)/eqcheck && mkdir -p $(BUILD)/eqcheck/in && \
 	    gatesyn ref --top tsd $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out --threads $(THREADS) \
 	        -o $(BUILD)/eqcheck/in/ref.v $(RTL) > $(BUILD)/eqcheck/ref.log 2>&1 && \
@@ -115,7 +117,68 @@ equivalence: place
 	    cp -r $(BUILD)/synth/stages $(BUILD)/eqcheck/in/stages && \
 	    sed -e 's|@LIBS@|$(EQ_LIBS)|' -e 's|@THREADS@|$(THREADS)|' tools/eqcheck.job > $(BUILD)/eqcheck/job.yaml && \
 	    { (cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1) || status=$$?; } && \
-	    tail -5 $(BUILD)/eqcheck/eqcheck.log && test "$${status:-0}" = 0)
+	    tail -5 $(BUILD)/eqcheck/eqcheck.log && \
+	    $(PYTHON) tools/eqcheck_verdict.py $(BUILD)/eqcheck/eqcheck_report.json $${status:-0} rtl_equivalence)
+
+# ------------------------------------------------------------------------------
+# Equivalence of the final netlist with the placed netlist
+# ------------------------------------------------------------------------------
+
+# Both netlists hold the same stitched flip-flops under the same names, so
+# the proof pairs them one to one and compares every pin, with scan_en and
+# test_mode free. The scan paths are proved with the function.
+FINAL_EQ_THREADS := 4
+FINAL_EQ_BUDGET  := 600
+
+# $(call final_equivalence,FINAL NETLIST,FOLDER) prints the verdict's lines and
+# fails on anything but a full proof, a time-out included.
+final_equivalence = rm -rf $(2) && mkdir -p $(2)/in && \
+    cp $(PLACED_NET) $(2)/in/placed.v && cp $(1) $(2)/in/final.v && \
+    sed -e 's|@LIBS@|$(EQ_LIBS)|' -e 's|@THREADS@|$(FINAL_EQ_THREADS)|' -e 's|@BUDGET@|$(FINAL_EQ_BUDGET)|' \
+        tools/eqcheck_final.job > $(2)/job.yaml && \
+    { (cd "$$(realpath $(2))" && timeout $$(($(FINAL_EQ_BUDGET) + 60)) eqcheck --config job.yaml > eqcheck.log 2>&1) \
+      || status=$$?; } && \
+    { $(PYTHON) tools/eqcheck_verdict.py $(2)/eqcheck_report.json $${status:-0} final_equivalence --paired \
+      > $(2)/verdict.log || true; } && \
+    grep -h '^FAIL\|^FIGURE\|^final_equivalence:' $(2)/verdict.log | head -20 && \
+    grep -q '^final_equivalence: PASS' $(2)/verdict.log
+
+equivalence-final: finish
+	$(call stage,eqcheck-final,$(PLACED_NET) $(FINAL_NET) tools/eqcheck_final.job tools/eqcheck_verdict.py,$(BUILD)/eqcheck_final/verdict.log, \
+	    $(call final_equivalence,$(FINAL_NET),$(BUILD)/eqcheck_final))
+
+# Own check of the final netlist
+check-final-equivalence:
+	@mkdir -p $(OWN)
+	@$(call final_equivalence,$(FINAL_NET),$(OWN)/final_equivalence)
+
+# The bad copies swap the scan inputs of chain 3's first two flip-flops, and
+# turn the first NAND2 that feeds a flip-flop into a NOR2. Each must fail
+# with the changed points named, and with nothing else wrong.
+test-final-equivalence:
+	@mkdir -p $(OWN)/cases
+	$(PYTHON) tests/cases/netlist_edit.py scan-swap $(FINAL_NET) $(OWN)/cases/scan_swap.v | tee $(OWN)/cases/scan_swap.txt
+	@if $(MAKE) --no-print-directory check-final-equivalence FINAL_NET=$(OWN)/cases/scan_swap.v OWN=$(OWN)/cases/scan_swap \
+	        > $(OWN)/cases/scan_swap.log 2>&1; then \
+	    echo "test-final-equivalence: the proof passed swapped scan inputs"; exit 1; fi
+	@grep '^FAIL' $(OWN)/cases/scan_swap.log
+	@test "$$(grep -c '^FAIL: differs at ' $(OWN)/cases/scan_swap.log)" = 2
+	@for flop in $$(sed -n 's/^scan-swap: \(.*\)\.SCD and \(.*\)\.SCD swapped$$/\1 \2/p' $(OWN)/cases/scan_swap.txt); do \
+	    grep -qF "FAIL: differs at $$flop:data" $(OWN)/cases/scan_swap.log || \
+	    { echo "test-final-equivalence: $$flop not named"; exit 1; }; done
+	$(PYTHON) tests/cases/netlist_edit.py gate-swap $(FINAL_NET) $(OWN)/cases/gate_swap.v | tee $(OWN)/cases/gate_swap.txt
+	@if $(MAKE) --no-print-directory check-final-equivalence FINAL_NET=$(OWN)/cases/gate_swap.v OWN=$(OWN)/cases/gate_swap \
+	        > $(OWN)/cases/gate_swap.log 2>&1; then \
+	    echo "test-final-equivalence: the proof passed a NAND2 turned into a NOR2"; exit 1; fi
+	@grep '^FAIL' $(OWN)/cases/gate_swap.log
+	@gate=$$(sed -n 's/^gate-swap: \(.*\) changed from NAND2 to NOR2$$/\1/p' $(OWN)/cases/gate_swap.txt); \
+	    grep -q '^FAIL: differs at ' $(OWN)/cases/gate_swap.log && \
+	    grep -qF "NOT-EQUIVALENT, end fail: the designs differ at " $(OWN)/cases/gate_swap.log && \
+	    grep -qF "suspect cell $$gate (sg13g2_nor2_1)" $(OWN)/cases/gate_swap.log
+	@if grep '^FAIL' $(OWN)/cases/scan_swap.log $(OWN)/cases/gate_swap.log \
+	        | grep -v ':FAIL: differs at \|:FAIL: eqcheck exit 1, report exit 1$$\|:FAIL: verdict NOT-EQUIVALENT, end fail: '; then \
+	    echo "test-final-equivalence: the proof failed for another reason"; exit 1; fi
+	@echo "test-final-equivalence: the proof caught the swapped scan inputs and the changed gate"
 
 empty   :=
 comma   := ,
