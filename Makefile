@@ -28,7 +28,7 @@ ROUTE_SCRIPTS := flow/route_pre.tcl flow/route_eco.tcl flow/tm1_notch.py
 
 export FLOW_HOME PDK_ROOT PLATFORM_DIR
 
-.PHONY: all ci-flow synth floorplan place check-place equivalence early check-floorplan check-floorplan-test views \
+.PHONY: all ci-flow synth floorplan place check-place equivalence equivalence-placed equivalence-final early check-floorplan check-floorplan-test views \
         cts global-route route finish picture congestion ir-map doc-pictures cell-breakdown
 all: ci-flow equivalence check-floorplan
 
@@ -155,7 +155,7 @@ CELL_MODELS  := $(OWN)/models/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog
 STUCK_MACRO  := RM_IHPSG13_1P_64x64_c2_bm_bist
 
 OWN_CHECKS := check-scan-shift check-reset-x check-bist check-utilization check-clock-tree check-tm2 check-ir-clock \
-              check-boundary-model check-abstract-access check-beat-queue
+              check-boundary-model check-abstract-access check-beat-queue check-final-equivalence
 OWN_TESTS  := $(subst check-,test-,$(OWN_CHECKS))
 
 .PHONY: signoff own-checks own-tests own-models prove-beat-queue $(OWN_CHECKS) $(OWN_TESTS)
