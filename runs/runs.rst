@@ -48,6 +48,8 @@ r17a  continuity ECO, new pins      sign-off, part +0.589 0     +0.050 n/a      
 r17b  continuity ECO, pins of 1.0   sign-off, part +0.780 0     +0.065 2        0       n/a
 r17   whole sign-off of r17b        sign-off       +0.780 0     +0.065 2        0       51.6%
 r18   release 1.1, clean rebuild    sign-off       +0.780 0     +0.065 2        0       51.6%
+r18c  rtl check of the r18 layout   sign-off, part n/a    n/a   n/a    n/a      n/a     n/a
+r18d  synthesis, provable forms     sign-off, part n/a    n/a   n/a    n/a      n/a     n/a
 ===== ============================= ============== ====== ===== ====== ======== ======= ======
 
 All r02 runs are on the working tree of commit 998ac52 with the flow
@@ -87,4 +89,8 @@ positions, judged by sign-off on slack, electrical and routing only. r17
 is the whole sign-off of the r17b layout at commit 999b420, which wrote
 runs/signoff.csv (record of run 17). r18 is the release run,
 the whole sign-off with the release bars from a clean checkout of commit
-7ef78c7 with an empty build folder (record of run 18).
+7ef78c7 with an empty build folder (record of run 18). r18c is the rtl
+check alone on the r18 layout, and r18d the rtl check alone on a layout
+of the release 1.1 RTL synthesized with the rewrites that are hardest to
+prove left out, at commit f1ef0a2 (note on the rtl check's undecided
+points).
