@@ -29,7 +29,7 @@ ROUTE_SCRIPTS := flow/route_pre.tcl flow/route_eco.tcl flow/tm1_notch.py
 export FLOW_HOME PDK_ROOT PLATFORM_DIR
 
 .PHONY: all ci-flow synth floorplan place check-place equivalence equivalence-placed equivalence-final early check-floorplan check-floorplan-test views \
-        cts global-route route finish picture congestion ir-map doc-pictures cell-breakdown fanout-probe
+        cts global-route route finish picture congestion ir-map doc-pictures cell-breakdown fanout-probe power-whole-run
 all: ci-flow equivalence check-floorplan
 
 # $(call stage,NAME,INPUT FILES,OUTPUT FILES,COMMANDS)
@@ -78,6 +78,18 @@ CELL_BREAKDOWN := $(BUILD)/final/cell_breakdown.txt
 cell-breakdown: finish
 	$(PYTHON) scripts/cell_breakdown.py --synth $(SYNTH_NETLIST) --def $(FINAL_DEF) --netlist $(FINAL_NET) \
 	    | tee $(CELL_BREAKDOWN)
+
+# Mean power over the whole workload run: the power check alone, on a copy
+# of the configuration without the power-virus window
+POWER_WHOLE := $(BUILD)/power_whole
+
+power-whole-run: finish
+	@mkdir -p $(POWER_WHOLE)
+	sed -e '/^from_ns *=/d' -e '/^to_ns *=/d' signoff/tsd.toml > $(POWER_WHOLE)/tsd.toml
+	@test "$$(grep -c '_ns *= *"virus_' $(POWER_WHOLE)/tsd.toml)" = 0
+	signoff run $(POWER_WHOLE)/tsd.toml --only power -D build=$(BUILD) --out $(POWER_WHOLE)/signoff -j 4 \
+	    | tee $(POWER_WHOLE)/signoff.log
+	@grep -q '^PASS  power' $(POWER_WHOLE)/signoff.log
 
 # Fanout limit that the timer takes from the cell library (specification
 # section 12.5)
@@ -472,3 +484,11 @@ enable-duty: own-models
 gating-saving: power-analysis enable-duty
 	$(PYTHON) scripts/gating_saving.py $(POWER_DIR)/duty.json $(SIGNOFF_OUT)/power/instances.tsv $(FINAL_NET) \
 	    $(TYP_CELL_LIB) --json $(POWER_DIR)/gating_saving.json | tee $(POWER_DIR)/gating_saving.txt
+
+# Clock network power, free trunk against the branches below the gates
+.PHONY: clock-power
+
+clock-power:
+	@mkdir -p $(POWER_DIR)
+	$(PYTHON) scripts/clock_power.py --power $(SIGNOFF_OUT)/power/instances.tsv --netlist $(FINAL_NET) \
+	    | tee $(POWER_DIR)/clock_power.txt
