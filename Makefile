@@ -172,7 +172,8 @@ CELL_MODELS  := $(OWN)/models/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog
 STUCK_MACRO  := RM_IHPSG13_1P_64x64_c2_bm_bist
 
 OWN_CHECKS := check-scan-shift check-reset-x check-bist check-utilization check-clock-tree check-tm2 check-ir-clock \
-              check-boundary-model check-abstract-access check-beat-queue check-final-equivalence
+              check-boundary-model check-abstract-access check-beat-queue check-final-equivalence \
+              check-start-position
 OWN_TESTS  := $(subst check-,test-,$(OWN_CHECKS))
 
 .PHONY: signoff own-checks own-tests own-models prove-beat-queue $(OWN_CHECKS) $(OWN_TESTS)
@@ -450,6 +451,42 @@ test-beat-queue:
 	@grep '^FAIL' $(OWN)/cases/beat_queue.log
 	@grep -q '^FAIL: u_beat_queue_watch.last_seen not proved equal' $(OWN)/cases/beat_queue.log
 	@echo "test-beat-queue: the proof failed on the section_last read from an empty slot"
+
+# ------------------------------------------------------------------------------
+# Start position load of control mutant 94
+# ------------------------------------------------------------------------------
+
+# The section assembler is proved equal at its ports, from reset on, to a copy
+# whose start_position gate also opens on a short length field of a section
+# started in the packet. start_position is compared only with start_valid set
+# and starts_stopped clear. A proof not finished within START_POSITION_LIMIT
+# seconds fails.
+START_POSITION_RTL    ?= rtl/section_assembler.sv
+START_POSITION_MUTANT ?= $(OWN)/start_position/section_assembler_mutant.sv
+START_POSITION_LIMIT  := 900
+
+check-start-position:
+	@rm -rf $(OWN)/start_position && mkdir -p $(OWN)/start_position
+	$(PYTHON) scripts/start_position_copy.py $(START_POSITION_RTL) $(OWN)/start_position/section_assembler_mutant.sv
+	START_POSITION_REFERENCE=$(START_POSITION_RTL) START_POSITION_MUTANT=$(START_POSITION_MUTANT) \
+	    START_POSITION_DIR=$(OWN)/start_position timeout $(START_POSITION_LIMIT) yosys -q -l $(OWN)/start_position/proof.log \
+	    -c scripts/start_position_proof.tcl > $(OWN)/start_position.log 2>&1 || true
+	@grep -h '^FAIL\|^start_position:' $(OWN)/start_position.log || echo "start_position: FAIL, no result (see $(OWN)/start_position/proof.log)"
+	@grep -q '^start_position: PASS' $(OWN)/start_position.log
+
+# The bad mutant loads start_position on every word of a section started in
+# the packet, so a start of known length is followed by none.
+test-start-position:
+	@mkdir -p $(OWN)/cases/mid_section
+	$(PYTHON) scripts/start_position_copy.py rtl/section_assembler.sv $(OWN)/cases/mid_section/section_assembler_mutant.sv
+	$(PYTHON) tests/cases/start_position_mid_section.py $(OWN)/cases/mid_section/section_assembler_mutant.sv \
+	    $(OWN)/cases/mid_section/section_assembler_bad.sv
+	@if $(MAKE) --no-print-directory check-start-position START_POSITION_MUTANT=$(OWN)/cases/mid_section/section_assembler_bad.sv \
+	        OWN=$(OWN)/cases > $(OWN)/cases/start_position.log 2>&1; then \
+	    echo "test-start-position: the proof passed a start_position load in the middle of a section"; exit 1; fi
+	@grep '^FAIL' $(OWN)/cases/start_position.log
+	@grep -q '^FAIL: u_start_position_watch.position_seen not proved equal' $(OWN)/cases/start_position.log
+	@echo "test-start-position: the proof failed on the start_position load in the middle of a section"
 
 # ------------------------------------------------------------------------------
 # Power by module, enable duty of the register banks
