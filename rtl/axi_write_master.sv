@@ -96,10 +96,7 @@ module axi_write_master (
   // Lengths of committed bursts
   // ----------------------------------------------------------------------------
 
-  // Entries are written on separate gated clocks.
-  /* verilator lint_off MULTIDRIVEN */
   logic [3:0] burst_length [OUTSTANDING];
-  /* verilator lint_on MULTIDRIVEN */
   logic [1:0] length_head;
   logic [1:0] length_tail;
   logic [2:0] length_count;
@@ -141,8 +138,9 @@ module axi_write_master (
   end
 
   for (genvar entry = 0; entry < OUTSTANDING; entry++) begin : g_length
-    logic burst_length_load;
-    logic burst_length_clk;
+    logic       burst_length_load;
+    logic       burst_length_clk;
+    logic [3:0] stored_length;
 
     assign burst_length_load = aw_load && length_tail == 2'(entry);
 
@@ -154,8 +152,10 @@ module axi_write_master (
     );
 
     always_ff @(posedge burst_length_clk) begin
-      burst_length[entry] <= request_length;
+      stored_length <= request_length;
     end
+
+    assign burst_length[entry] = stored_length;
   end
 
   // ----------------------------------------------------------------------------

@@ -49,13 +49,10 @@ module ring_record_queue #(
 
   localparam int DEPTH = 1 << DEPTH_BITS;
 
-  // Entries are written on separate gated clocks.
-  /* verilator lint_off MULTIDRIVEN */
   logic [7:0]          entry_index   [DEPTH];
   logic [15:0]         entry_start   [DEPTH];
   logic [9:0]          entry_beats   [DEPTH];
   logic [OTHER_BITS:0] entry_pointer [DEPTH];
-  /* verilator lint_on MULTIDRIVEN */
   logic [DEPTH-1:0]    entry_valid;
   logic [DEPTH-1:0]    entry_wait;
 
@@ -166,9 +163,15 @@ module ring_record_queue #(
   // Entries
   // ----------------------------------------------------------------------------
 
+  // Each slot's registers are its own, so that the table stays registers on
+  // separate gated clocks rather than one memory.
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
-    logic entry_load;
-    logic entry_clk;
+    logic                entry_load;
+    logic                entry_clk;
+    logic [7:0]          stored_index;
+    logic [15:0]         stored_start;
+    logic [9:0]          stored_beats;
+    logic [OTHER_BITS:0] stored_pointer;
 
     assign entry_load = push && alloc_slot == DEPTH_BITS'(slot);
 
@@ -180,11 +183,16 @@ module ring_record_queue #(
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_index[slot]   <= push_index;
-      entry_start[slot]   <= push_start;
-      entry_beats[slot]   <= push_beats;
-      entry_pointer[slot] <= push_wait_pointer;
+      stored_index   <= push_index;
+      stored_start   <= push_start;
+      stored_beats   <= push_beats;
+      stored_pointer <= push_wait_pointer;
     end
+
+    assign entry_index[slot]   = stored_index;
+    assign entry_start[slot]   = stored_start;
+    assign entry_beats[slot]   = stored_beats;
+    assign entry_pointer[slot] = stored_pointer;
   end
 
   // A record of an index that also has older records pending in the other region

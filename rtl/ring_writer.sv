@@ -324,9 +324,9 @@ module ring_writer
   // Entries are written on separate gated clocks.
   /* verilator lint_off MULTIDRIVEN */
   logic                     cache_valid [CACHE_ENTRIES];
+  /* verilator lint_on MULTIDRIVEN */
   logic [7:0]               cache_index [CACHE_ENTRIES];
   logic [31:0]              cache_word  [CACHE_ENTRIES];
-  /* verilator lint_on MULTIDRIVEN */
   logic                     cache_fill;
 
   assign cache_fill = read_valid[3] && !read_aux[3];
@@ -339,11 +339,15 @@ module ring_writer
     end
   end
 
+  // Each entry's index and word are registers of its own, so that the
+  // cache stays registers on separate gated clocks rather than one memory.
   for (genvar entry = 0; entry < CACHE_ENTRIES; entry++) begin : g_cache
-    logic cache_tag_load;
-    logic cache_word_load;
-    logic cache_tag_clk;
-    logic cache_word_clk;
+    logic        cache_tag_load;
+    logic        cache_word_load;
+    logic        cache_tag_clk;
+    logic        cache_word_clk;
+    logic [7:0]  stored_index;
+    logic [31:0] stored_word;
 
     assign cache_tag_load  = cache_fill && cache_fill_slot == 2'(entry);
     assign cache_word_load = cache_tag_load || (ctx_write && ctx_write_index == cache_index[entry]);
@@ -365,8 +369,10 @@ module ring_writer
     end
 
     always_ff @(posedge cache_tag_clk) begin
-      cache_index[entry] <= read_slot_index[3];
+      stored_index <= read_slot_index[3];
     end
+
+    assign cache_index[entry] = stored_index;
 
     // Ring state word
     clock_gate u_cache_word_gate (
@@ -378,11 +384,13 @@ module ring_writer
 
     always_ff @(posedge cache_word_clk) begin
       if (cache_tag_load) begin
-        cache_word[entry] <= read_result;
+        stored_word <= read_result;
       end else begin
-        cache_word[entry] <= ctx_write_word;
+        stored_word <= ctx_write_word;
       end
     end
+
+    assign cache_word[entry] = stored_word;
   end
 
   // ----------------------------------------------------------------------------
@@ -771,11 +779,9 @@ module ring_writer
   // ----------------------------------------------------------------------------
 
   logic        engine_active [2];
-  /* verilator lint_off MULTIDRIVEN */
   logic [7:0]  engine_index  [2];
   logic [15:0] engine_offset [2];
   logic [9:0]  engine_left   [2];
-  /* verilator lint_on MULTIDRIVEN */
   logic [4:0]  engine_length [2];
   logic        engine_ready  [2];
   logic [31:0] engine_address [2];
@@ -820,10 +826,13 @@ module ring_writer
   end
 
   for (genvar region = 0; region < 2; region++) begin : g_engine
-    logic engine_position_load;
-    logic issue_pointer_clk;
-    logic engine_index_clk;
-    logic engine_position_clk;
+    logic        engine_position_load;
+    logic        issue_pointer_clk;
+    logic        engine_index_clk;
+    logic        engine_position_clk;
+    logic [7:0]  stored_index;
+    logic [15:0] stored_offset;
+    logic [9:0]  stored_left;
 
     assign engine_position_load = queue_issue_take[region] || engine_grant[region];
 
@@ -852,8 +861,10 @@ module ring_writer
     );
 
     always_ff @(posedge engine_index_clk) begin
-      engine_index[region] <= queue_issue_index[region];
+      stored_index <= queue_issue_index[region];
     end
+
+    assign engine_index[region] = stored_index;
 
     // Offset and beats left
     clock_gate u_engine_position_gate (
@@ -865,13 +876,16 @@ module ring_writer
 
     always_ff @(posedge engine_position_clk) begin
       if (queue_issue_take[region]) begin
-        engine_offset[region] <= queue_issue_start[region];
-        engine_left[region]   <= queue_issue_beats[region];
+        stored_offset <= queue_issue_start[region];
+        stored_left   <= queue_issue_beats[region];
       end else begin
-        engine_offset[region] <= (engine_offset[region] + {11'd0, engine_length[region]}) & size_mask;
-        engine_left[region]   <= engine_left[region] - {5'd0, engine_length[region]};
+        stored_offset <= (stored_offset + {11'd0, engine_length[region]}) & size_mask;
+        stored_left   <= stored_left - {5'd0, engine_length[region]};
       end
     end
+
+    assign engine_offset[region] = stored_offset;
+    assign engine_left[region]   = stored_left;
   end
 
   // ----------------------------------------------------------------------------
@@ -920,12 +934,10 @@ module ring_writer
   // Issued bursts: data read order and response order
   // ----------------------------------------------------------------------------
 
-  /* verilator lint_off MULTIDRIVEN */
   logic        track_pointer [TRACK_DEPTH];
   logic        track_region  [TRACK_DEPTH];
   logic        track_end     [TRACK_DEPTH];
   logic [15:0] track_value   [TRACK_DEPTH];
-  /* verilator lint_on MULTIDRIVEN */
   logic [1:0]  track_tail;
   logic [1:0]  read_head;
   logic [1:0]  response_head;
@@ -937,8 +949,12 @@ module ring_writer
   assign request_take = request_valid && request_ready;
 
   for (genvar entry = 0; entry < TRACK_DEPTH; entry++) begin : g_track
-    logic track_load;
-    logic track_clk;
+    logic        track_load;
+    logic        track_clk;
+    logic        stored_pointer;
+    logic        stored_region;
+    logic        stored_end;
+    logic [15:0] stored_value;
 
     assign track_load = request_take && track_tail == 2'(entry);
 
@@ -950,12 +966,17 @@ module ring_writer
     );
 
     always_ff @(posedge track_clk) begin
-      track_pointer[entry] <= publish_any;
-      track_region[entry]  <= publish_any ? publish_region : burst_region;
-      track_end[entry]     <= !publish_any && record_end;
-      track_value[entry]   <= publish_any ? publish_offset
-                                          : {4'd0, issue_pointer[burst_region][7:0], request_length};
+      stored_pointer <= publish_any;
+      stored_region  <= publish_any ? publish_region : burst_region;
+      stored_end     <= !publish_any && record_end;
+      stored_value   <= publish_any ? publish_offset
+                                    : {4'd0, issue_pointer[burst_region][7:0], request_length};
     end
+
+    assign track_pointer[entry] = stored_pointer;
+    assign track_region[entry]  = stored_region;
+    assign track_end[entry]     = stored_end;
+    assign track_value[entry]   = stored_value;
   end
 
   // ----------------------------------------------------------------------------
@@ -969,9 +990,7 @@ module ring_writer
   logic        fetch_valid [1:2];
   logic        fetch_pointer [1:2];
   logic [15:0] fetch_value [1:2];
-  /* verilator lint_off MULTIDRIVEN */
   logic [63:0] fifo_word [FIFO_DEPTH];
-  /* verilator lint_on MULTIDRIVEN */
   logic [1:0]  fifo_head;
   logic [1:0]  fifo_tail;
   logic [2:0]  fifo_count;
@@ -1081,8 +1100,9 @@ module ring_writer
 
   // Data FIFO entries
   for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_fifo
-    logic fifo_word_load;
-    logic fifo_word_clk;
+    logic        fifo_word_load;
+    logic        fifo_word_clk;
+    logic [63:0] stored_word;
 
     assign fifo_word_load = fetch_valid[2] && fifo_tail == 2'(entry);
 
@@ -1094,8 +1114,10 @@ module ring_writer
     );
 
     always_ff @(posedge fifo_word_clk) begin
-      fifo_word[entry] <= fetch_pointer[2] ? {45'd0, fetch_value[2], 3'd0} : {axb1_b_q, axb0_b_q};
+      stored_word <= fetch_pointer[2] ? {45'd0, fetch_value[2], 3'd0} : {axb1_b_q, axb0_b_q};
     end
+
+    assign fifo_word[entry] = stored_word;
   end
 
   always_comb begin
