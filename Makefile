@@ -482,10 +482,10 @@ test-start-position:
 	$(PYTHON) tests/cases/start_position_mid_section.py $(OWN)/cases/mid_section/section_assembler_mutant.sv \
 	    $(OWN)/cases/mid_section/section_assembler_bad.sv
 	@if $(MAKE) --no-print-directory check-start-position START_POSITION_MUTANT=$(OWN)/cases/mid_section/section_assembler_bad.sv \
-	        OWN=$(OWN)/cases > $(OWN)/cases/start_position.log 2>&1; then \
+	        OWN=$(OWN)/cases > $(OWN)/cases/mid_section/check.log 2>&1; then \
 	    echo "test-start-position: the proof passed a start_position load in the middle of a section"; exit 1; fi
-	@grep '^FAIL' $(OWN)/cases/start_position.log
-	@grep -q '^FAIL: u_start_position_watch.position_seen not proved equal' $(OWN)/cases/start_position.log
+	@grep '^FAIL' $(OWN)/cases/mid_section/check.log
+	@grep -q '^FAIL: u_start_position_watch.position_seen not proved equal' $(OWN)/cases/mid_section/check.log
 	@echo "test-start-position: the proof failed on the start_position load in the middle of a section"
 
 # ------------------------------------------------------------------------------

@@ -22,6 +22,13 @@ yosys flatten
 yosys opt_expr
 yosys opt_clean
 
+# The latch of each clock gate cell reads clk as data, with an undefined value
+# for the high phase in which it holds. That value is dropped first, because
+# formalff would otherwise take clk, a free input in this model, into the
+# enable and let the gated start_position miss a load that start_valid sees.
+yosys opt_expr -mux_undef t:\$dlatch %ci1 %ci1 t:\$mux %i
+yosys select -assert-none t:\$dlatch %ci1 %ci1 t:\$mux %i
+
 # The clock gates become enables of their registers, and the asynchronous
 # resets act at the clock, so that one clock steps every register.
 yosys formalff -declockgate
@@ -95,11 +102,14 @@ close $report
 set proven 0
 set next_cycle [regexp {Of those cells ([0-9]+) are proven and 0 are unproven} $status all proven]
 set next_cycle [expr {$next_cycle && $proven > 0}]
-set unproven [regexp -all -inline {Unproven \$equiv \S+: \\(\S+)_gold} $status]
+set unproven {}
+foreach {line name} [regexp -all -inline {Unproven \$equiv \S+: \\(\S+)_gold} $status] {
+    lappend unproven $name
+}
 if {!$first_cycle} {
     puts "FAIL: the designs differ in the first cycle after reset"
 }
-foreach {line name} $unproven {
+foreach name [lsort -unique $unproven] {
     puts "FAIL: $name not proved equal"
 }
 if {$first_cycle && $next_cycle} {
