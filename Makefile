@@ -172,11 +172,11 @@ CELL_MODELS  := $(OWN)/models/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog
 STUCK_MACRO  := RM_IHPSG13_1P_64x64_c2_bm_bist
 
 OWN_CHECKS := check-scan-shift check-reset-x check-bist check-utilization check-clock-tree check-tm2 check-ir-clock \
-              check-boundary-model check-abstract-access check-beat-queue check-final-equivalence \
-              check-start-position
+              check-boundary-model check-abstract-access check-beat-queue check-final-equivalence
 OWN_TESTS  := $(subst check-,test-,$(OWN_CHECKS))
 
-.PHONY: signoff own-checks own-tests own-models prove-beat-queue $(OWN_CHECKS) $(OWN_TESTS)
+.PHONY: signoff own-checks own-tests own-models prove-beat-queue $(OWN_CHECKS) $(OWN_TESTS) \
+        check-start-position test-start-position
 
 # SIGNOFF_ARGS adds options, such as '--record -j 10' for the run whose
 # figures runs/signoff.csv keeps.
@@ -446,10 +446,10 @@ test-beat-queue:
 	@mkdir -p $(OWN)/cases/tail_read
 	$(PYTHON) tests/cases/beat_queue_tail_read.py rtl/section_assembler.sv $(OWN)/cases/tail_read/section_assembler.sv
 	@if $(MAKE) --no-print-directory check-beat-queue BEAT_QUEUE_RTL=$(OWN)/cases/tail_read/section_assembler.sv \
-	        OWN=$(OWN)/cases > $(OWN)/cases/beat_queue.log 2>&1; then \
+	        OWN=$(OWN)/cases > $(OWN)/cases/tail_read/check.log 2>&1; then \
 	    echo "test-beat-queue: the proof passed a section_last read from an empty slot"; exit 1; fi
-	@grep '^FAIL' $(OWN)/cases/beat_queue.log
-	@grep -q '^FAIL: u_beat_queue_watch.last_seen not proved equal' $(OWN)/cases/beat_queue.log
+	@grep '^FAIL' $(OWN)/cases/tail_read/check.log
+	@grep -q '^FAIL: u_beat_queue_watch.last_seen not proved equal' $(OWN)/cases/tail_read/check.log
 	@echo "test-beat-queue: the proof failed on the section_last read from an empty slot"
 
 # ------------------------------------------------------------------------------
@@ -460,7 +460,8 @@ test-beat-queue:
 # whose start_position gate also opens on a short length field of a section
 # started in the packet. start_position is compared only with start_valid set
 # and starts_stopped clear. A proof not finished within START_POSITION_LIMIT
-# seconds fails.
+# seconds fails. The sign-off's mutation check proves that mutant equivalent
+# itself, so this proof is not among the own checks.
 START_POSITION_RTL    ?= rtl/section_assembler.sv
 START_POSITION_MUTANT ?= $(OWN)/start_position/section_assembler_mutant.sv
 START_POSITION_LIMIT  := 900
