@@ -15,10 +15,9 @@ carries the video decoder's 144-bit bus from its north edge to its south
 edge on a second, asynchronous clock. The block routes on Metal1 to
 TopMetal1 and uses TopMetal2 only for its supply taps.
 
-The figures in these notes come from the layout of release 1.1, whose
-last whole sign-off before the release run was run r17 at commit 999b420,
-unless another run is named. Section 10 lists what changed for the chip
-since release 1.0. What the block does at its ports is given in the
+The figures in these notes come from the layout of release 1.2 and its
+release run r21 at commit dc7bc20, unless another run is named. Sections
+10 and 11 list what changed for the chip in releases 1.1 and 1.2. What the block does at its ports is given in the
 interface specification, and its port budgets are in the specification,
 section 7.
 
@@ -35,7 +34,7 @@ Die                          2784.96 x 1863.54 um (5,189,884 um2)
 Core                         (10.08, 11.34) to (2774.88, 1852.20) um
 Core size                    2764.80 x 1840.86 um
 Rows                         487 rows of 3.78 um, 5760 sites of 0.48 um
-Utilization (run r17)        51.59% of the core, without fill
+Utilization (run r21)        50.61% of the core, without fill
 ============================ ==========================================
 
 The macros are placed in four rows with a macro-free channel from
@@ -144,12 +143,9 @@ reach another's model.
 
 The LEF abstract and the three Liberty models are committed under
 views/, and sign-off's rebuilt check compares them with the ones that
-``make views`` builds again from the layout (passed in the release run
-r16, and again in r17). Since release 1.0 the abstract has been given pin channels (section
-4.1). It was first rebuilt from the database of run r16 at commit ec0e0cb,
-where the rebuilt check alone (``signoff run signoff/tsd.toml --only
-rebuilt``) passed all four views. No whole sign-off run has been made on
-it yet.
+``make views`` builds again from the layout (passed in the release runs
+r16, r18 and r21). Since release 1.0 the abstract has been given pin
+channels (section 4.1).
 
 4.1 LEF abstract
 ----------------
@@ -226,8 +222,8 @@ without reporting a violation, so the measurement of every wire against
 the obstruction, not the router's count, judges access.
 
 The results of the check on the views of run r16, rebuilt at commit
-ec0e0cb, are given in the table below. The check on the views of run r17
-gave the same figures (own checks of run r17).
+ec0e0cb, are given in the table below. The check on the views of runs
+r17 and r21 passed in the same way (own checks of those runs).
 
 =========================================== ============================
 Result                                      Value
@@ -292,14 +288,14 @@ allow for:
 ----------
 
 The clocks are listed in the table below with the block's clock tree as
-measured by the project's own check of run r17 (typical corner, after
+measured by the project's own check of run r21 (typical corner, after
 extraction).
 
 ========= ======================== ======================== =========== ========
 Clock     Period                   Reaches                  Insertion   Skew
 ========= ======================== ======================== =========== ========
-core_clk  8.333 ns (120 MHz)       the core and the macros  1,068.4 ps  203.2 ps
-vbus_clk  7.5 ns (133 MHz),        both bus stages, the bus 604.3 ps    22.8 ps
+core_clk  8.333 ns (120 MHz)       the core and the macros  1,221.9 ps  240.7 ps
+vbus_clk  7.5 ns (133 MHz),        both bus stages, the bus 578.4 ps    24.8 ps
           asynchronous             reset synchronizer and
                                    scan chain 15
 ========= ======================== ======================== =========== ========
@@ -410,7 +406,7 @@ axi_wvalid go low at once, and the interconnect must be reset with it.
 The block has 16 scan chains, which exist only in the final netlist
 (the RTL drives scan_out low). Scan shift needs scan_en and test_mode
 high and both clock ports at up to 25 MHz. In functional operation both
-must be low. The chains of the layout of run r17 are listed in the table
+must be low. The chains of the layout of run r21 are listed in the table
 below. The project's own check of that run shifted every chain through
 its exact length on the final netlist.
 
@@ -453,7 +449,7 @@ and 5,120 in the other. When both have finished, bist_done rises, the
 initialization pass runs, and the block takes traffic again without an
 external reset. The interface specification, section 10, allows at most
 12,000 core_clk cycles from the end of the drain to bist_done. The
-project's own check of run r17 measured 10,250 cycles from bist_start to
+project's own check of run r21 measured 10,250 cycles from bist_start to
 bist_done on the final netlist, with no burst outstanding.
 
 9. Checks at the chip level
@@ -463,25 +459,25 @@ The checks in the table below must be repeated on the chip with the
 block in place, because the block's sign-off saw only the block.
 
 ========================= ============================================= ===================================
-Check                     What the chip must do                         Block's own figure (run r17)
+Check                     What the chip must do                         Block's own figure (run r21)
 ========================= ============================================= ===================================
-Flat timing               Time the chip with the block's final netlist  Setup +0.780 ns (core_clk) and
-                          and SPEF, or with its Liberty model, in the   +1.889 ns (vbus_clk) at slow,
-                          func and scan_shift modes, setup at the slow  hold +0.065 ns at fast
+Flat timing               Time the chip with the block's final netlist  Setup +0.726 ns (core_clk) and
+                          and SPEF, or with its Liberty model, in the   +2.281 ns (vbus_clk) at slow,
+                          func and scan_shift modes, setup at the slow  hold +0.076 ns at fast
                           corner and hold at the slow and fast corners,
                           with the same 5% derate
-IR drop                   Add the chip's drop to the taps to the        0.415% (VDD) and 0.398% (VSS) per
+IR drop                   Add the chip's drop to the taps to the        0.271% (VDD) and 0.257% (VSS) per
                           block's drop. The sum must stay within 1.6%   rail and at clock-tree cells, at
                           per rail and 1.2% at clock-tree cells at the  the power-virus window's power
-                          power-virus power                             (85.1 mW, typical corner)
+                          power-virus power                             (56.9 mW, typical corner)
 TM2.bR near the taps      Keep 5 um from each tap bar with every        6.0 um between the block's own
                           TopMetal2 line that runs beside it for over   bars
                           50 um
 Antennas at the pins      Run the antenna check on the merged layout,   0 violations inside the block
                           so that the chip's wire on each block pin is
                           counted against the gates behind it
-Clock latency             Balance the chip's clock tree to the block's  core_clk 1,068.4 ps, vbus_clk
-                          insertion delay as the views give it at each  604.3 ps (typical corner)
+Clock latency             Balance the chip's clock tree to the block's  core_clk 1,221.9 ps, vbus_clk
+                          insertion delay as the views give it at each  578.4 ps (typical corner)
                           corner. The port budgets are counted from
                           the mean clock arrival at the block's port
                           registers
@@ -528,3 +524,35 @@ Power                   85.1 mW at the power-virus window (was 83.6)
 Host software that reads the status record must take its length from the
 record header or expect 80 bytes, and software that writes context words
 must leave bit 9 at 0.
+
+11. Changes in release 1.2
+==========================
+
+Release 1.2 changes no function, port, pin or mode. Every load-enabled
+register bank of four or more flip-flops runs on a clock gate of its
+own, so the block draws less power and its clock tree is deeper. The
+changes that the chip must take are listed in the table below.
+
+======================= ====================================================
+Item                    Change from release 1.1
+======================= ====================================================
+Function, pins, modes   None. Every pin has the position, layer and size
+                        of release 1.0
+LEF abstract            The same outline, pins, taps and channels, with the
+                        antenna areas of the new layout
+Liberty models          The same pins and arcs, with the values of the new
+                        layout (section 9 gives the block's figures)
+Clock latency           core_clk 1,221.9 ps (was 1,068.4), vbus_clk
+                        578.4 ps (was 604.3), typical corner
+Power                   56.9 mW at the power-virus window (was 85.1) and
+                        46.8 mW over the whole workload run (was 76.5),
+                        typical corner
+IR drop                 0.271% (VDD) and 0.257% (VSS) at the power-virus
+                        power (was 0.415% and 0.398%)
+Scan chains             The same 16 chains and lengths. The 232 clock gates
+                        are open while scan_en is high
+======================= ====================================================
+
+The chip's clock tree must be balanced to the new insertion delays, and
+its drop budget may take the lower drop of the block. The boundary
+models' limits of section 4.3 are unchanged.

@@ -10,18 +10,15 @@ Bardejov-TSD power-virus IR report
 =========
 
 The block meets the IR requirement at the power of its power-virus
-workload. The largest static drop is 4.99 mV (0.416%) at the measured
-power and 6.24 mV (0.520%) at 1.25 times it, against 24 mV (2%). At
-clock-tree buffers it is also 0.520% at 1.25 times the power, against
-1.5%. Every figure here comes from the whole sign-off run r16 at commit
-5ece17a (release 1.0), unless another run is named.
+workload. At release 1.2 the largest static drop is 3.25 mV (0.271%) at
+the measured power of 56.92 mW and 4.06 mV (0.338%) at 1.25 times it,
+against 24 mV (2%). At clock-tree cells it is the same 0.338% at 1.25
+times the power, against 1.5%. Every figure here comes from the release
+run r21 at commit dc7bc20 (release 1.2), unless another run is named.
 
-The layout of release 1.1 (whole sign-off run r17 at commit 999b420) was
-judged by the same checks and the same window. Its power at the window
-is 85.12 mW, its largest drop 4.98 mV (0.415%) on VDD and 4.78 mV
-(0.398%) on VSS, both at the bus clock's buffer clkbuf_1_0_0_vbus_clk,
-and 0.519% at 1.25 times the power. The drop map in section 5 is that
-of run r17. The tables were not drawn again for it.
+The clock gating of release 1.2 took the power at the window from
+85.12 mW (release 1.1, run r17) to 56.92 mW, and the largest drop from
+4.98 mV to 3.25 mV. The grid, the taps and the window are unchanged.
 
 2. Workload and window
 ======================
@@ -61,25 +58,27 @@ Bus words on vbus_in, words repeated            11,595, none
 Power is that of the final netlist with its extracted parasitics, at the
 typical corner (1.20 V, 25 C), with the switching activity of every pin
 over the window. The table below gives it by group, beside the mean over
-the whole workload run of 402,103 ns, which also holds the backlog with a
-held write channel, the section-rate phase and the filter writes.
+the whole workload run of 402,111 ns, which also holds the backlog with a
+held write channel, the section-rate phase and the filter writes. The
+whole-run figures come from the power check run alone on the same layout
+with the window taken out of a copy of the configuration
+(``make power-whole-run``, run r20w on the layout of r21).
 
 ================== ============ ==============
 Group              Window (mW)  Whole run (mW)
 ================== ============ ==============
-Clock network      17.18        17.25
-Sequential         41.53        39.47
-Combinational      7.18         4.73
+Clock network      10.94        10.65
+Sequential         21.95        18.44
+Combinational      6.29         4.19
 Macros (14 SRAMs)  17.74        13.52
-Total              83.63        74.97
+Total              56.92        46.80
 Of it, leakage     0.02         0.02
 ================== ============ ==============
 
-The window draws 1.12 times the mean power of the whole run, most of
-the difference in the macros and the combinational logic. The whole-run
-figure comes from the power check run alone on the same layout with the
-window taken out of a scratch copy of the configuration. The following
-parts of these figures are estimates:
+The window draws 1.22 times the mean power of the whole run, most of
+the difference in the macros and the combinational logic. Release 1.1
+drew 85.12 mW at the window and 76.46 mW over the whole run (run r17w).
+The following parts of these figures are estimates:
 
 * Power is computed at the typical corner only.
 * The SRAM power is that of the kit's Liberty views of the macros, and in
@@ -119,10 +118,10 @@ power. The figures are given in the table below.
 ========================= ========= ========= ========== ==========
 Where                     VDD (mV)  VSS (mV)  Limit (mV) Judged by
 ========================= ========= ========= ========== ==========
-Each rail, 1.0 x power    4.99      4.61      19.2       sign-off
-Each rail, 1.25 x power   6.24      5.76      24.0       scaled
-Clock-tree cells, 1.0 x   4.99      4.61      14.4       own check
-Clock-tree cells, 1.25 x  6.24      5.76      18.0       scaled
+Each rail, 1.0 x power    3.25      3.09      19.2       sign-off
+Each rail, 1.25 x power   4.06      3.86      24.0       scaled
+Clock-tree cells, 1.0 x   3.25      3.09      14.4       own check
+Clock-tree cells, 1.25 x  4.06      3.86      18.0       scaled
 ========================= ========= ========= ========== ==========
 
 The sign-off command judges each rail against 1.6% (19.2 mV) at the
@@ -133,8 +132,8 @@ report, and fails at 1.2% (14.4 mV), which is 1.5% at 1.25 times the
 power.
 
 The picture below, drawn by ``make ir-map`` (scripts/ir_map.py) from the
-voltage reports of run r17, shows the larger drop of the two rails over
-the die, in squares of 20 um, from blue (no drop) to red (4.98 mV). The
+voltage reports of run r21, shows the larger drop of the two rails over
+the die, in squares of 20 um, from blue (no drop) to red (3.25 mV). The
 macros carry no standard cells and stay white. The drop is largest in the
 middle of the die, farthest from the taps at the north and south edges.
 
@@ -144,23 +143,23 @@ middle of the die, farthest from the taps at the north and south edges.
 The cells with the largest drop of the two rails together are listed in
 the table below.
 
-============================================ ==================== ======== ========
-Cell                                         Place (um)           VDD (mV) VSS (mV)
-============================================ ==================== ======== ========
-load_slew21469                               1703.4, 1361.1       4.95     4.60
-_041293_                                     1706.9, 1361.2       4.95     4.60
-_041296_                                     1694.9, 1361.2       4.96     4.58
-_041295_                                     1692.0, 1361.2       4.96     4.58
-load_slew21461                               1674.8, 1361.1       4.98     4.55
-load_slew21467                               1677.2, 1361.1       4.98     4.55
-load_slew21465                               1672.4, 1361.1       4.98     4.55
-_058839_                                     1709.8, 1361.2       4.92     4.60
-_040832_                                     1680.0, 1361.2       4.98     4.55
-rebuffer9319                                 1712.2, 1361.0       4.92     4.60
-============================================ ==================== ======== ========
+================================================== ==================== ======== ========
+Cell                                               Place (um)           VDD (mV) VSS (mV)
+================================================== ==================== ======== ========
+clkbuf_leaf_60_core_clock_root21899                1067.8, 1141.1       3.20     2.87
+_51326_                                            1075.3, 1141.2       3.20     2.86
+u_pes_parser.g_entry[5].stored[58]$_DFF_P__2450    1060.5, 1141.4       3.20     2.86
+_51325_                                            1077.0, 1141.2       3.18     2.86
+clkbuf_leaf_220_core_clock_root21899               894.0, 741.4         3.25     2.80
+clkbuf_3_0_0_core_clock_root21899                  294.0, 1058.9        3.07     2.97
+rebuffer18533                                      285.1, 1058.8        3.06     2.97
+_51331_                                            1078.3, 1141.2       3.18     2.84
+_51332_                                            1081.4, 1141.2       3.17     2.84
+clkbuf_7_11__f_core_clock_root21899                482.6, 1058.9        2.97     3.02
+================================================== ==================== ======== ========
 
-The worst clock-tree cells are clkbuf_leaf_505_core_clock_root22786
-(VDD, 4.99 mV) and clkbuf_1_0_0_vbus_clk (VSS, 4.61 mV).
+The worst clock-tree cells are clkbuf_leaf_220_core_clock_root21899
+(VDD, 3.25 mV) and clkbuf_7_12__f_core_clock_root21899 (VSS, 3.09 mV).
 
 6. Hot spots
 ============

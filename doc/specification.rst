@@ -32,10 +32,10 @@ Peak input                     eight ports, one byte every 4 cycles  target
 Section rate                   one section every 64/K cycles         target
 Filter comparators (K)         4 (4 to 16 accepted)                  set by run r01
 Synthesized cells              48,600                                planned, the limit
-Placed instances               65,398                                measured, run r17
+Placed instances               58,447                                measured, run r21
 SRAM macros                    14                                    fixed
 Core outline                   2,764.80 x 1,840.86 um                frozen at RTL freeze
-Utilization                    51.59% (52% target)                   measured, run r17
+Utilization                    50.61% (52% target)                   measured, run r21
 ============================== ===================================== =========================
 
 2. Units
@@ -499,6 +499,32 @@ the 474 flip-flops that synthesis marks as load-enabled but whose hold
 condition needs two nets. The margin to the goal is therefore smaller
 than the uncertainty of the estimate, and the measured figure decides.
 
+The gated layout of release 1.2 draws 56.92 mW at the window (run r21),
+28.20 mW below release 1.1 and 14.9 mW below the prediction. The change
+by group is given in the table below (mW, typical corner).
+
+================== ============ ============ ========
+Group              Release 1.1  Release 1.2  Change
+================== ============ ============ ========
+Sequential         42.09        21.95        -20.14
+Clock network      17.42        10.94        -6.48
+Combinational      7.88         6.29         -1.59
+Macros             17.73        17.74        +0.01
+Total              85.12        56.92        -28.20
+================== ============ ============ ========
+
+The prediction put the power too high, on two counts. The 4,352
+flip-flops that the first gated layout (run r20b) gates and release 1.1
+clocked freely, matched by name, drew 4.82 uW each in the sign-off's
+power of release 1.1 and 0.71 uW in r20b, so gating saved 4.1 uW a
+flip-flop against the 2.53 uW times (1 - d) that the Liberty entry of
+the prediction gave. The free trunk of the core clock tree also shrank
+from 1,225 buffers (16.14 mW) to 540 (8.65 mW), because the leaves of
+the gated banks now hang below their gates, where the prediction held
+the upper tree as it was. Run record 20 gives the details. Over the
+whole workload run the block draws 46.80 mW on average (run r20w),
+against 76.46 mW for release 1.1 (run r17w).
+
 The banks in the table below stay on the free-running clock. Banks of
 one to three flip-flops save less than their gate would cost at most
 duties, and a bank without a load enable saves nothing.
@@ -656,8 +682,8 @@ Core origin  (10.08, 11.34) um, a whole number of sites and rows from the die's
              corner
 ============ ==================================================================
 
-On the final layout of run r17 the standard cells take 1.312 mm2 and
-utilization is 51.59%. The macros take 26% of the core, and the cells
+On the final layout of run r21 the standard cells take 1.262 mm2 and
+utilization is 50.61%. The macros take 26% of the core, and the cells
 fill 35% of the area left to them.
 
 10.2 Macro rows
@@ -792,19 +818,23 @@ drives at most 8 loads from each buffer. The bus clock has a tree of its
 own from its pin beside the core clock's.
 
 The measured trees are given in the table below, from the project's own
-clock-tree check of run r17 at the typical corner with extracted
+clock-tree check of run r21 at the typical corner with extracted
 parasitics.
 
 ========= =============== ========
 Clock     Insertion delay Skew
 ========= =============== ========
-core_clk  1,068.4 ps      203.2 ps
-vbus_clk  604.3 ps        22.8 ps
+core_clk  1,221.9 ps      240.7 ps
+vbus_clk  578.4 ps        24.8 ps
 ========= =============== ========
 
-The core skew is 3.2 ps above the builder's bound once the routed wires
-are extracted (276.4 ps in run r16). No requirement limits it, and setup
-and hold pass with it in every mode and corner (run r17).
+The core clock reaches 232 clock gates, which are placed at the median
+of their registers after global placement, so the free trunk ends at
+one gate for each gated bank. The tree builder delays the free branches
+to match the gated ones, which added 154 ps of insertion delay against
+release 1.1. The core skew is 40.7 ps above the builder's bound once
+the routed wires are extracted. No requirement limits it, and setup and
+hold pass with it in every mode and corner (run r21).
 
 11. Power grid
 ==============
@@ -863,14 +893,14 @@ The power is that of the power-virus phase of the workload run
 the project from the sign-off voltage report.
 
 The measured drops are given in the table below, at the power of the
-power-virus window (85.1 mW at the typical corner, run r17). The power-virus IR
+power-virus window (56.9 mW at the typical corner, run r21). The power-virus IR
 report gives the workload, the power by group and the drop map.
 
 ==================== ======== ======== ========
 Where                VDD      VSS      Run
 ==================== ======== ======== ========
-Each rail            0.415%   0.398%   r17
-Clock-tree buffers   0.415%   0.398%   r17
+Each rail            0.271%   0.257%   r21
+Clock-tree buffers   0.271%   0.257%   r21
 ==================== ======== ======== ========
 
 12. Size and timing budgets
@@ -913,16 +943,19 @@ limit. The measured sizes are given in the table below.
 Figure                                         Cells     Run
 ============================================== ========= ========
 Synthesized cells, the specification's limit   48,600    planned
-Synthesized cells                              48,626    r17
-Synthesized logic cells                        46,457    r17
-Placed instances, without macros and fill      65,398    r17
-Added by the layout                            16,772    r17
+Synthesized cells                              41,206    r21
+Synthesized logic cells                        39,655    r21
+Placed instances, without macros and fill      58,447    r21
+Added by the layout                            17,241    r21
 ============================================== ========= ========
 
 The layout adds about 17,000 instances, against the 4,400 of the fixed
 overhead. The record of run 13 breaks them down by kind. Each kind
-serves a limit, and the fanout limit of 8 alone needs about 6,200 repair
-buffers and most of the 2,100 clock-tree cells.
+serves a limit, and the fanout limit of 8 alone needs about 5,700 repair
+buffers and most of the 2,400 clock-tree cells. The clock gating of
+release 1.2 took 7,420 cells out of the synthesized netlist, most of
+them hold multiplexers, so the synthesized cells are now 7,394 below the
+specification's limit.
 
 12.2 Throughput and buffer sizes
 --------------------------------

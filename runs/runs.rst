@@ -51,6 +51,14 @@ r18   release 1.1, clean rebuild    sign-off       +0.780 0     +0.065 2        
 r18c  rtl check of the r18 layout   sign-off, part n/a    n/a   n/a    n/a      n/a     n/a
 r18d  synthesis, provable forms     sign-off, part n/a    n/a   n/a    n/a      n/a     n/a
 r19   power and enable duty of r17  analysis       n/a    n/a   n/a    n/a      n/a     n/a
+r17w  whole-run power of r17        sign-off, part n/a    n/a   n/a    n/a      n/a     n/a
+r20a  gated RTL, placer's gates     sign-off, part +0.654 0     +0.064 2        0       n/a
+r20b  gates at their registers      sign-off, part +0.763 0     +0.071 1        0       n/a
+r20   whole sign-off of r20b        sign-off       +0.763 0     +0.071 1        0       50.6%
+r20c  ring writer tables regrouped  sign-off, part +0.726 0     +0.076 2        0       50.6%
+r20w  whole-run power of r20c       sign-off, part n/a    n/a   n/a    n/a      n/a     n/a
+r20x  extra DRC rules on r20c       sign-off, part n/a    n/a   n/a    n/a      n/a      n/a
+r21   release 1.2, clean rebuild    sign-off       +0.726 0     +0.076 2        0       50.6%
 ===== ============================= ============== ====== ===== ====== ======== ======= ======
 
 All r02 runs are on the working tree of commit 998ac52 with the flow
@@ -97,3 +105,17 @@ prove left out, at commit f1ef0a2 (note on the rtl check's undecided
 points). r19 is the power analysis of the r17 layout by unit, with the
 enable duty of its load-enabled registers measured on the synthesized
 netlist and the predicted saving of gating them (record of run 19).
+
+r20a and r20b are layouts of the gated RTL (commit 0568875), with the
+clock gates where the placer put them and moved to the median of their
+registers, judged by sign-off on slack, electrical, routing, clocks and
+power only. r20 is the whole sign-off of the r20b layout at commit
+377a948, which failed the rtl check and own check 10 (record of run
+20). r20c is the layout of commit f77bd27, judged with --record on the
+checks whose figures runs/signoff.csv keeps and on the rtl, equivalence,
+grid, drop, electrical and clock checks. r17w and r20w are the power
+check alone over the whole workload run on the r17 and r20c layouts
+(``make power-whole-run``), and r20x the kit's extra DRC rules on the
+r20c layout. r21 is the release run, the whole sign-off with the release
+bars from a clean checkout of commit dc7bc20 with an empty build folder,
+beside the locked copies (record of run 21).
