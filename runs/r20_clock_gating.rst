@@ -216,5 +216,7 @@ checks, since the sign-off's own proof covers the mutant.
 
 The kit's extra DRC rules (signoff/tsd_extra_rules.toml, ``--only drc``
 with its own report folder) were started on a copy of the r20c layout,
-which equals the release layout, in one process (run r20x). The
-run had not ended when this record was written.
+whose DEF equals the release layout's byte for byte, in one process
+(run r20x). The check ran 862 KLayout rules in 8,377 s and passed with
+no marker. The macros are black boxes to it, and density was not
+checked, as its notes say.

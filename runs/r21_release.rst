@@ -178,5 +178,5 @@ Misses
 
 No target is missed. What stays open is listed in the README. The
 kit's extra DRC rules, which the sign-off configuration leaves out at
-this size, were started on the same layout in run r20x (record of run
-20).
+this size, ran on the same layout in run r20x with no marker (record of
+run 20).

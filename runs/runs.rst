@@ -57,7 +57,7 @@ r20b  gates at their registers      sign-off, part +0.763 0     +0.071 1        
 r20   whole sign-off of r20b        sign-off       +0.763 0     +0.071 1        0       50.6%
 r20c  ring writer tables regrouped  sign-off, part +0.726 0     +0.076 2        0       50.6%
 r20w  whole-run power of r20c       sign-off, part n/a    n/a   n/a    n/a      n/a     n/a
-r20x  extra DRC rules on r20c       sign-off, part n/a    n/a   n/a    n/a      n/a      n/a
+r20x  extra DRC rules on r20c       sign-off, part n/a    n/a   n/a    n/a      0       n/a
 r21   release 1.2, clean rebuild    sign-off       +0.726 0     +0.076 2        0       50.6%
 ===== ============================= ============== ====== ===== ====== ======== ======= ======
 
