@@ -453,7 +453,8 @@ synchronizer. The scan ports are in the RTL with scan_out tied low.
 Flip-flops are swapped for scan flip-flops after the floorplan, and the
 chains are stitched by location after the first global placement. A
 chain of n flip-flops takes n times 40 ns to load, and chains 0 to 14 are
-balanced to within one flip-flop.
+balanced to within one flip-flop. The spare flip-flops of section 10.6
+stay out of the chains.
 
 9.2 Clock gating and power
 --------------------------
@@ -835,6 +836,87 @@ to match the gated ones, which added 154 ps of insertion delay against
 release 1.1. The core skew is 40.7 ps above the builder's bound once
 the routed wires are extracted. No requirement limits it, and setup and
 hold pass with it in every mode and corner (run r21).
+
+10.6 Spare cells
+----------------
+
+The layout holds groups of spare cells, so that a functional change after
+tape-out can be made in the metal layers alone. A change of this block
+adds a few registers, most of them in a gated bank, a few gates of logic
+on their inputs and outputs, and sometimes a repeater or a hold delay. A
+spare flip-flop is clocked by the free core clock (see below), so a
+register of a gated bank needs a multiplexer that holds its value while
+its enable is low. One group is therefore given two reset flip-flops
+with a multiplexer each, a dozen common gates and a delay cell, as listed
+in the table below.
+
+=========== ====================== ===== ==========
+Role        Cell                   Count Area (um2)
+=========== ====================== ===== ==========
+dff0, dff1  sg13g2_dfrbp_1         2     105.24
+mux0, mux1  sg13g2_mux2_1          2     36.29
+nand0, 1    sg13g2_nand2_1         2     14.52
+nor0, 1     sg13g2_nor2_1          2     14.52
+and0        sg13g2_and2_1          1     9.07
+or0         sg13g2_or2_1           1     9.07
+xor0        sg13g2_xor2_1          1     14.52
+inv0, 1     sg13g2_inv_1           2     10.89
+buf0, 1     sg13g2_buf_1           2     14.52
+delay0      sg13g2_dlygate4sd3_1   1     16.33
+high0       sg13g2_tiehi           1     7.26
+tie0 to 3   sg13g2_tielo           4     29.03
+Group                              21    281.23
+=========== ====================== ===== ==========
+
+Every input of a group is tied low, and every output is left open. A tie
+cell drives at most eight inputs, the cells' fanout limit (section 12.5),
+so 29 inputs take four tie cells. The tie-high cell is a spare constant.
+The flip-flops are held in reset, and their data input is low.
+
+The spare flip-flops take core_clk. Every register that a change can add
+is in the core domain, since the bus domain holds only the two bus
+stages, whose number is fixed by the neighbours' latency budget. A
+flip-flop that is in the tree when it is built is balanced with the core
+registers by the tree builder. One that a change joined to a nearby leaf
+net would load that net and move the clock arrival of its registers.
+The cost is the clock pin power of the spare flip-flops. They are not
+scan flip-flops and join no chain, so a change that uses one leaves the
+chains as they are.
+
+Every logic cell must have a whole group within 200 um, measured as the
+Manhattan distance from the cell's centre to the centre of the farthest
+cell of the group. The groups are placed on a staggered lattice, in rows
+p apart with the groups of a row 2p apart and every other row shifted by
+p. Every point of the core is then within p of a lattice point. A
+group is 37.9 um wide and two rows high, and the centre of its farthest
+cell is 19.9 um from the group's centre, so p could be 180 um in open
+rows. A lattice point that falls into a macro's keep-out is moved to the
+nearest free site, up to about 40 um from where the lattice would put it
+at the macros' edges. The pitch p is therefore 140 um. The lattice runs
+one pitch beyond the core, with its outer points drawn in to the core's
+edge, so that the edges are covered as well. The plan's figures are
+given in the table below.
+
+=========================================== ===============================
+Figure                                      Value
+=========================================== ===============================
+Lattice pitch p                             140 um
+Groups                                      158
+Spare cells                                 3,318
+Spare cell area                             44,435 um2, 0.87% of the core
+Farthest logic cell from a whole group      192.2 um, against the cell
+                                            positions of run r21
+Utilization with the spares                 about 51.5%, against 50.61%
+                                            in run r21 and the 52% limit
+=========================================== ===============================
+
+The groups are placed after the power grid and before global placement,
+fixed, so that placement works around them. Each cell is named
+spare_NNN_ROLE, with NNN the group's number and ROLE as in the table
+above, and the tie nets spare_NNN_tieK_low. Every spare except the
+flip-flops is kept from the repairs, and the flip-flops stay free so that
+the tree builder can reach them. This plan serves any later change. A
+change to it needs a reason of its own.
 
 11. Power grid
 ==============
