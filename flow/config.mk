@@ -64,6 +64,9 @@ export FASTROUTE_TCL          = $(TSD_ROOT)/flow/fastroute.tcl
 export PDN_TCL                = $(TSD_ROOT)/flow/pdn.tcl
 export POST_PDN_TCL           = $(TSD_ROOT)/flow/pdn_post.tcl
 
+# Spare groups on a staggered lattice (specification section 10.6)
+export SPARE_PITCH            = 140
+
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------

@@ -24,3 +24,5 @@ foreach net {VDD VSS} {
     }
     check_power_grid -net $net
 }
+
+source [file dirname [info script]]/spares.tcl

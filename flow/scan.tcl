@@ -44,10 +44,13 @@ set scan_enable [scan_net $block scan_en]
 # Swap
 # ------------------------------------------------------------------------------
 
+# Spare flip-flops stay plain and out of the chains, so that a metal-only
+# change can use one without breaking a chain.
 set swapped 0
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {![regexp {^sg13g2_dfrbp(q?)_([12])$} $name -> q_only drive]} continue
+    if {[string match spare_* [$inst getName]]} continue
     set scan_master [$db findMaster sg13g2_sdfrbp${q_only}_$drive]
     set inst_name [$inst getName]
     set scan_inst [odb::dbInst_create $block $scan_master "${inst_name}__scan"]
