@@ -99,6 +99,41 @@ finish: route
 	    cp $(RESULTS)/6_final.sdc $(BUILD)/final/tsd.sdc)
 
 # ------------------------------------------------------------------------------
+# Metal-only ECO on the base layout
+# ------------------------------------------------------------------------------
+
+# The ECO reads the base's final database and writes the fill stage of the
+# flow variant eco, from which the flow's last report and GDS steps run.
+ECO_BUILD     := build/tsd_eco
+ECO_RESULTS   := $(ORFS_WORK)/results/ihp-sg13g2/tsd/eco
+ECO_LOGS      := $(ORFS_WORK)/logs/ihp-sg13g2/tsd/eco
+ECO_REPORTS   := $(ORFS_WORK)/reports/ihp-sg13g2/tsd/eco
+ECO_FINAL_DEF := $(ECO_BUILD)/final/tsd.def
+ECO_FINAL_GDS := $(ECO_BUILD)/final/tsd.gds
+ECO_FINAL_NET := $(ECO_BUILD)/final/tsd.v
+FAST_LIBS      = $(call corner_libs,fast_1p32V_m40C)
+HOLD_MARGIN   := $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' flow/config.mk)
+
+eco-layout: finish
+	$(call stage,eco-layout,$(STAMPS)/finish flow/eco.tcl flow/fastroute.tcl flow/config.mk,$(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(ECO_FINAL_NET), \
+	    rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) $(ECO_BUILD)/final && \
+	    mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) $(ECO_BUILD)/final && \
+	    PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
+	    ECO_BASE_ODB=$(RESULTS)/6_final.odb ECO_SDC=$(RESULTS)/6_final.sdc FASTROUTE_TCL=flow/fastroute.tcl \
+	    HOLD_SLACK_MARGIN=$(HOLD_MARGIN) ECO_DRC=$(ECO_REPORTS)/eco_drc.rpt ECO_ANTENNA=$(ECO_REPORTS)/eco_antenna.rpt \
+	    ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb \
+	    $(LAYPNR) -threads $(THREADS) -exit flow/eco.tcl > $(ECO_LOGS)/6_0_eco.log 2>&1 && \
+	    cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/5_route.sdc $(ECO_RESULTS)/ && \
+	    $(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report && \
+	    $(ORFS) FLOW_VARIANT=eco do-gds && \
+	    cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL_DEF) && \
+	    cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL_GDS) && \
+	    cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL_NET) && \
+	    cp $(ECO_RESULTS)/6_final.sdc $(ECO_BUILD)/final/tsd.sdc && \
+	    grep -h '^Free spares\|^  spare_\|^Round\|^Touched\|^Routed\|violations\.$$' $(ECO_LOGS)/6_0_eco.log \
+	        | tee $(ECO_BUILD)/final/eco_summary.txt)
+
+# ------------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL
 # ------------------------------------------------------------------------------
 
