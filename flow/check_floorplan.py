@@ -17,6 +17,8 @@ UTILIZATION_ABOVE = 0.03
 ASPECT_TOLERANCE = 0.01
 TAP_EDGE_DEPTH_UM = 30.0
 TAP_SPACING_UM = 5.0
+SPARE_REACH_UM = 200.0
+SPARE_TIE_LOADS = 8
 
 ROWS = [
     ("north", "N",  ["u_ipb0", "u_ctx0", "channel", "u_axb0"]),
@@ -34,6 +36,30 @@ PIN_SIDES = [
     (r"(bist_start|bist_done|bist_fail|scan_en|test_mode)", "south", "channel"),
     (r"scan_(in|out)\[\d+\]", "south", "channel"),
 ]
+
+SPARE_ROLES = {
+    "dff0":   "sg13g2_dfrbp_1",
+    "dff1":   "sg13g2_dfrbp_1",
+    "mux0":   "sg13g2_mux2_1",
+    "mux1":   "sg13g2_mux2_1",
+    "nand0":  "sg13g2_nand2_1",
+    "nand1":  "sg13g2_nand2_1",
+    "nor0":   "sg13g2_nor2_1",
+    "nor1":   "sg13g2_nor2_1",
+    "and0":   "sg13g2_and2_1",
+    "or0":    "sg13g2_or2_1",
+    "xor0":   "sg13g2_xor2_1",
+    "inv0":   "sg13g2_inv_1",
+    "inv1":   "sg13g2_inv_1",
+    "buf0":   "sg13g2_buf_1",
+    "buf1":   "sg13g2_buf_1",
+    "delay0": "sg13g2_dlygate4sd3_1",
+    "high0":  "sg13g2_tiehi",
+    "tie0":   "sg13g2_tielo",
+    "tie1":   "sg13g2_tielo",
+    "tie2":   "sg13g2_tielo",
+    "tie3":   "sg13g2_tielo",
+}
 
 SETTINGS = {
     "FLOORPLAN_UTILIZATION": lambda value: float(value) == 0.52,
@@ -71,7 +97,7 @@ def read_settings(path):
 
 
 def read_lef(paths):
-    sizes, outputs, inputs = {}, defaultdict(set), defaultdict(set)
+    sizes, outputs, inputs, supplies = {}, defaultdict(set), defaultdict(set), defaultdict(set)
     for path in paths:
         macro = pin = None
         for line in open(path):
@@ -86,8 +112,13 @@ def read_lef(paths):
                 pin = words[1]
             elif words[0] == "DIRECTION" and macro and pin:
                 (outputs if words[1] == "OUTPUT" else inputs)[macro].add(pin)
+            elif words[0] == "USE" and macro and pin and words[1] in ("POWER", "GROUND"):
+                supplies[macro].add(pin)
             elif words[0] == "END" and len(words) > 1 and words[1] == macro:
                 macro = pin = None
+    for macro, pins in supplies.items():
+        outputs[macro] -= pins
+        inputs[macro] -= pins
     return sizes, outputs, inputs
 
 
@@ -436,7 +467,7 @@ def clock_root(design, members_of, driver_of, net):
     return None
 
 
-def check_scan(design, settings):
+def connect(design):
     members_of = {name: net["members"] for name, net in design["nets"].items()}
     net_of, driver_of = {}, {}
     for name, members in members_of.items():
@@ -445,6 +476,11 @@ def check_scan(design, settings):
             if inst != "PIN" and pin in design["outputs"].get(design["components"].get(inst, {}).get("master"), ()):
                 driver_of[name] = inst
     design["net_of"] = net_of
+    return members_of, driver_of
+
+
+def check_scan(design, settings, members_of, driver_of):
+    net_of = design["net_of"]
     flops = {name for name, component in design["components"].items() if component["master"].startswith("sg13g2_sdf")}
     chains = int(settings.get("SCAN_CHAINS", 16))
     bus_chain = int(settings.get("SCAN_VBUS_CHAIN", 15))
@@ -489,9 +525,155 @@ def check_scan(design, settings):
     missing = flops - stitched
     if missing:
         fail(f"{len(missing)} scan flip-flops are in no chain, such as {sorted(missing)[0]}")
-    plain = [name for name, component in design["components"].items() if re.match(r"sg13g2_dfrbp", component["master"])]
+    plain = [name for name, component in design["components"].items()
+             if re.match(r"sg13g2_dfrbp", component["master"]) and not name.startswith("spare_")]
     if plain:
-        fail(f"{len(plain)} flip-flops are not scan flip-flops, such as {plain[0]}")
+        fail(f"{len(plain)} flip-flops outside the spare groups are not scan flip-flops, such as {plain[0]}")
+
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+def fail_some(found, message):
+    if found:
+        fail(f"{len(found)} {message}, such as {found[0]}")
+
+
+def check_spares(design, members_of, driver_of):
+    groups = defaultdict(dict)
+    for name, component in design["components"].items():
+        found = re.fullmatch(r"(spare_\d+)_(\w+)", name)
+        if found:
+            groups[found.group(1)][found.group(2)] = (name, component)
+    if not groups:
+        fail("the layout holds no spare group")
+        return
+    cells = sum(len(group) for group in groups.values())
+    area = sum((component["box"][2] - component["box"][0]) * (component["box"][3] - component["box"][1])
+               for group in groups.values() for _, component in group.values())
+    print(f"spare groups: {len(groups)}, cells {cells}, area {area / design['dbu'] ** 2:.0f} um2")
+
+    # group contents and placement
+    incomplete, masters, loose = [], [], []
+    for group_name, group in sorted(groups.items()):
+        if set(group) != set(SPARE_ROLES):
+            missing = sorted(set(SPARE_ROLES) - set(group))
+            extra = sorted(set(group) - set(SPARE_ROLES))
+            incomplete.append(f"{group_name} ({' '.join(['-' + role for role in missing] + ['+' + role for role in extra])})")
+        for role, (name, component) in sorted(group.items()):
+            if role in SPARE_ROLES and component["master"] != SPARE_ROLES[role]:
+                masters.append(f"{name} ({component['master']})")
+            if component["status"] != "FIXED":
+                loose.append(f"{name} ({component['status']})")
+    fail_some(incomplete, "spare groups lack roles or hold others")
+    fail_some(masters, "spare cells are of another master than their role's")
+    fail_some(loose, "spare cells are not fixed")
+
+    # tie nets, open outputs, clocks
+    net_of = design["net_of"]
+    untied, ties, driven, unclocked = [], [], [], []
+    for group_name, group in sorted(groups.items()):
+        for role, (name, component) in sorted(group.items()):
+            master = component["master"]
+            for pin in sorted(design["inputs"][master]):
+                net = net_of.get((name, pin))
+                if role.startswith("dff") and pin == "CLK":
+                    if clock_root(design, members_of, driver_of, net) != "core_clk":
+                        unclocked.append(f"{name} (on {net or 'no net'})")
+                elif net is None or not re.fullmatch(rf"{group_name}_tie[0-3]_low", net):
+                    untied.append(f"{name} {pin} on {net or 'no net'}")
+            for pin in sorted(design["outputs"][master]):
+                net = net_of.get((name, pin))
+                if net is not None and not (re.fullmatch(r"tie[0-3]", role) and net == f"{name}_low"):
+                    driven.append(f"{name} {pin} on {net}")
+        for tie in ("tie0", "tie1", "tie2", "tie3"):
+            net = f"{group_name}_{tie}_low"
+            members = members_of.get(net)
+            if members is None:
+                ties.append(f"{net} (missing)")
+                continue
+            loads = [(inst, pin) for inst, pin in members if (inst, pin) != (f"{group_name}_{tie}", "L_LO")]
+            foreign = [inst for inst, _ in loads if not inst.startswith(group_name + "_")]
+            if len(loads) == len(members):
+                ties.append(f"{net} (not driven by {group_name}_{tie})")
+            elif len(loads) > SPARE_TIE_LOADS:
+                ties.append(f"{net} ({len(loads)} loads)")
+            elif foreign:
+                ties.append(f"{net} (load {foreign[0]})")
+    fail_some(untied, "spare inputs are not on their group's tie nets")
+    fail_some(ties, f"spare tie nets are not driven by their own tie cell to at most {SPARE_TIE_LOADS} loads of the group")
+    fail_some(driven, "spare outputs are connected")
+    fail_some(unclocked, "spare flip-flops are not clocked from core_clk")
+    check_spare_reach(design, groups)
+
+
+def check_spare_reach(design, groups):
+    """Every logic cell within SPARE_REACH_UM, Manhattan, of each cell of some whole group."""
+    def centre(box):
+        return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+    # A group's farthest cell in Manhattan distance follows from the extremes
+    # of x + y and x - y over its cell centres.
+    spans = []
+    for group_name, group in sorted(groups.items()):
+        if set(group) != set(SPARE_ROLES):
+            continue
+        centres = [centre(component["box"]) for _, component in group.values()]
+        sums = [x + y for x, y in centres]
+        differences = [x - y for x, y in centres]
+        spans.append((group_name, min(sums), max(sums), min(differences), max(differences)))
+
+    def distance(x, y, span):
+        _, sum_low, sum_high, difference_low, difference_high = span
+        return max(sum_high - (x + y), (x + y) - sum_low, difference_high - (x - y), (x - y) - difference_low)
+
+    logic, unplaced = [], []
+    for name, component in design["components"].items():
+        master = component["master"]
+        if name.startswith("spare_") or master.startswith(("RM_IHPSG13", "sg13g2_fill", "sg13g2_decap")):
+            continue
+        if component["status"] == "UNPLACED":
+            unplaced.append(name)
+            continue
+        logic.append((name, *centre(component["box"])))
+    fail_some(unplaced, "logic cells are not placed, so their spare reach is unknown")
+    if not spans or not logic:
+        fail("no whole spare group or no logic cell to measure the spare reach on")
+        return
+
+    # Cells are kept in buckets, and each group scans only the buckets within
+    # reach of its extent. A cell that no group reaches is then measured
+    # against every group, for the figure.
+    reach = SPARE_REACH_UM * design["dbu"]
+    bucket = reach / 2
+    buckets = defaultdict(list)
+    for index, (_, x, y) in enumerate(logic):
+        buckets[(int(x // bucket), int(y // bucket))].append(index)
+    nearest = [None] * len(logic)
+    for span in spans:
+        _, sum_low, sum_high, difference_low, difference_high = span
+        x_low, x_high = (sum_low + difference_low) / 2 - reach, (sum_high + difference_high) / 2 + reach
+        y_low, y_high = (sum_low - difference_high) / 2 - reach, (sum_high - difference_low) / 2 + reach
+        for column in range(int(x_low // bucket), int(x_high // bucket) + 1):
+            for row in range(int(y_low // bucket), int(y_high // bucket) + 1):
+                for index in buckets.get((column, row), ()):
+                    _, x, y = logic[index]
+                    apart = distance(x, y, span)
+                    if apart <= reach and (nearest[index] is None or apart < nearest[index][0]):
+                        nearest[index] = (apart, span[0])
+    far = []
+    for index, (name, x, y) in enumerate(logic):
+        if nearest[index] is None:
+            nearest[index] = min((distance(x, y, span), span[0]) for span in spans)
+            far.append(index)
+    worst = max(range(len(logic)), key=lambda index: nearest[index][0])
+    apart, group_name = nearest[worst]
+    print(f"spare reach: {len(logic)} logic cells, {len(spans)} whole groups, farthest {logic[worst][0]} "
+          f"{um(apart, design):.1f} um from {group_name}")
+    if far:
+        fail(f"{len(far)} logic cells have no whole spare group within {SPARE_REACH_UM:.0f} um, "
+             f"the farthest {logic[worst][0]} at {um(apart, design):.1f} um")
 
 
 def main():
@@ -510,7 +692,9 @@ def main():
     places = check_macros(design, settings, core)
     check_pins(design, places)
     check_layers(design)
-    check_scan(design, settings)
+    members_of, driver_of = connect(design)
+    check_scan(design, settings, members_of, driver_of)
+    check_spares(design, members_of, driver_of)
 
     if failures:
         print(f"FLOORPLAN CHECK FAILED: {len(failures)} problems")
