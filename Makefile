@@ -28,7 +28,8 @@ ROUTE_SCRIPTS := flow/route_pre.tcl flow/route_eco.tcl flow/tm1_notch.py
 
 export FLOW_HOME PDK_ROOT PLATFORM_DIR
 
-.PHONY: all ci-flow synth floorplan place check-place equivalence equivalence-placed equivalence-final early check-floorplan check-floorplan-test views \
+.PHONY: all ci-flow synth floorplan place check-place equivalence equivalence-placed equivalence-final early check-floorplan check-floorplan-test \
+        check-floorplan-spare-test views \
         cts global-route route finish picture congestion ir-map doc-pictures cell-breakdown fanout-probe power-whole-run
 all: ci-flow equivalence check-floorplan
 
@@ -141,6 +142,27 @@ check-floorplan-test: place
 	    echo "check-floorplan-test: the checker failed for another reason"; exit 1; \
 	fi
 	@echo "check-floorplan-test: the checker caught the misplaced pin"
+
+# The bad input is the placed design without the spare group whose loss
+# leaves the most logic cells out of a whole group's 200 um reach; the target
+# passes only when the checker fails on exactly those cells. The group count
+# drops by one, which the checker prints but does not fail on.
+SPARE_TEST := $(BUILD)/tests/spare_group_removed
+
+check-floorplan-spare-test: place
+	@mkdir -p $(BUILD)/tests
+	$(PYTHON) tests/cases/def_spare_group_removed.py $(PLACED_DEF) $(SPARE_TEST).def \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef | tee $(SPARE_TEST).txt
+	@if $(subst $(PLACED_DEF),$(SPARE_TEST).def,$(FLOORPLAN_CHECK)) > $(SPARE_TEST).log 2>&1; then \
+	    cat $(SPARE_TEST).log; echo "check-floorplan-spare-test: the checker passed cells out of spare reach"; exit 1; \
+	fi
+	@grep '^spare\|^FAIL' $(SPARE_TEST).log
+	@cells=$$(sed -n 's/.* taken out, \([0-9]*\) logic cells .*/\1/p' $(SPARE_TEST).txt); \
+	if [ -z "$$cells" ] || [ "$$(grep -c '^FAIL' $(SPARE_TEST).log)" != 1 ] || \
+	   ! grep -q "^FAIL: $$cells logic cells have no whole spare group within 200 um" $(SPARE_TEST).log; then \
+	    echo "check-floorplan-spare-test: the checker failed for another reason or on another count"; exit 1; \
+	fi
+	@echo "check-floorplan-spare-test: the checker caught the cells out of spare reach"
 
 # ==============================================================================
 # Own checks of the final layout, after the sign-off run
