@@ -29,7 +29,7 @@ ROUTE_SCRIPTS := flow/route_pre.tcl flow/route_eco.tcl flow/tm1_notch.py
 export FLOW_HOME PDK_ROOT PLATFORM_DIR
 
 .PHONY: all ci-flow synth floorplan place check-place equivalence equivalence-placed equivalence-final early check-floorplan check-floorplan-test \
-        check-floorplan-spare-test views \
+        check-floorplan-spare-test spare-usage views \
         cts global-route route finish picture congestion ir-map doc-pictures cell-breakdown fanout-probe power-whole-run
 all: ci-flow equivalence check-floorplan
 
@@ -79,6 +79,12 @@ CELL_BREAKDOWN := $(BUILD)/final/cell_breakdown.txt
 cell-breakdown: finish
 	$(PYTHON) scripts/cell_breakdown.py --synth $(SYNTH_NETLIST) --def $(FINAL_DEF) --netlist $(FINAL_NET) \
 	    | tee $(CELL_BREAKDOWN)
+
+# Spare cells that a metal-only change has taken into use, by role
+SPARE_DEF ?= $(FINAL_DEF)
+
+spare-usage:
+	$(PYTHON) scripts/spare_usage.py $(SPARE_DEF) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
 # Mean power over the whole workload run: the power check alone, on a copy
 # of the configuration without the power-virus window
