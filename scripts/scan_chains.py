@@ -18,6 +18,7 @@ from netlist import read_netlist
 BUFFER = re.compile(r"^sg13g2_(buf_\d+|dlygate\w+)$")
 INVERTER = re.compile(r"^sg13g2_inv_\d+$")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf\w+$")
+FLOP = re.compile(r"^sg13g2_s?df\w+$")
 
 parser = argparse.ArgumentParser()
 parser.add_argument("netlist")
@@ -105,10 +106,14 @@ for chain in range(arguments.chains):
     inversions.append(int(inverted))
     print(f"chain {chain:2d}: {len(members):5d} flip-flops{', inverting' if inverted else ''}")
 
-missing = scan_flops - set(owner)
-if missing:
-    fail(f"{len(missing)} scan flip-flops are in no chain, e.g. {sorted(missing)[0]}")
+# Every flip-flop but the spares in a chain
 print(f"scan flip-flops: {len(scan_flops)}, in chains: {len(owner)}")
+unchained = sorted(name for name, cell in cells.items() if FLOP.match(cell.master) and name not in owner)
+spare = [name for name in unchained if name.startswith("spare_")]
+print(f"flip-flops in no chain: {len(unchained)}, spare: {len(spare)}")
+if len(unchained) > len(spare):
+    first = next(name for name in unchained if not name.startswith("spare_"))
+    fail(f"{len(unchained) - len(spare)} flip-flops outside the spare groups are in no chain, e.g. {first}")
 
 with open(arguments.include, "w") as include:
     include.write(f"localparam int CHAINS = {arguments.chains};\n")
