@@ -558,3 +558,13 @@ clock-power:
 	@mkdir -p $(POWER_DIR)
 	$(PYTHON) scripts/clock_power.py --power $(SIGNOFF_OUT)/power/instances.tsv --netlist $(FINAL_NET) \
 	    | tee $(POWER_DIR)/clock_power.txt
+
+# ------------------------------------------------------------------------------
+# Clock gating checks of a sign-off run
+# ------------------------------------------------------------------------------
+
+.PHONY: gating-slack
+
+gating-slack:
+	@mkdir -p $(OWN)
+	$(PYTHON) scripts/gating_slack.py $(SIGNOFF_OUT) | tee $(OWN)/gating_slack_$(notdir $(SIGNOFF_OUT)).txt
