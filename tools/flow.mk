@@ -259,3 +259,10 @@ views:
 	      $(call background,$(VIEW_ABSTRACT)) $(await) ) && \
 	    ( $(foreach mode,$(VIEW_MODES),$(call background,$(call VIEW_MODE,$(mode)))) $(await) ) && \
 	    grep -H 'worst slack' $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/logs/$(corner).log))
+
+# ------------------------------------------------------------------------------
+# RTL runs of the ECO bench
+# ------------------------------------------------------------------------------
+
+# One run of the testbench on the RTL, on one thread
+RTL_BENCH_SIM = poppy sim --top tsd_tb --threads 1 --build-threads 1 --seed 1
