@@ -79,14 +79,17 @@ cell-breakdown: finish
 	$(PYTHON) scripts/cell_breakdown.py --synth $(SYNTH_NETLIST) --def $(FINAL_DEF) --netlist $(FINAL_NET) \
 	    | tee $(CELL_BREAKDOWN)
 
-# Mean power over the whole workload run: the power check alone, on a copy
-# of the configuration without the power-virus window
+# Mean power over the whole workload run: the power check alone, on copies
+# of the configuration and its shared settings without the power-virus window
 POWER_WHOLE := $(BUILD)/power_whole
 
 power-whole-run: finish
 	@mkdir -p $(POWER_WHOLE)
-	sed -e '/^from_ns *=/d' -e '/^to_ns *=/d' signoff/tsd.toml > $(POWER_WHOLE)/tsd.toml
-	@test "$$(grep -c '_ns *= *"virus_' $(POWER_WHOLE)/tsd.toml)" = 0
+	@test "$$(grep -c '_ns *= *"virus_' signoff/tsd_common.toml)" = 2
+	sed -e '/^from_ns *=/d' -e '/^to_ns *=/d' signoff/tsd_common.toml > $(POWER_WHOLE)/tsd_common.toml
+	sed -e 's|"signoff/tsd_common.toml"|"$(POWER_WHOLE)/tsd_common.toml"|' signoff/tsd.toml > $(POWER_WHOLE)/tsd.toml
+	@test "$$(grep -c '_ns *= *"virus_' $(POWER_WHOLE)/tsd_common.toml)" = 0
+	@grep -q '"$(POWER_WHOLE)/tsd_common.toml"' $(POWER_WHOLE)/tsd.toml
 	signoff run $(POWER_WHOLE)/tsd.toml --only power -D build=$(BUILD) --out $(POWER_WHOLE)/signoff -j 4 \
 	    | tee $(POWER_WHOLE)/signoff.log
 	@grep -q '^PASS  power' $(POWER_WHOLE)/signoff.log
