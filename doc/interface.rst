@@ -294,12 +294,14 @@ Type Name        Length   Payload and info
 1    packet      188      The whole packet. info[1] discontinuity
                           (section 4.4)
 2    PES data    1 to 184 The packet's payload bytes. info[0] PUSI,
-                          info[1] discontinuity (section 4.4)
+                          info[1] discontinuity (section 4.4),
+                          info[3:2] transport_scrambling_control
 3    PES header  16       Bytes 0 to 7 the PTS, 8 to 15 the DTS, each a
                           33-bit value in a little-endian 64-bit word.
                           info[7:0] stream_id, info[9:8] PTS_DTS_flags,
                           info[10] truncated, info[31:16]
-                          PES_packet_length
+                          PES_packet_length. Never written for a
+                          scrambled packet (section 5.3)
 4    PCR         8        A little-endian 64-bit word with the PCR base
                           in bits 32:0 and the extension in bits 41:33.
                           info: the arrival time (section 3.4)
@@ -313,8 +315,9 @@ Type Name        Length   Payload and info
 
 In packet mode each packet gives one packet record. In PES mode a packet
 gives, in this order: a PCR record if it carries a PCR and pcr_enable is
-set; a PES header record if header_enable is set, PUSI is set and its
-payload starts with 00 00 01; and a PES data record if it has payload.
+set; a PES header record if header_enable is set, PUSI is set,
+transport_scrambling_control is 00 and its payload starts with 00 00 01;
+and a PES data record if it has payload.
 The payload starts after the adaptation field. The PES header record
 reads stream_id from payload byte 3 and PES_packet_length from bytes 4
 and 5. For stream IDs other than 0xBC, 0xBE, 0xBF, 0xF0, 0xF1, 0xF2,
@@ -587,3 +590,23 @@ out of pages, and its last sections are dropped and counted as section
 7.1 says. This happens only with sections shorter than 11 bytes.
 The AXI master has at most 4 bursts outstanding, bursts never cross a
 128-byte boundary, and a burst never holds bytes of two rings.
+
+13. Changes after release 1.2
+=============================
+
+Release 1.3 changes the PES records as the list below states.
+
+* Every PES data record carries the transport_scrambling_control of its
+  packet (header byte 3, bits 7:6, ISO/IEC 13818-1, MPEG-2 Systems,
+  section 2.4.3.3) in info[3:2]. The formats of packet, PCR, PES header
+  and section records are unchanged. A packet record already holds the
+  whole header, and the PCR comes from the adaptation field, which the
+  standard never scrambles.
+* A packet whose transport_scrambling_control is not 00 gives no PES
+  header record, whatever its payload. Its PES data record is still
+  written.
+
+Without the first change the host's descrambler cannot tell which key
+the payload of a record needs. Without the second, a scrambled payload
+that starts with 00 00 01 by chance gives a PES header record of
+scrambled bytes.
