@@ -533,3 +533,114 @@ clock-power:
 	@mkdir -p $(POWER_DIR)
 	$(PYTHON) scripts/clock_power.py --power $(SIGNOFF_OUT)/power/instances.tsv --netlist $(FINAL_NET) \
 	    | tee $(POWER_DIR)/clock_power.txt
+
+# ==============================================================================
+# ECO sources
+# ==============================================================================
+#
+# Release 1.3 changes the RTL, the model and the testbench of the frozen
+# release 1.2 only through the patches in eco/. They are applied to copies of
+# rtl/, model/ and tb/ under build/tsd_eco/src, which eco/design.json names.
+
+ECO_BUILD   := build/tsd_eco
+ECO_SRC     := $(ECO_BUILD)/src
+ECO_BENCH   := $(ECO_BUILD)/bench
+ECO_DESIGN  := eco/design.json
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED   = $(sort $(shell find rtl model tb -type f))
+
+# $(call design_field,EXPRESSION) reads a field of the ECO's design file.
+design_field = $(shell $(PYTHON) -c "import json; d = json.load(open('$(ECO_DESIGN)')); print($(1))")
+
+ECO_RTL    = $(call design_field,' '.join(d['files']))
+ECO_TB     = $(call design_field,' '.join(d['bench']['files']))
+ECO_INC    = $(call design_field,' '.join(d['bench']['inc']))
+ECO_PERIOD = $(call design_field,d['clocks'][0]['period_ns'])
+ECO_JOBS   := 4
+
+# The kit's memory cores, the testbench's macro models and the clock gate cell
+ECO_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+              $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+              $(ECO_SRC)/tb/sram_fault_models.sv $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+              $(ECO_BENCH)/clock_gate_cell.v
+
+# $(call eco_list,RTL FILES,LIST) writes the file list of the patched bench.
+eco_list = mkdir -p $(dir $(2)) && \
+           { printf '+incdir+%s\n' $(ECO_INC); printf '%s\n' $(ECO_MODELS) $(1) $(ECO_TB); } > $(2)
+
+.PHONY: eco-sources eco-bench eco-bench-base
+
+eco-sources: STAMPS := $(ECO_BUILD)/stamps
+
+# A hunk that needs fuzz is rejected, and one that applies at an offset fails
+# as well, since the frozen sources never move.
+eco-sources:
+	$(call stage,eco-sources,$(ECO_COPIED) $(ECO_PATCHES),$(ECO_SRC)/rtl/pes_parser.sv, \
+	    rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl model tb $(ECO_SRC)/ && \
+	    for patch in $(ECO_PATCHES); do \
+	        (cd $(ECO_SRC) && patch -p1 --fuzz=0 --no-backup-if-mismatch --reject-file=- --batch) \
+	            < $$patch > $(ECO_BUILD)/patch.log 2>&1 || { cat $(ECO_BUILD)/patch.log; rm -rf $(ECO_SRC); exit 1; }; \
+	        cat $(ECO_BUILD)/patch.log; \
+	        if grep -q 'fuzz\|offset' $(ECO_BUILD)/patch.log; then \
+	            echo "eco-sources: $$patch does not apply exactly"; rm -rf $(ECO_SRC); exit 1; fi; \
+	    done)
+
+$(ECO_BENCH)/clock_gate_cell.v: $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+	@mkdir -p $(ECO_BENCH)
+	{ echo '`timescale 1ns/1ps'; sed -n '/^module sg13g2_slgcp_1 /,/^endmodule/p' $<; } > $@
+	@test "$$(grep -c '^module' $@)" = 1
+
+# Every run of the ECO's design file, ECO_JOBS at a time. A run passes when
+# the simulator exits 0 and the log ends in BENCH PASS with no BENCH FAIL.
+eco-bench: eco-sources $(ECO_BENCH)/clock_gate_cell.v
+	@$(call eco_list,$(ECO_RTL),$(ECO_BENCH)/eco.f)
+	@rm -rf $(ECO_BENCH)/runs && mkdir -p $(ECO_BENCH)/runs
+	@$(PYTHON) -c "import json; print('\n'.join(json.load(open('$(ECO_DESIGN)'))['bench']['plusargs']))" > $(ECO_BENCH)/runs.txt
+	@tr '\n' '\0' < $(ECO_BENCH)/runs.txt | xargs -0 -P $(ECO_JOBS) -I RUN sh -c \
+	    'name=$$(echo "RUN" | tr -d + | tr " " ,); \
+	     $(RTL_BENCH_SIM) -f $(ECO_BENCH)/eco.f RUN +period_ns=$(ECO_PERIOD) > $(ECO_BENCH)/runs/$$name.log 2>&1; \
+	     echo $$? > $(ECO_BENCH)/runs/$$name.status'
+	@passed=0; failed=0; while read -r args; do \
+	    name=$$(echo "$$args" | tr -d + | tr ' ' ,); log=$(ECO_BENCH)/runs/$$name.log; \
+	    if [ "$$(cat $(ECO_BENCH)/runs/$$name.status)" = 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] \
+	            && ! grep -q '^BENCH FAIL' $$log; then \
+	        passed=$$((passed + 1)); verdict=PASS; \
+	    else \
+	        failed=$$((failed + 1)); verdict=FAIL; grep -h '^BENCH FAIL' $$log | head -5 || true; \
+	    fi; \
+	    echo "$$verdict  $$name: $$(grep '^run .* records checked' $$log | sed 's/^run //' | paste -sd ';' -)"; \
+	done < $(ECO_BENCH)/runs.txt; \
+	echo "eco-bench: $$passed passed, $$failed failed"; test $$failed = 0 && test $$passed = $$(wc -l < $(ECO_BENCH)/runs.txt)
+
+# The patched bench's scrambling test on the release 1.2 RTL must fail, and
+# only where the change shows: the test's own checks of PES data record info
+# and of header records from scrambled packets on rings 1 to 3, and the
+# model comparison's view of the same records. A header record that the model
+# does not expect takes the place of the packet's data record, which is then
+# unexpected, and leaves the ring's write offset and records_written (counter
+# 13) ahead of the model.
+ECO_BASE_LOG := $(ECO_BENCH)/base/scrambling.log
+
+eco-bench-base: eco-sources $(ECO_BENCH)/clock_gate_cell.v
+	@$(call eco_list,$(RTL),$(ECO_BENCH)/base/base.f)
+	@if $(RTL_BENCH_SIM) -f $(ECO_BENCH)/base/base.f +test=scrambling +failure_limit=1000 +period_ns=$(ECO_PERIOD) \
+	        > $(ECO_BASE_LOG) 2>&1 && [ "$$(tail -n 1 $(ECO_BASE_LOG))" = "BENCH PASS" ]; then \
+	    echo "eco-bench-base: the scrambling test passed on the release 1.2 RTL"; exit 1; fi
+	@grep '^BENCH FAIL' $(ECO_BASE_LOG)
+	@for control in 01 10 11; do \
+	    grep -q "scrambling control $$control: ring [0-9]* word [0-9]*: PES data record with info " $(ECO_BASE_LOG) || \
+	        { echo "eco-bench-base: no info failure for scrambling control $$control"; exit 1; }; \
+	    grep -q "PES header record from a packet with scrambling control $$control$$" $(ECO_BASE_LOG) || \
+	        { echo "eco-bench-base: no header record failure for scrambling control $$control"; exit 1; }; \
+	done
+	@if grep '^BENCH FAIL' $(ECO_BASE_LOG) | grep -v \
+	        -e '^BENCH FAIL \[cycle [0-9]*\] scrambling: scrambling control \(01\|10\|11\): ring [1-3] word [0-9]*: PES data record with info [0-9a-f]*, [0-9a-f]* expected$$' \
+	        -e '^BENCH FAIL \[cycle [0-9]*\] scrambling: scrambling control \(01\|10\|11\): ring [1-3] word [0-9]*: PES header record from a packet with scrambling control \(01\|10\|11\)$$' \
+	        -e '^BENCH FAIL \[cycle [0-9]*\] ring [1-3] word [0-9]*: info [0-9a-f]*, expected [0-9a-f]* (type 2 ' \
+	        -e '^BENCH FAIL \[cycle [0-9]*\] ring [1-3] word [0-9]*: header 3[0-9a-f]*, expected type 2 ' \
+	        -e '^BENCH FAIL \[cycle [0-9]*\] ring [1-3] word [0-9]*: unexpected record, header 2' \
+	        -e '^BENCH FAIL \[cycle [0-9]*\] ring [1-3]: last published offset ' \
+	        -e '^BENCH FAIL \[cycle [0-9]*\] ring 255 word [0-9]*: status tag [0-9a-f]* counter 13 is ' \
+	        -e '^BENCH FAIL [0-9]* failures$$'; then \
+	    echo "eco-bench-base: the scrambling test failed for another reason"; exit 1; fi
+	@echo "eco-bench-base: the scrambling test fails on the release 1.2 RTL on the scrambling control alone"
