@@ -268,10 +268,10 @@ set clear_net [new_net eco_packet_clear]
 connect $clear A [tap [lindex $scrambling 0] 1 [center $clear]]
 connect $clear B [tap [lindex $scrambling 1] 1 [center $clear]]
 connect $clear Y $clear_net
-foreach flop $flags {
+foreach flop $flags slot {0 1} {
     set old  [pin_net $flop D]
     set both [take_spare and [center $flop]]
-    set next [new_net eco_[string map {. _ [ _ ] _} [$flop getName]]_next]
+    set next [new_net eco_slot_header_${slot}_next]
     connect $both A $old
     connect $both B $clear_net
     connect $both X $next
@@ -317,7 +317,7 @@ proc delay_before {pin} {
     set flop  [$iterm getInst]
     set ::purpose "hold at [get_full_name $pin]"
     set delay [take_spare delay [center $flop]]
-    set net   [new_net eco_delay_[string map {. _ [ _ ] _ / _ $ _} [get_full_name $pin]]]
+    set net   [new_net eco_delay_[incr ::delays]]
     connect $delay A [$iterm getNet]
     connect $flop [[$iterm getMTerm] getName] $net
     connect $delay X $net
