@@ -16,7 +16,7 @@
      logic       slot_parity;
  
      assign ticket_load = take_ticket && ticket_tail == 1'(slot);
-@@ -374,13 +376,15 @@
+@@ -374,7 +376,8 @@
      always_ff @(posedge ticket_clk) begin
        slot_packet        <= !take_pes;
        slot_pcr           <= take_pcr;
@@ -26,14 +26,22 @@
        slot_data          <= take_data;
        slot_length        <= take_length;
        slot_port          <= pp_info.port;
-       slot_index         <= pp_info.index;
-       slot_pusi          <= pp_info.pusi;
-       slot_discontinuity <= pp_info.discontinuity;
-+      slot_scrambling    <= pp_word[7:6];
+@@ -384,6 +387,14 @@
        slot_parity        <= !in_parity;
      end
  
-@@ -393,6 +397,7 @@
++    // The scrambling control is held on the free clock through its enable,
++    // as the metal-only change builds it from spare flip-flops.
++    always_ff @(posedge clk) begin
++      if (ticket_load) begin
++        slot_scrambling <= pp_word[7:6];
++      end
++    end
++
+     assign ticket_packet[slot]        = slot_packet;
+     assign ticket_pcr[slot]           = slot_pcr;
+     assign ticket_header[slot]        = slot_header;
+@@ -393,6 +404,7 @@
      assign ticket_index[slot]         = slot_index;
      assign ticket_pusi[slot]          = slot_pusi;
      assign ticket_discontinuity[slot] = slot_discontinuity;
@@ -41,7 +49,7 @@
      assign ticket_parity[slot]        = slot_parity;
    end
  
-@@ -569,7 +574,8 @@
+@@ -569,7 +581,8 @@
          out_first               = 1'b1;
          out_desc.record_type    = ticket_packet[ticket_head] ? RECORD_PACKET : RECORD_PES_DATA;
          out_desc.length         = {8'd0, length};

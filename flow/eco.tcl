@@ -72,14 +72,43 @@ proc take_spare {kind point} {
 # Connections
 # ------------------------------------------------------------------------------
 
+# The layers that the ECO leaves as they are, the [frozen] layers of its
+# sign-off configuration. A touched net is routed again from scratch, so one
+# whose wire reaches these layers must not be touched.
+set frozen_layers {TopVia1 TopMetal1 TopVia2 TopMetal2}
+
+proc wire_layers {net} {
+    set layers {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return $layers }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [lsearch -exact $layers [$layer getName]] < 0} {
+            lappend layers [$layer getName]
+        }
+    }
+    return $layers
+}
+
+proc on_frozen_layers {net} {
+    foreach layer [wire_layers $net] {
+        if {$layer in $::frozen_layers} { return 1 }
+    }
+    return 0
+}
+
 set touched {}
 
 proc touch {net} {
     global touched
-    if {$net ne "NULL" && [lsearch -exact $touched $net] < 0} {
-        $net setDoNotTouch 0
-        lappend touched $net
+    if {$net eq "NULL" || [lsearch -exact $touched $net] >= 0} return
+    if {[on_frozen_layers $net]} {
+        utl::error FLW 75 "Net [$net getName] is wired on a frozen layer and cannot be routed again."
     }
+    $net setDoNotTouch 0
+    lappend touched $net
 }
 
 proc connect {inst pin net} {
@@ -127,8 +156,9 @@ proc pin_net {inst pin} {
 }
 
 # A net that carries the same signal as net, through non-inverting buffers,
-# with room for more loads, the one driven nearest to the point. Where the
-# whole tree is full, a spare buffer takes over the load nearest to it.
+# with room for more loads and no wire on a frozen layer, the one driven
+# nearest to the point. Where there is none, a spare buffer takes over the
+# load nearest to it.
 proc tap {net count point} {
     global fanout_limit
     set tree [list $net]
@@ -141,7 +171,7 @@ proc tap {net count point} {
     }
     set best ""
     foreach candidate $tree {
-        if {[loads_of $candidate] + $count > $fanout_limit} continue
+        if {[loads_of $candidate] + $count > $fanout_limit || [on_frozen_layers $candidate]} continue
         set here [center [[driver_of $candidate] getInst]]
         if {$best eq "" || [distance $here $point] < [distance [center [[driver_of $best] getInst]] $point]} {
             set best $candidate
@@ -195,7 +225,8 @@ set scrambling [list [pin_net [register {u_pid_lookup.stage_word[7][6]}] Q] \
 
 # Scrambling control of each ticket slot: two flip-flops on the free clock,
 # each holding its value through a multiplexer while the slot's clock gate
-# enable is low.
+# enable is low. Their outputs take the names of the RTL's registers, so that
+# equivalence checks pair them by name.
 set slot_bits {}
 foreach slot {0 1} {
     set gate   [$block findInst u_pes_parser.g_ticket\[$slot\].u_ticket_gate.u_cell]
@@ -205,7 +236,7 @@ foreach slot {0 1} {
         set ::purpose "slot $slot scrambling bit $bit"
         set flop [take_spare dff $near]
         set hold [take_spare mux [center $flop]]
-        set q    [new_net eco_ticket_scrambling_${slot}_$bit]
+        set q    [new_net "u_pes_parser.g_ticket\\\[$slot\\\].slot_scrambling\\\[$bit\\\]"]
         set d    [new_net eco_ticket_scrambling_${slot}_${bit}_next]
         connect $flop Q $q
         connect $flop D $d
