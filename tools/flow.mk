@@ -133,6 +133,16 @@ eco-layout: finish
 	    grep -h '^Free spares\|^  spare_\|^Round\|^Touched\|^Routed\|violations\.$$' $(ECO_LOGS)/6_0_eco.log \
 	        | tee $(ECO_BUILD)/final/eco_summary.txt)
 
+# Synthesis of the patched RTL, the netlist against which the sign-off
+# compares the ECO's final netlist
+ECO_SYNTH := $(ECO_BUILD)/synth/tsd.v
+
+eco-synth: eco-sources
+	$(call stage,eco-synth,$(ECO_RTL) tools/synth.tcl constraints/tsd_func.sdc,$(ECO_SYNTH), \
+	    mkdir -p $(ECO_BUILD)/synth && \
+	    gatesyn tools/synth.tcl $(ECO_BUILD)/synth $(ECO_RTL) > $(ECO_BUILD)/synth/synth.log 2>&1 && \
+	    grep -h 'FLOW-040' $(ECO_BUILD)/synth/synth.log)
+
 # ------------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL
 # ------------------------------------------------------------------------------
