@@ -196,16 +196,18 @@ proc tap {net count point} {
     return $output
 }
 
-# The group's tie-high cell, for the reset pin of a spare flip-flop
+# The reset pins of a spare flip-flop are held high by a spare inverter
+# whose input stays tied low. The group's tie-high cell has no connection in
+# the base, so the sign-off would count it as an added cell.
 proc group_high {inst} {
     global block
     regexp {^(spare_[0-9]+)_} [$inst getName] -> group
-    set high [$block findInst ${group}_high0]
-    set net [[$high findITerm L_HI] getNet]
+    set net [$block findNet ${group}_high]
     if {$net eq "NULL"} {
-        $high setDoNotTouch 0
+        set ::purpose "high level of $group"
+        set invert [take_spare inv [center $inst]]
         set net [new_net ${group}_high]
-        connect $high L_HI $net
+        connect $invert Y $net
     }
     return $net
 }
