@@ -28,7 +28,7 @@ ROUTE_SCRIPTS := flow/route_pre.tcl flow/route_eco.tcl flow/tm1_notch.py
 
 export FLOW_HOME PDK_ROOT PLATFORM_DIR
 
-.PHONY: all ci-flow synth floorplan place check-place eco-layout eco-synth equivalence equivalence-placed equivalence-final early check-floorplan check-floorplan-test \
+.PHONY: all ci-flow synth floorplan place check-place eco-layout eco-synth equivalence equivalence-placed equivalence-final equivalence-eco early check-floorplan check-floorplan-test \
         check-floorplan-spare-test spare-usage views \
         cts global-route route finish picture congestion ir-map doc-pictures cell-breakdown fanout-probe power-whole-run
 all: ci-flow equivalence check-floorplan

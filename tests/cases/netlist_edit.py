@@ -7,6 +7,8 @@
 # netlist_edit.py undriven    NETLIST.v BAD.v   the cell that drives bist_done is cut off it
 # netlist_edit.py scan-swap   NETLIST.v BAD.v   first two flip-flops of chain 3 swap their scan inputs
 # netlist_edit.py gate-swap   NETLIST.v BAD.v   the first NAND2 that drives a flip-flop's D becomes a NOR2
+# netlist_edit.py spare-gate-swap NETLIST.v BAD.v the first spare AND2 that drives a flip-flop's D
+#                                                becomes an OR2
 
 import os
 import re
@@ -92,6 +94,17 @@ elif fault == "gate-swap":
     master_start = text.rindex("sg13g2_nand2_1", 0, start)
     text = text[:master_start] + "sg13g2_nor2_1" + text[master_start + len("sg13g2_nand2_1"):]
     print(f"{fault}: {gate} changed from NAND2 to NOR2")
+
+elif fault == "spare-gate-swap":
+    gate = next((name for name, cell in sorted(netlist.cells.items())
+                 if name.startswith("spare_") and cell.master == "sg13g2_and2_1"
+                 and any(pin == "D" for _, pin in netlist.loads.get(cell.pins.get("X"), []))), None)
+    if gate is None:
+        sys.exit("netlist_edit.py: no spare AND2 drives a flip-flop's D")
+    start, end = statement_span(text, gate)
+    master_start = text.rindex("sg13g2_and2_1", 0, start)
+    text = text[:master_start] + "sg13g2_or2_1" + text[master_start + len("sg13g2_and2_1"):]
+    print(f"{fault}: {gate} changed from AND2 to OR2")
 
 else:
     sys.exit(f"netlist_edit.py: unknown fault {fault}")
