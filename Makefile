@@ -176,7 +176,7 @@ OWN_CHECKS := check-scan-shift check-reset-x check-bist check-utilization check-
 OWN_TESTS  := $(subst check-,test-,$(OWN_CHECKS))
 
 .PHONY: signoff own-checks own-tests own-models prove-beat-queue $(OWN_CHECKS) $(OWN_TESTS) \
-        check-start-position test-start-position
+        check-start-position test-start-position check-base-layers
 
 # SIGNOFF_ARGS adds options, such as '--record -j 10' for the run whose
 # figures runs/signoff.csv keeps.
@@ -488,6 +488,24 @@ test-start-position:
 	@grep '^FAIL' $(OWN)/cases/mid_section/check.log
 	@grep -q '^FAIL: u_start_position_watch.position_seen not proved equal' $(OWN)/cases/mid_section/check.log
 	@echo "test-start-position: the proof failed on the start_position load in the middle of a section"
+
+# ------------------------------------------------------------------------------
+# Base layers of the metal-only ECO
+# ------------------------------------------------------------------------------
+
+# The ECO layout must keep every layer below Metal1 of its base layout, and
+# every cell that holds such layers at its place. The kit's SRAM macro cells
+# draw a box on 235/4, which the kit's layer map does not name, so that layer
+# is declared and compared as a base layer.
+BASE_GDS    ?= $(BUILD)/final/tsd.gds
+ECO_GDS     ?= build/tsd_eco/final/tsd.gds
+
+check-base-layers:
+	@mkdir -p $(OWN)
+	$(KLAYOUT_PY) scripts/base_layers.py $(BASE_GDS) $(ECO_GDS) --threads 4 --base-layer 235/4 \
+	    > $(OWN)/base_layers.log 2>&1 || true
+	@cat $(OWN)/base_layers.log
+	@grep -q '^base_layers: PASS' $(OWN)/base_layers.log
 
 # ------------------------------------------------------------------------------
 # Power by module, enable duty of the register banks
