@@ -176,7 +176,7 @@ OWN_CHECKS := check-scan-shift check-reset-x check-bist check-utilization check-
 OWN_TESTS  := $(subst check-,test-,$(OWN_CHECKS))
 
 .PHONY: signoff own-checks own-tests own-models prove-beat-queue $(OWN_CHECKS) $(OWN_TESTS) \
-        check-start-position test-start-position check-base-layers
+        check-start-position test-start-position check-base-layers test-base-layers
 
 # SIGNOFF_ARGS adds options, such as '--record -j 10' for the run whose
 # figures runs/signoff.csv keeps.
@@ -499,6 +499,8 @@ test-start-position:
 # is declared and compared as a base layer.
 BASE_GDS    ?= $(BUILD)/final/tsd.gds
 ECO_GDS     ?= build/tsd_eco/final/tsd.gds
+ECO_DEF     ?= $(ECO_GDS:.gds=.def)
+SPARE_MOVED := spare_000_and0
 
 check-base-layers:
 	@mkdir -p $(OWN)
@@ -506,6 +508,24 @@ check-base-layers:
 	    > $(OWN)/base_layers.log 2>&1 || true
 	@cat $(OWN)/base_layers.log
 	@grep -q '^base_layers: PASS' $(OWN)/base_layers.log
+
+# The bad copy is the ECO layout with one unused spare cell moved by one site
+# to the right.
+test-base-layers:
+	@mkdir -p $(OWN)/cases
+	$(KLAYOUT_PY) tests/cases/gds_spare_moved.py $(ECO_GDS) $(ECO_DEF) $(OWN)/cases/spare_moved.gds --spare $(SPARE_MOVED)
+	@if $(MAKE) --no-print-directory check-base-layers ECO_GDS=$(OWN)/cases/spare_moved.gds OWN=$(OWN)/cases \
+	        > $(OWN)/cases/spare_moved.log 2>&1; then \
+	    echo "test-base-layers: the check passed a spare cell moved by one site"; exit 1; fi
+	@grep '^FAIL\|^base_layers:' $(OWN)/cases/base_layers.log
+	@test "$$(grep -c '^FAIL: instance' $(OWN)/cases/base_layers.log)" = 1 && \
+	    grep -q '^FAIL: instance $(SPARE_MOVED) ([a-z0-9_]*) moved by (0.48, 0.00) um' $(OWN)/cases/base_layers.log
+	@for layer in Activ.drawing GatPoly.drawing Cont.drawing; do \
+	    grep -q "^FAIL: *$$layer  *[0-9]*/[0-9]*  *base " $(OWN)/cases/base_layers.log && \
+	    grep -q "^base_layers: FAIL, .* base layers\? changed (.*$$layer" $(OWN)/cases/base_layers.log || \
+	    { echo "test-base-layers: the check did not name $$layer"; exit 1; }; \
+	done
+	@echo "test-base-layers: the check caught the moved spare cell and its base layers"
 
 # ------------------------------------------------------------------------------
 # Power by module, enable duty of the register banks
