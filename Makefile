@@ -207,7 +207,7 @@ OWN_CHECKS := check-scan-shift check-reset-x check-bist check-utilization check-
 OWN_TESTS  := $(subst check-,test-,$(OWN_CHECKS))
 
 .PHONY: signoff own-checks own-tests own-models prove-beat-queue $(OWN_CHECKS) $(OWN_TESTS) \
-        check-start-position test-start-position
+        check-start-position test-start-position check-base-layers test-base-layers
 
 # SIGNOFF_ARGS adds options, such as '--record -j 10' for the run whose
 # figures runs/signoff.csv keeps.
@@ -519,6 +519,44 @@ test-start-position:
 	@grep '^FAIL' $(OWN)/cases/mid_section/check.log
 	@grep -q '^FAIL: u_start_position_watch.position_seen not proved equal' $(OWN)/cases/mid_section/check.log
 	@echo "test-start-position: the proof failed on the start_position load in the middle of a section"
+
+# ------------------------------------------------------------------------------
+# Base layers of the metal-only ECO
+# ------------------------------------------------------------------------------
+
+# The ECO layout must keep every layer below Metal1 of its base layout, and
+# every cell that holds such layers at its place. The kit's SRAM macro cells
+# draw a box on 235/4, which the kit's layer map does not name, so that layer
+# is declared and compared as a base layer.
+BASE_GDS    ?= $(BUILD)/final/tsd.gds
+ECO_GDS     ?= build/tsd_eco/final/tsd.gds
+ECO_DEF     ?= $(ECO_GDS:.gds=.def)
+SPARE_MOVED := spare_000_and0
+
+check-base-layers:
+	@mkdir -p $(OWN)
+	$(KLAYOUT_PY) scripts/base_layers.py $(BASE_GDS) $(ECO_GDS) --threads 4 --base-layer 235/4 \
+	    > $(OWN)/base_layers.log 2>&1 || true
+	@cat $(OWN)/base_layers.log
+	@grep -q '^base_layers: PASS' $(OWN)/base_layers.log
+
+# The bad copy is the ECO layout with one unused spare cell moved by one site
+# to the right.
+test-base-layers:
+	@mkdir -p $(OWN)/cases
+	$(KLAYOUT_PY) tests/cases/gds_spare_moved.py $(ECO_GDS) $(ECO_DEF) $(OWN)/cases/spare_moved.gds --spare $(SPARE_MOVED)
+	@if $(MAKE) --no-print-directory check-base-layers ECO_GDS=$(OWN)/cases/spare_moved.gds OWN=$(OWN)/cases \
+	        > $(OWN)/cases/spare_moved.log 2>&1; then \
+	    echo "test-base-layers: the check passed a spare cell moved by one site"; exit 1; fi
+	@grep '^FAIL\|^base_layers:' $(OWN)/cases/base_layers.log
+	@test "$$(grep -c '^FAIL: instance' $(OWN)/cases/base_layers.log)" = 1 && \
+	    grep -q '^FAIL: instance $(SPARE_MOVED) ([a-z0-9_]*) moved by (0.48, 0.00) um' $(OWN)/cases/base_layers.log
+	@for layer in Activ.drawing GatPoly.drawing Cont.drawing; do \
+	    grep -q "^FAIL: *$$layer  *[0-9]*/[0-9]*  *base " $(OWN)/cases/base_layers.log && \
+	    grep -q "^base_layers: FAIL, .* base layers\? changed (.*$$layer" $(OWN)/cases/base_layers.log || \
+	    { echo "test-base-layers: the check did not name $$layer"; exit 1; }; \
+	done
+	@echo "test-base-layers: the check caught the moved spare cell and its base layers"
 
 # ------------------------------------------------------------------------------
 # Power by module, enable duty of the register banks
