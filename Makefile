@@ -202,20 +202,33 @@ SRAM_MODELS  := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_
 CELL_MODELS  := $(OWN)/models/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
 STUCK_MACRO  := RM_IHPSG13_1P_64x64_c2_bm_bist
 
+# The own checks judge the hand-off layout, the ECO's. The base's final
+# netlist is proved equal to its placed netlist by equivalence-final.
 OWN_CHECKS := check-scan-shift check-reset-x check-bist check-utilization check-clock-tree check-tm2 check-ir-clock \
-              check-boundary-model check-abstract-access check-beat-queue check-final-equivalence
-OWN_TESTS  := $(subst check-,test-,$(OWN_CHECKS))
+              check-boundary-model check-abstract-access check-beat-queue check-eco-equivalence check-base-layers
+OWN_TESTS  := $(subst check-,test-,$(OWN_CHECKS)) test-final-equivalence
 
-.PHONY: signoff own-checks own-tests own-models prove-beat-queue $(OWN_CHECKS) $(OWN_TESTS) \
-        check-start-position test-start-position check-base-layers test-base-layers
+.PHONY: signoff eco-views own-checks own-tests own-models prove-beat-queue $(OWN_CHECKS) $(OWN_TESTS) \
+        check-final-equivalence check-start-position test-start-position
+
+# The ECO's layout, for the views and the own checks
+ECO_LAYOUT = FINAL_ODB=$(ECO_RESULTS:$(CURDIR)/%=%)/6_final.odb FINAL_DEF=$(ECO_FINAL_DEF) FINAL_NET=$(ECO_FINAL_NET) \
+             FINAL_GDS=$(ECO_FINAL_GDS) VIEWS=$(ECO_BUILD)/views SIGNOFF_OUT=build/signoff/tsd_eco
+
+eco-views: eco-layout
+	$(MAKE) --no-print-directory views $(ECO_LAYOUT)
 
 # SIGNOFF_ARGS adds options, such as '--record -j 10' for the run whose
-# figures runs/signoff.csv keeps.
+# figures runs/signoff.csv keeps. The base is signed off first, then the
+# ECO made on it, whose views are built ahead of its run.
 SIGNOFF_ARGS ?=
 
-signoff: finish views
+signoff: finish eco-layout eco-synth
 	status=0; signoff run signoff/tsd.toml $(SIGNOFF_ARGS) || status=$$?; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory equivalence-final || status=1; \
+	$(MAKE) --no-print-directory eco-views || status=1; \
+	signoff run signoff/tsd_eco.toml $(SIGNOFF_ARGS) || status=$$?; \
+	$(MAKE) --no-print-directory own-checks $(ECO_LAYOUT) || status=1; \
 	exit $$status
 
 # $(call own_summary,TARGETS)
