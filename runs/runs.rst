@@ -59,6 +59,7 @@ r20c  ring writer tables regrouped  sign-off, part +0.726 0     +0.076 2        
 r20w  whole-run power of r20c       sign-off, part n/a    n/a   n/a    n/a      n/a     n/a
 r20x  extra DRC rules on r20c       sign-off, part n/a    n/a   n/a    n/a      0       n/a
 r21   release 1.2, clean rebuild    sign-off       +0.726 0     +0.076 2        0       50.6%
+r22f  ECO patches, function part    sign-off, part n/a    n/a   n/a    n/a      n/a     n/a
 ===== ============================= ============== ====== ===== ====== ======== ======= ======
 
 All r02 runs are on the working tree of commit 998ac52 with the flow
@@ -119,3 +120,7 @@ check alone over the whole workload run on the r17 and r20c layouts
 r20c layout. r21 is the release run, the whole sign-off with the release
 bars from a clean checkout of commit dc7bc20 with an empty build folder,
 beside the locked copies (record of run 21).
+
+r22f is the sign-off command's function part (lock, design, bench,
+coverage and mutants) on the patched copies of the release 1.3 ECO, at
+commit af127b5, before any layout of the ECO (record of run 22).
