@@ -139,7 +139,7 @@ Run r22f is
 
     signoff run signoff/tsd_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff_eco_function -j 4
 
-at commit af127b5, with the patched copies of ``make eco-sources``. Its
+at commit fdc8219, with the patched copies of ``make eco-sources``. Its
 lines:
 
 ::
@@ -195,11 +195,18 @@ took 1.5 seconds, against 2.6 seconds for the duplicates run.
 
 Nothing that this run judges is missed. The following stays open:
 
-* The ECO on the frozen layout, which maps the RTL patch onto spare
-  cells, has not been made. The section of signoff/tsd_eco.toml for the
-  frozen layout is empty, and build/tsd_eco holds no synthesized
-  netlist, DEF or GDS, so the gate-level runs and every check of logic,
-  timing, layout and decks were not run on the ECO.
+* At commit fdc8219 the ECO on the frozen layout had not been made, so
+  the gate-level runs and every check of logic, timing, layout and decks
+  were not run on it. The ECO's whole sign-off run judges them.
+* After this run the RTL patch was changed once (commit 4f1a949):
+  slot_scrambling moved from the slot's gated clock to the free clock
+  with the slot's load enable, the form in which the ECO builds it from
+  spare flip-flops and their hold multiplexers, because the equivalence
+  check did not pair the gated register with the spare flip-flop. The
+  function is the same, and ``make eco-bench`` passes all twelve runs on
+  it, but the figures of run r22f are those of the first form. The
+  ECO's whole sign-off run repeats bench, coverage and mutants on the
+  patch as it stands.
 * The lock check read N/A in this working tree, which has no locked
   copies beside it. The unpatched tb/ and model/ are those of release
   1.2, and the lock check must be run from a checkout beside the locked

@@ -123,4 +123,4 @@ beside the locked copies (record of run 21).
 
 r22f is the sign-off command's function part (lock, design, bench,
 coverage and mutants) on the patched copies of the release 1.3 ECO, at
-commit af127b5, before any layout of the ECO (record of run 22).
+commit fdc8219, before any layout of the ECO (record of run 22).
