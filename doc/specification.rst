@@ -918,6 +918,48 @@ flip-flops is kept from the repairs, and the flip-flops stay free so that
 the tree builder can reach them. This plan serves any later change. A
 change to it needs a reason of its own.
 
+The tie-high cell has no connection in the base layout, so the sign-off's
+comparison of the two layouts counts it as an added cell once a change
+uses it. A change takes a high level from a spare inverter, whose input
+stays tied low, instead.
+
+10.7 Metal-only change of release 1.3
+-------------------------------------
+
+Release 1.3 adds the scrambling control to PES data records and drops
+the PES header record of a scrambled packet (interface specification,
+section 13). The change is made on the base layout of section 10.6 by
+the ECO script, which reconnects spare cells and routes the touched nets
+again. The RTL, the reference model and the testbench stay as they are,
+and the change to each is a patch that make applies to a copy.
+
+Each ticket slot of the PES parser holds the two bits of its packet's
+header word (bits 7:6 at the take cycle) in two spare flip-flops on the
+free core clock. A spare multiplexer feeds each flip-flop and holds its
+value while the slot's load enable is low, so the patched RTL writes
+these registers on the free clock with that enable. The functions and
+the spares that the ECO takes for them are given in the table below
+(run r23's base layout).
+
+================================== ================================== ==========
+Function                           Spare cells                        Groups
+================================== ================================== ==========
+Scrambling control of two slots    4 flip-flops, 4 multiplexers       077, 088
+Reset pins of those flip-flops     2 inverters with a tied-low input  077, 088
+PES data record type (2)           1 inverter, 1 NOR2                 109
+Head slot's bits into info[3:2]    4 multiplexers                     109, 119, 120
+Header flag of clear packets only  1 NOR2, 2 AND2                     077, 088
+================================== ================================== ==========
+
+The spares are chosen nearest to the registers that they serve, and a
+signal is taken from the copy in its buffer tree that has room for the
+load within the fanout limit and drives nearest. The touched nets are
+routed again on Metal2 to Metal5, so that TopMetal1, TopMetal2 and their
+vias keep the base's shapes. A net whose base wire reaches those layers
+is not touched. The ECO checks hold at the changed endpoints against the
+flow's margin of 0.1 ns with placement estimates, and keeps the spare
+delay cells for an endpoint short of it.
+
 11. Power grid
 ==============
 
