@@ -30,7 +30,7 @@ export FLOW_HOME PDK_ROOT PLATFORM_DIR
 
 .PHONY: all ci-flow synth floorplan place check-place eco-layout eco-synth equivalence equivalence-placed equivalence-final equivalence-eco early check-floorplan check-floorplan-test \
         check-floorplan-spare-test spare-usage views \
-        cts global-route route finish picture congestion ir-map doc-pictures cell-breakdown fanout-probe power-whole-run
+        cts global-route route finish picture spares-picture congestion ir-map doc-pictures cell-breakdown fanout-probe power-whole-run
 all: ci-flow equivalence check-floorplan
 
 # $(call stage,NAME,INPUT FILES,OUTPUT FILES,COMMANDS)
@@ -58,6 +58,17 @@ picture: finish
 	@mkdir -p $(BUILD)/pictures
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(PICTURE) PICTURE_RESOLUTION=2.0 \
 	    openroad -exit flow/picture.tcl > $(BUILD)/pictures/final.log 2>&1
+
+# Spare groups of the ECO's layout (first highlight colour), those that the
+# ECO uses in the second
+SPARES_PICTURE := $(ECO_BUILD)/pictures/spares.png
+
+spares-picture: eco-layout
+	@mkdir -p $(ECO_BUILD)/pictures
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(ECO_FINAL_DEF)) PICTURE_PNG=$(abspath $(SPARES_PICTURE)) \
+	    PICTURE_WIDTH=1400 openroad -gui flow/spares_picture.tcl > $(ECO_BUILD)/pictures/spares.log 2>&1
+	@grep '^Spare groups in use' $(ECO_BUILD)/pictures/spares.log
+	@test -s $(SPARES_PICTURE)
 
 # Congestion map of the global route: the router's database is exported as a
 # DEF by the global-route stage, and global routing runs again on it here with
@@ -116,9 +127,10 @@ ir-map:
 	    | tee $(BUILD)/pictures/ir_drop.txt
 	convert $(BUILD)/pictures/ir_drop.ppm -scale 400% -colors 64 PNG8:$(IR_MAP)
 
-# The committed pictures in doc/ are these three, reduced to 64 colours.
-doc-pictures: picture congestion ir-map
+# The committed pictures in doc/ are these four, reduced to 64 colours.
+doc-pictures: picture congestion ir-map spares-picture
 	convert $(PICTURE) -colors 64 PNG8:doc/layout.png
+	convert $(SPARES_PICTURE) -colors 64 PNG8:doc/spares.png
 	cp $(CONGESTION) doc/congestion.png
 	cp $(IR_MAP) doc/ir_drop.png
 
