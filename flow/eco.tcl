@@ -156,11 +156,26 @@ proc pin_net {inst pin} {
 }
 
 # A net that carries the same signal as net, through non-inverting buffers,
-# with room for more loads and no wire on a frozen layer, the one driven
-# nearest to the point. Where there is none, a spare buffer takes over the
-# load nearest to it.
+# with room for more loads and no wire on a frozen layer, the one with a pin
+# nearest to the point. A tap adds the wire from that pin to the new load,
+# so a net with no pin within tap_reach gets a spare buffer beside its
+# nearest pin, which relays the signal on a net of its own. Where every net
+# is full, a spare buffer takes over the load nearest to it.
+set tap_reach [expr {100 * $dbu}]
+
+proc nearest_pin {net point} {
+    set best ""
+    foreach iterm [$net getITerms] {
+        set here [center [$iterm getInst]]
+        if {$best eq "" || [distance $here $point] < [distance $best $point]} {
+            set best $here
+        }
+    }
+    return $best
+}
+
 proc tap {net count point} {
-    global fanout_limit
+    global fanout_limit tap_reach
     set tree [list $net]
     for {set index 0} {$index < [llength $tree]} {incr index} {
         foreach iterm [[lindex $tree $index] getITerms] {
@@ -170,17 +185,31 @@ proc tap {net count point} {
         }
     }
     set best ""
+    set relay ""
     foreach candidate $tree {
-        if {[loads_of $candidate] + $count > $fanout_limit || [on_frozen_layers $candidate]} continue
-        set here [center [[driver_of $candidate] getInst]]
-        if {$best eq "" || [distance $here $point] < [distance [center [[driver_of $best] getInst]] $point]} {
+        if {[on_frozen_layers $candidate] || [loads_of $candidate] + 1 > $fanout_limit} continue
+        set pin [nearest_pin $candidate $point]
+        if {$relay eq "" || [distance $pin $point] < [distance [nearest_pin $relay $point] $point]} {
+            set relay $candidate
+        }
+        if {[loads_of $candidate] + $count > $fanout_limit} continue
+        if {$best eq "" || [distance $pin $point] < [distance [nearest_pin $best $point] $point]} {
             set best $candidate
         }
     }
-    if {$best ne ""} {
+    if {$best ne "" && [distance [nearest_pin $best $point] $point] <= $tap_reach} {
         touch $best
         return $best
     }
+    if {$relay ne ""} {
+        set ::purpose "relay of [$relay getName]"
+        set buffer [take_spare buf [nearest_pin $relay $point]]
+        set output [new_net eco_relay_[incr ::relay_count]]
+        connect $buffer A $relay
+        connect $buffer X $output
+        return $output
+    }
+    set ::purpose "relay of [$net getName]"
     set buffer [take_spare buf $point]
     set moved ""
     foreach iterm [$net getITerms] {
