@@ -939,7 +939,7 @@ free core clock. A spare multiplexer feeds each flip-flop and holds its
 value while the slot's load enable is low, so the patched RTL writes
 these registers on the free clock with that enable. The functions and
 the spares that the ECO takes for them are given in the table below
-(run r23's base layout).
+(the base layout of run r23).
 
 ================================== ================================== ==========
 Function                           Spare cells                        Groups
@@ -949,11 +949,18 @@ Reset pins of those flip-flops     2 inverters with a tied-low input  077, 088
 PES data record type (2)           1 inverter, 1 NOR2                 109
 Head slot's bits into info[3:2]    4 multiplexers                     109, 119, 120
 Header flag of clear packets only  1 NOR2, 2 AND2                     077, 088
+Relays of distant signals          9 buffers                          066, 078, 088,
+                                                                      098, 099, 109
+Total                              28 cells                           9 groups
 ================================== ================================== ==========
 
-The spares are chosen nearest to the registers that they serve, and a
-signal is taken from the copy in its buffer tree that has room for the
-load within the fanout limit and drives nearest. The touched nets are
+The spares are chosen nearest to the registers that they serve. A signal
+is taken from the copy in its buffer tree that has room for the load
+within the fanout limit and a pin nearest to the new load. Where no copy
+has a pin within 100 um, a spare buffer beside the nearest pin relays
+the signal on a net of its own, so that the base net takes no long new
+wire (a tap 250 to 330 um from its net raised that net to 307.3 fF
+against the 300 fF limit in a first trial). The touched nets are
 routed again on Metal2 to Metal5, so that TopMetal1, TopMetal2 and their
 vias keep the base's shapes. A net whose base wire reaches those layers
 is not touched. The ECO checks hold at the changed endpoints against the
