@@ -179,6 +179,9 @@ foreach site $sites {
     }
 }
 
+# Supply pins, by the grid's connection rules
+global_connect
+
 puts [format "Spare groups: %d at a pitch of %.1f um, %d cells, %.0f um2" $count \
           [expr {$pitch / double($dbu)}] [expr {$count * ([llength $lower] + [llength $upper]) / 2}] \
           [expr {$area / double($dbu) / $dbu}]]
