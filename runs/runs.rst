@@ -60,6 +60,10 @@ r20w  whole-run power of r20c       sign-off, part n/a    n/a   n/a    n/a      
 r20x  extra DRC rules on r20c       sign-off, part n/a    n/a   n/a    n/a      0       n/a
 r21   release 1.2, clean rebuild    sign-off       +0.726 0     +0.076 2        0       50.6%
 r22f  ECO patches, function part    sign-off, part n/a    n/a   n/a    n/a      n/a     n/a
+r23   base with 158 spare groups    sign-off       +0.716 0     +0.066 4        0       51.5%
+r24a  first ECO, frozen and goals   sign-off, part n/a    n/a   n/a    n/a      n/a     n/a
+r24b  ECO taps without relays       sign-off, part n/a    n/a   n/a    n/a      n/a     n/a
+r24p  ECO, all but function part    sign-off, part +0.717 0     +0.065 n/a      0       51.5%
 ===== ============================= ============== ====== ===== ====== ======== ======= ======
 
 All r02 runs are on the working tree of commit 998ac52 with the flow
@@ -124,3 +128,12 @@ beside the locked copies (record of run 21).
 r22f is the sign-off command's function part (lock, design, bench,
 coverage and mutants) on the patched copies of the release 1.3 ECO, at
 commit fdc8219, before any layout of the ECO (record of run 22).
+
+r23 is the whole sign-off of the release 1.2 RTL laid out with the spare
+groups, the base of release 1.3, at commit 7986496, which wrote
+runs/signoff.csv (record of run 23). r24a is the frozen, equiv, rtl,
+structure and goals checks on the first layout of the ECO, which counted
+two added cells, and r24b the first run of all but the function checks,
+stopped at its electrical failure once seen. r24p is the sign-off
+command's every check but bench, gatesim, coverage, mutants and record
+on the ECO's layout at commit a27e9a2 (record of run 24).

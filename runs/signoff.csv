@@ -5,17 +5,17 @@ tsd,bench_packet_cycles,47
 tsd,bench_section_cycles,15.96
 tsd,bench_virus_end_ns,191436
 tsd,bench_virus_start_ns,104471
-tsd,cell_area_um2,1.26207e+06
+tsd,cell_area_um2,1.30962e+06
 tsd,core_area_um2,5.08961e+06
 tsd,die_area_um2,5.18988e+06
 tsd,excepted_endpoints,19038
 tsd,exceptions,9
-tsd,hold_slack_ns,0.076346
+tsd,hold_slack_ns,0.065567
 tsd,max_delays_ns,27.9165
 tsd,period_ns,8.333
-tsd,power_mw,56.9228
+tsd,power_mw,59.6463
 tsd,section_sweep_cycles,63.84
-tsd,setup_slack_ns,0.72589
+tsd,setup_slack_ns,0.716419
 tsd,synth_cells,41206
 tsd,timed_endpoints,74919
-tsd,wire_length_um,4.52432e+06
+tsd,wire_length_um,4.58507e+06
