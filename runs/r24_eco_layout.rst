@@ -270,7 +270,7 @@ one site; the check names it and the base layers that change).
   found. It fails, and names the changed gate among its suspects and
   the spare flip-flops' registers as unpaired, but it takes ten minutes.
 * A direct proof of the ECO's final netlist against the patched RTL did
-  not finish within 900 s (section 1), so the proof is split at the
+  not finish within 600 s (section 1), so the proof is split at the
   patched synthesis.
 * The group's tie-high cell cannot be used without the comparison of the
   layouts counting it as added (section 1 and specification, section
