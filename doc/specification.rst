@@ -904,10 +904,12 @@ Lattice pitch p                             140 um
 Groups                                      158
 Spare cells                                 3,318
 Spare cell area                             44,435 um2, 0.87% of the core
-Farthest logic cell from a whole group      192.2 um, against the cell
-                                            positions of run r21
-Utilization with the spares                 about 51.5%, against 50.61%
-                                            in run r21 and the 52% limit
+Farthest logic cell from a whole group      192.2 um against the cell
+                                            positions of run r21, 189.3 um
+                                            on the base layout (run r23)
+Utilization with the spares                 51.55% (run r23), against
+                                            50.61% in run r21 and the 52%
+                                            limit
 =========================================== ===============================
 
 The groups are placed after the power grid and before global placement,
