@@ -64,6 +64,8 @@ r23   base with 158 spare groups    sign-off       +0.716 0     +0.066 4        
 r24a  first ECO, frozen and goals   sign-off, part n/a    n/a   n/a    n/a      n/a     n/a
 r24b  ECO taps without relays       sign-off, part n/a    n/a   n/a    n/a      n/a     n/a
 r24p  ECO, all but function part    sign-off, part +0.717 0     +0.065 n/a      0       51.5%
+r25   ECO, whole, stopped           sign-off, part +0.717 0     +0.065 n/a      n/a     n/a
+r25r  ECO, figures of the record    sign-off, part +0.717 0     +0.065 n/a      n/a     n/a
 ===== ============================= ============== ====== ===== ====== ======== ======= ======
 
 All r02 runs are on the working tree of commit 998ac52 with the flow
@@ -137,3 +139,16 @@ two added cells, and r24b the first run of all but the function checks,
 stopped at its electrical failure once seen. r24p is the sign-off
 command's every check but bench, gatesim, coverage, mutants and record
 on the ECO's layout at commit a27e9a2 (record of run 24).
+
+r25 is the whole sign-off of the ECO's layout at commit 0ea0b7a with
+--record and 14 cores, stopped after 20 checks had passed (lock to sdc),
+when the kernel had ended four of its C++ compilers for lack of memory.
+Beside it, the power check over the whole workload run (``make
+power-whole-run`` on the ECO) had started a build of its own, and each
+build of the testbench took up to 8.4 GB. r25r is the sign-off command's
+checks that give the record's figures (bench, size, placement, routing,
+parasitics, corners, slack, constrained, exceptions, sdc, clocks,
+electrical, power, ir, frozen and goals) on the same layout, alone, with
+--record: all 16 passed and goals 9 of 9, in 70 minutes, and it wrote
+the ECO's rows of runs/signoff.csv (setup +0.717 ns, hold +0.065 ns,
+power 59.66 mW).
