@@ -54,9 +54,13 @@ include tools/flow.mk
 
 PICTURE := $(BUILD)/pictures/final.png
 
-picture: finish
+# The picture shows the hand-off layout, the ECO's, unless PICTURE_LAYOUT
+# names another DEF.
+PICTURE_LAYOUT ?= $(ECO_FINAL_DEF)
+
+picture: finish eco-layout
 	@mkdir -p $(BUILD)/pictures
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(PICTURE) PICTURE_RESOLUTION=2.0 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_LAYOUT) PICTURE_PNG=$(PICTURE) PICTURE_RESOLUTION=2.0 \
 	    openroad -exit flow/picture.tcl > $(BUILD)/pictures/final.log 2>&1
 
 # Spare groups of the ECO's layout (first highlight colour), those that the
@@ -121,9 +125,13 @@ fanout-probe:
 # the worst cells at the power-virus power and at 1.25 times it
 IR_MAP := $(BUILD)/pictures/ir_drop.png
 
+# The map reads the voltage reports of the ECO's sign-off unless IR_MAP_RUN
+# names another run's folder.
+IR_MAP_RUN ?= build/signoff/tsd_eco
+
 ir-map:
 	@mkdir -p $(BUILD)/pictures
-	$(PYTHON) scripts/ir_map.py $(SIGNOFF_OUT)/ir $(BUILD)/pictures/ir_drop.ppm --scale 1.25 \
+	$(PYTHON) scripts/ir_map.py $(IR_MAP_RUN)/ir $(BUILD)/pictures/ir_drop.ppm --scale 1.25 \
 	    | tee $(BUILD)/pictures/ir_drop.txt
 	convert $(BUILD)/pictures/ir_drop.ppm -scale 400% -colors 64 PNG8:$(IR_MAP)
 
