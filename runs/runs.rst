@@ -66,6 +66,8 @@ r24b  ECO taps without relays       sign-off, part n/a    n/a   n/a    n/a      
 r24p  ECO, all but function part    sign-off, part +0.717 0     +0.065 n/a      0       51.5%
 r25   ECO, whole, stopped           sign-off, part +0.717 0     +0.065 n/a      n/a     n/a
 r25r  ECO, figures of the record    sign-off, part +0.717 0     +0.065 n/a      n/a     n/a
+r26   release 1.3, base             sign-off       +0.716 0     +0.066 4        0       51.5%
+r26e  release 1.3, ECO              sign-off       +0.717 0     +0.065 n/a      0       51.5%
 ===== ============================= ============== ====== ===== ====== ======== ======= ======
 
 All r02 runs are on the working tree of commit 998ac52 with the flow
@@ -152,3 +154,9 @@ electrical, power, ir, frozen and goals) on the same layout, alone, with
 --record: all 16 passed and goals 9 of 9, in 70 minutes, and it wrote
 the ECO's rows of runs/signoff.csv (setup +0.717 ns, hold +0.065 ns,
 power 59.66 mW).
+
+r26 is the release run of release 1.3, one ``make signoff`` with the
+release bars from a clean checkout of commit 8ab53a2 with an empty build
+folder, beside the locked copies (record of run 26). Its row r26 gives
+the sign-off of the base layout and row r26e that of the ECO's layout;
+the documents name both as run r26.
