@@ -10,15 +10,20 @@ Bardejov-TSD power-virus IR report
 =========
 
 The block meets the IR requirement at the power of its power-virus
-workload. At release 1.2 the largest static drop is 3.25 mV (0.271%) at
-the measured power of 56.92 mW and 4.06 mV (0.338%) at 1.25 times it,
-against 24 mV (2%). At clock-tree cells it is the same 0.338% at 1.25
-times the power, against 1.5%. Every figure here comes from the release
-run r21 at commit dc7bc20 (release 1.2), unless another run is named.
+workload. At release 1.3, on the ECO's layout, the largest static drop is
+3.51 mV (0.293%) at the measured power of 59.66 mW and
+4.39 mV (0.366%) at 1.25 times it, against 24 mV (2%).
+At clock-tree cells it is 3.51 mV (0.293%) at the measured
+power, against the own check's 1.2%. Every figure here comes from the
+release run r26 at commit 8ab53a2 (release 1.3), on the ECO's layout,
+unless another run is named.
 
-The clock gating of release 1.2 took the power at the window from
-85.12 mW (release 1.1, run r17) to 56.92 mW, and the largest drop from
-4.98 mV to 3.25 mV. The grid, the taps and the window are unchanged.
+The base layout of release 1.3 adds 158 groups of spare cells to release
+1.2, and the ECO uses 28 of them. The power at the window rose from
+56.92 mW (release 1.2, run r21) to 59.66 mW, nearly all of it at the
+clock pins of the 316 spare flip-flops, which the core clock tree
+reaches. The base layout draws 59.65 mW in the same run. The grid,
+the taps and the window are unchanged.
 
 2. Workload and window
 ======================
@@ -38,7 +43,8 @@ its activity over that window alone. The window opens once every port has
 sent one packet and closes when the first port starts its last packet.
 The testbench checks the phase's definition in every cycle of the window
 and fails the run on any cycle that breaks it. The figures of the window
-are given in the table below (sign-off simulator, run r16).
+are given in the table below (sign-off simulator, run r16). The window's
+ends are the same in run r26, on the patched testbench of the ECO.
 
 =============================================== ==============================
 Figure                                          Value
@@ -55,29 +61,29 @@ Bus words on vbus_in, words repeated            11,595, none
 3. Power
 ========
 
-Power is that of the final netlist with its extracted parasitics, at the
-typical corner (1.20 V, 25 C), with the switching activity of every pin
-over the window. The table below gives it by group, beside the mean over
-the whole workload run of 402,111 ns, which also holds the backlog with a
-held write channel, the section-rate phase and the filter writes. The
-whole-run figures come from the power check run alone on the same layout
-with the window taken out of a copy of the configuration
-(``make power-whole-run``, run r20w on the layout of r21).
+Power is that of the ECO's final netlist with its extracted parasitics,
+at the typical corner (1.20 V, 25 C), with the switching activity of
+every pin over the window. The table below gives it by group, beside the
+mean over the whole workload run of 402,111 ns, which also holds the
+backlog with a held write channel, the section-rate phase and the filter
+writes. The whole-run figures come from the power check run alone with
+the window taken out of a copy of the configuration (``make
+power-whole-run``) on the release 1.2 layout (run r20w), and were not
+measured on release 1.3.
 
-================== ============ ==============
-Group              Window (mW)  Whole run (mW)
-================== ============ ==============
-Clock network      10.94        10.65
-Sequential         21.95        18.44
-Combinational      6.29         4.19
+================== ============ ====================
+Group              Window (mW)  Whole run, 1.2 (mW)
+================== ============ ====================
+Clock network      11.52        10.65
+Sequential         23.95        18.44
+Combinational      6.45         4.19
 Macros (14 SRAMs)  17.74        13.52
-Total              56.92        46.80
+Total              59.66        46.80
 Of it, leakage     0.02         0.02
-================== ============ ==============
+================== ============ ====================
 
-The window draws 1.22 times the mean power of the whole run, most of
-the difference in the macros and the combinational logic. Release 1.1
-drew 85.12 mW at the window and 76.46 mW over the whole run (run r17w).
+Release 1.2 drew 56.92 mW at the window (run r21), and release 1.1
+85.12 mW at the window and 76.46 mW over the whole run (run r17w).
 The following parts of these figures are estimates:
 
 * Power is computed at the typical corner only.
@@ -118,10 +124,10 @@ power. The figures are given in the table below.
 ========================= ========= ========= ========== ==========
 Where                     VDD (mV)  VSS (mV)  Limit (mV) Judged by
 ========================= ========= ========= ========== ==========
-Each rail, 1.0 x power    3.25      3.09      19.2       sign-off
-Each rail, 1.25 x power   4.06      3.86      24.0       scaled
-Clock-tree cells, 1.0 x   3.25      3.09      14.4       own check
-Clock-tree cells, 1.25 x  4.06      3.86      18.0       scaled
+Each rail, 1.0 x power    3.51      3.08      19.2       sign-off
+Each rail, 1.25 x power   4.39      3.86      24.0       scaled
+Clock-tree cells, 1.0 x   3.51      3.08      14.4       own check
+Clock-tree cells, 1.25 x  4.39      3.86      18.0       scaled
 ========================= ========= ========= ========== ==========
 
 The sign-off command judges each rail against 1.6% (19.2 mV) at the
@@ -132,8 +138,9 @@ report, and fails at 1.2% (14.4 mV), which is 1.5% at 1.25 times the
 power.
 
 The picture below, drawn by ``make ir-map`` (scripts/ir_map.py) from the
-voltage reports of run r21, shows the larger drop of the two rails over
-the die, in squares of 20 um, from blue (no drop) to red (3.25 mV). The
+voltage reports of the ECO in run r26, shows the larger drop of the two
+rails over the die, in squares of 20 um, from blue (no drop) to red
+(3.51 mV). The
 macros carry no standard cells and stay white. The drop is largest in the
 middle of the die, farthest from the taps at the north and south edges.
 
@@ -146,20 +153,23 @@ the table below.
 ================================================== ==================== ======== ========
 Cell                                               Place (um)           VDD (mV) VSS (mV)
 ================================================== ==================== ======== ========
-clkbuf_leaf_60_core_clock_root21899                1067.8, 1141.1       3.20     2.87
-_51326_                                            1075.3, 1141.2       3.20     2.86
-u_pes_parser.g_entry[5].stored[58]$_DFF_P__2450    1060.5, 1141.4       3.20     2.86
-_51325_                                            1077.0, 1141.2       3.18     2.86
-clkbuf_leaf_220_core_clock_root21899               894.0, 741.4         3.25     2.80
-clkbuf_3_0_0_core_clock_root21899                  294.0, 1058.9        3.07     2.97
-rebuffer18533                                      285.1, 1058.8        3.06     2.97
-_51331_                                            1078.3, 1141.2       3.18     2.84
-_51332_                                            1081.4, 1141.2       3.17     2.84
-clkbuf_7_11__f_core_clock_root21899                482.6, 1058.9        2.97     3.02
+clkbuf_7_10__f_core_clock_root20069                914.2, 786.7         3.49     3.04
+clkbuf_6_4_0_core_clock_root20069                  897.2, 786.5         3.51     2.97
+load_slew22747                                     890.0, 786.5         3.51     2.97
+spare_066_or0                                      899.9, 785.9         3.51     2.88
+spare_066_xor0                                     902.6, 785.9         3.51     2.88
+spare_066_tie2                                     918.5, 786.1         3.49     2.90
+spare_066_inv0                                     905.4, 785.9         3.51     2.88
+spare_066_tie3                                     920.5, 786.1         3.48     2.90
+spare_066_inv1                                     906.8, 785.9         3.50     2.88
+spare_066_high0                                    916.5, 786.1         3.49     2.89
 ================================================== ==================== ======== ========
 
-The worst clock-tree cells are clkbuf_leaf_220_core_clock_root21899
-(VDD, 3.25 mV) and clkbuf_7_12__f_core_clock_root21899 (VSS, 3.09 mV).
+The worst clock-tree cells are clkbuf_6_4_0_core_clock_root20069
+(VDD, 3.51 mV) and clkbuf_leaf_414_core_clock_root20069 (VSS, 3.08 mV),
+as the own check reads them.
+Seven of the ten cells above are spares of group 066, which stand in the
+same rows as the clock buffers and draw only their leakage.
 
 6. Hot spots
 ============
