@@ -83,7 +83,7 @@
       "+test=drain",
       "+test=bist",
       "+test=hash",
-      "+test=commands",
+      "+test=commands +then=scrambling",
       "+test=duplicates"
     ],
     "timescale": "1ns/1ps"
