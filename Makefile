@@ -28,7 +28,7 @@ ROUTE_SCRIPTS := flow/route_pre.tcl flow/route_eco.tcl flow/tm1_notch.py
 
 export FLOW_HOME PDK_ROOT PLATFORM_DIR
 
-.PHONY: all ci-flow synth floorplan place check-place eco-layout eco-synth equivalence equivalence-placed equivalence-final equivalence-eco early check-floorplan check-floorplan-test \
+.PHONY: all ci-flow synth floorplan place check-place equivalence equivalence-placed equivalence-final early check-floorplan check-floorplan-test \
         check-floorplan-spare-test spare-usage views \
         cts global-route route finish picture spares-picture congestion ir-map doc-pictures cell-breakdown fanout-probe power-whole-run
 all: ci-flow equivalence check-floorplan
@@ -54,24 +54,23 @@ include tools/flow.mk
 
 PICTURE := $(BUILD)/pictures/final.png
 
-# The picture shows the hand-off layout, the ECO's, unless PICTURE_LAYOUT
-# names another DEF.
-PICTURE_LAYOUT ?= $(ECO_FINAL_DEF)
+# The picture shows the final layout unless PICTURE_LAYOUT names another DEF.
+PICTURE_LAYOUT ?= $(FINAL_DEF)
 
-picture: finish eco-layout
+picture: finish
 	@mkdir -p $(BUILD)/pictures
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_LAYOUT) PICTURE_PNG=$(PICTURE) PICTURE_RESOLUTION=2.0 \
 	    openroad -exit flow/picture.tcl > $(BUILD)/pictures/final.log 2>&1
 
-# Spare groups of the ECO's layout (first highlight colour), those that the
-# ECO uses in the second
-SPARES_PICTURE := $(ECO_BUILD)/pictures/spares.png
+# Spare groups of the final layout (first highlight colour), those that a
+# metal-only change has taken into use in the second
+SPARES_PICTURE := $(BUILD)/pictures/spares.png
 
-spares-picture: eco-layout
-	@mkdir -p $(ECO_BUILD)/pictures
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(ECO_FINAL_DEF)) PICTURE_PNG=$(abspath $(SPARES_PICTURE)) \
-	    PICTURE_WIDTH=1400 openroad -gui flow/spares_picture.tcl > $(ECO_BUILD)/pictures/spares.log 2>&1
-	@grep '^Spare groups in use' $(ECO_BUILD)/pictures/spares.log
+spares-picture: finish
+	@mkdir -p $(BUILD)/pictures
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(FINAL_DEF)) PICTURE_PNG=$(abspath $(SPARES_PICTURE)) \
+	    PICTURE_WIDTH=1400 openroad -gui flow/spares_picture.tcl > $(BUILD)/pictures/spares.log 2>&1
+	@grep '^Spare groups in use' $(BUILD)/pictures/spares.log
 	@test -s $(SPARES_PICTURE)
 
 # Congestion map of the global route: the router's database is exported as a
@@ -125,9 +124,9 @@ fanout-probe:
 # the worst cells at the power-virus power and at 1.25 times it
 IR_MAP := $(BUILD)/pictures/ir_drop.png
 
-# The map reads the voltage reports of the ECO's sign-off unless IR_MAP_RUN
+# The map reads the voltage reports of the sign-off run unless IR_MAP_RUN
 # names another run's folder.
-IR_MAP_RUN ?= build/signoff/tsd_eco
+IR_MAP_RUN ?= build/signoff/tsd
 
 ir-map:
 	@mkdir -p $(BUILD)/pictures
@@ -222,33 +221,24 @@ SRAM_MODELS  := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_
 CELL_MODELS  := $(OWN)/models/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
 STUCK_MACRO  := RM_IHPSG13_1P_64x64_c2_bm_bist
 
-# The own checks judge the hand-off layout, the ECO's. The base's final
-# netlist is proved equal to its placed netlist by equivalence-final.
 OWN_CHECKS := check-scan-shift check-reset-x check-bist check-utilization check-clock-tree check-tm2 check-ir-clock \
-              check-boundary-model check-abstract-access check-beat-queue check-eco-equivalence check-base-layers
+              check-boundary-model check-abstract-access check-beat-queue
 OWN_TESTS  := $(subst check-,test-,$(OWN_CHECKS)) test-final-equivalence
 
-.PHONY: signoff eco-views own-checks own-tests own-models prove-beat-queue $(OWN_CHECKS) $(OWN_TESTS) \
+.PHONY: signoff own-checks own-tests own-models prove-beat-queue $(OWN_CHECKS) $(OWN_TESTS) \
         check-final-equivalence check-start-position test-start-position
 
-# The ECO's layout, for the views and the own checks
-ECO_LAYOUT = FINAL_ODB=$(ECO_RESULTS:$(CURDIR)/%=%)/6_final.odb FINAL_DEF=$(ECO_FINAL_DEF) FINAL_NET=$(ECO_FINAL_NET) \
-             FINAL_GDS=$(ECO_FINAL_GDS) VIEWS=$(ECO_BUILD)/views SIGNOFF_OUT=build/signoff/tsd_eco
-
-eco-views: eco-layout
-	$(MAKE) --no-print-directory views $(ECO_LAYOUT)
-
 # SIGNOFF_ARGS adds options, such as '--record -j 10' for the run whose
-# figures runs/signoff.csv keeps. The base is signed off first, then the
-# ECO made on it, whose views are built ahead of its run.
+# figures runs/signoff.csv keeps. The views are built ahead of the run, which
+# compares them with the committed ones, and the final netlist is proved
+# equal to the placed one after it.
 SIGNOFF_ARGS ?=
 
-signoff: finish eco-layout eco-synth
-	status=0; signoff run signoff/tsd.toml $(SIGNOFF_ARGS) || status=$$?; \
+signoff: finish
+	status=0; $(MAKE) --no-print-directory views || status=1; \
+	signoff run signoff/tsd.toml $(SIGNOFF_ARGS) || status=$$?; \
 	$(MAKE) --no-print-directory equivalence-final || status=1; \
-	$(MAKE) --no-print-directory eco-views || status=1; \
-	signoff run signoff/tsd_eco.toml $(SIGNOFF_ARGS) || status=$$?; \
-	$(MAKE) --no-print-directory own-checks $(ECO_LAYOUT) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 # $(call own_summary,TARGETS)
@@ -554,44 +544,6 @@ test-start-position:
 	@echo "test-start-position: the proof failed on the start_position load in the middle of a section"
 
 # ------------------------------------------------------------------------------
-# Base layers of the metal-only ECO
-# ------------------------------------------------------------------------------
-
-# The ECO layout must keep every layer below Metal1 of its base layout, and
-# every cell that holds such layers at its place. The kit's SRAM macro cells
-# draw a box on 235/4, which the kit's layer map does not name, so that layer
-# is declared and compared as a base layer.
-BASE_GDS    ?= $(BUILD)/final/tsd.gds
-ECO_GDS     ?= build/tsd_eco/final/tsd.gds
-ECO_DEF     ?= $(ECO_GDS:.gds=.def)
-SPARE_MOVED := spare_000_and0
-
-check-base-layers:
-	@mkdir -p $(OWN)
-	$(KLAYOUT_PY) scripts/base_layers.py $(BASE_GDS) $(ECO_GDS) --threads 4 --base-layer 235/4 \
-	    > $(OWN)/base_layers.log 2>&1 || true
-	@cat $(OWN)/base_layers.log
-	@grep -q '^base_layers: PASS' $(OWN)/base_layers.log
-
-# The bad copy is the ECO layout with one unused spare cell moved by one site
-# to the right.
-test-base-layers:
-	@mkdir -p $(OWN)/cases
-	$(KLAYOUT_PY) tests/cases/gds_spare_moved.py $(ECO_GDS) $(ECO_DEF) $(OWN)/cases/spare_moved.gds --spare $(SPARE_MOVED)
-	@if $(MAKE) --no-print-directory check-base-layers ECO_GDS=$(OWN)/cases/spare_moved.gds OWN=$(OWN)/cases \
-	        > $(OWN)/cases/spare_moved.log 2>&1; then \
-	    echo "test-base-layers: the check passed a spare cell moved by one site"; exit 1; fi
-	@grep '^FAIL\|^base_layers:' $(OWN)/cases/base_layers.log
-	@test "$$(grep -c '^FAIL: instance' $(OWN)/cases/base_layers.log)" = 1 && \
-	    grep -q '^FAIL: instance $(SPARE_MOVED) ([a-z0-9_]*) moved by (0.48, 0.00) um' $(OWN)/cases/base_layers.log
-	@for layer in Activ.drawing GatPoly.drawing Cont.drawing; do \
-	    grep -q "^FAIL: *$$layer  *[0-9]*/[0-9]*  *base " $(OWN)/cases/base_layers.log && \
-	    grep -q "^base_layers: FAIL, .* base layers\? changed (.*$$layer" $(OWN)/cases/base_layers.log || \
-	    { echo "test-base-layers: the check did not name $$layer"; exit 1; }; \
-	done
-	@echo "test-base-layers: the check caught the moved spare cell and its base layers"
-
-# ------------------------------------------------------------------------------
 # Power by module, enable duty of the register banks
 # ------------------------------------------------------------------------------
 
@@ -644,111 +596,47 @@ gating-slack:
 	$(PYTHON) scripts/gating_slack.py $(SIGNOFF_OUT) | tee $(OWN)/gating_slack_$(notdir $(SIGNOFF_OUT)).txt
 
 # ==============================================================================
-# ECO sources
+# RTL runs of the testbench
 # ==============================================================================
-#
-# Release 1.3 changes the RTL, the model and the testbench of the frozen
-# release 1.2 only through the patches in eco/. They are applied to copies of
-# rtl/, model/ and tb/ under build/tsd_eco/src, which eco/design.json names.
 
-ECO_SRC     := $(ECO_BUILD)/src
-ECO_BENCH   := $(ECO_BUILD)/bench
-ECO_DESIGN  := eco/design.json
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED   = $(sort $(shell find rtl model tb -type f))
-
-# $(call design_field,EXPRESSION) reads a field of the ECO's design file.
-design_field = $(shell $(PYTHON) -c "import json; d = json.load(open('$(ECO_DESIGN)')); print($(1))")
-
-ECO_RTL    = $(call design_field,' '.join(d['files']))
-ECO_TB     = $(call design_field,' '.join(d['bench']['files']))
-ECO_INC    = $(call design_field,' '.join(d['bench']['inc']))
-ECO_PERIOD = $(call design_field,d['clocks'][0]['period_ns'])
-ECO_JOBS   := 4
+BENCH_DIR    := build/bench
+BENCH_JOBS   := 4
+design_field  = $(shell $(PYTHON) -c "import json; d = json.load(open('design.json')); print($(1))")
+BENCH_TB      = $(call design_field,' '.join(d['bench']['files']))
+BENCH_INC     = $(call design_field,' '.join(d['bench']['inc']))
+BENCH_PERIOD  = $(call design_field,d['clocks'][0]['period_ns'])
 
 # The kit's memory cores, the testbench's macro models and the clock gate cell
-ECO_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-              $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-              $(ECO_SRC)/tb/sram_fault_models.sv $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
-              $(ECO_BENCH)/clock_gate_cell.v
+BENCH_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                tb/sram_fault_models.sv $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                $(BENCH_DIR)/clock_gate_cell.v
 
-# $(call eco_list,RTL FILES,LIST) writes the file list of the patched bench.
-eco_list = mkdir -p $(dir $(2)) && \
-           { printf '+incdir+%s\n' $(ECO_INC); printf '%s\n' $(ECO_MODELS) $(1) $(ECO_TB); } > $(2)
+.PHONY: bench
 
-.PHONY: eco-sources eco-bench eco-bench-base
-
-eco-sources: STAMPS := $(ECO_BUILD)/stamps
-
-# A hunk that needs fuzz is rejected, and one that applies at an offset fails
-# as well, since the frozen sources never move.
-eco-sources:
-	$(call stage,eco-sources,$(ECO_COPIED) $(ECO_PATCHES),$(ECO_SRC)/rtl/pes_parser.sv, \
-	    rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl model tb $(ECO_SRC)/ && \
-	    for patch in $(ECO_PATCHES); do \
-	        (cd $(ECO_SRC) && patch -p1 --fuzz=0 --no-backup-if-mismatch --reject-file=- --batch) \
-	            < $$patch > $(ECO_BUILD)/patch.log 2>&1 || { cat $(ECO_BUILD)/patch.log; rm -rf $(ECO_SRC); exit 1; }; \
-	        cat $(ECO_BUILD)/patch.log; \
-	        if grep -q 'fuzz\|offset' $(ECO_BUILD)/patch.log; then \
-	            echo "eco-sources: $$patch does not apply exactly"; rm -rf $(ECO_SRC); exit 1; fi; \
-	    done)
-
-$(ECO_BENCH)/clock_gate_cell.v: $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-	@mkdir -p $(ECO_BENCH)
+$(BENCH_DIR)/clock_gate_cell.v: $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+	@mkdir -p $(BENCH_DIR)
 	{ echo '`timescale 1ns/1ps'; sed -n '/^module sg13g2_slgcp_1 /,/^endmodule/p' $<; } > $@
 	@test "$$(grep -c '^module' $@)" = 1
 
-# Every run of the ECO's design file, ECO_JOBS at a time. A run passes when
-# the simulator exits 0 and the log ends in BENCH PASS with no BENCH FAIL.
-eco-bench: eco-sources $(ECO_BENCH)/clock_gate_cell.v
-	@$(call eco_list,$(ECO_RTL),$(ECO_BENCH)/eco.f)
-	@rm -rf $(ECO_BENCH)/runs && mkdir -p $(ECO_BENCH)/runs
-	@$(PYTHON) -c "import json; print('\n'.join(json.load(open('$(ECO_DESIGN)'))['bench']['plusargs']))" > $(ECO_BENCH)/runs.txt
-	@tr '\n' '\0' < $(ECO_BENCH)/runs.txt | xargs -0 -P $(ECO_JOBS) -I RUN sh -c \
+# Every run of design.json, BENCH_JOBS at a time. A run passes when the
+# simulator exits 0 and the log ends in BENCH PASS with no BENCH FAIL.
+bench: $(BENCH_DIR)/clock_gate_cell.v
+	@{ printf '+incdir+%s\n' $(BENCH_INC); printf '%s\n' $(BENCH_MODELS) $(RTL) $(BENCH_TB); } > $(BENCH_DIR)/bench.f
+	@rm -rf $(BENCH_DIR)/runs && mkdir -p $(BENCH_DIR)/runs
+	@$(PYTHON) -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > $(BENCH_DIR)/runs.txt
+	@tr '\n' '\0' < $(BENCH_DIR)/runs.txt | xargs -0 -P $(BENCH_JOBS) -I RUN sh -c \
 	    'name=$$(echo "RUN" | tr -d + | tr " " ,); \
-	     $(RTL_BENCH_SIM) -f $(ECO_BENCH)/eco.f RUN +period_ns=$(ECO_PERIOD) > $(ECO_BENCH)/runs/$$name.log 2>&1; \
-	     echo $$? > $(ECO_BENCH)/runs/$$name.status'
+	     $(RTL_BENCH_SIM) -f $(BENCH_DIR)/bench.f RUN +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/runs/$$name.log 2>&1; \
+	     echo $$? > $(BENCH_DIR)/runs/$$name.status'
 	@passed=0; failed=0; while read -r args; do \
-	    name=$$(echo "$$args" | tr -d + | tr ' ' ,); log=$(ECO_BENCH)/runs/$$name.log; \
-	    if [ "$$(cat $(ECO_BENCH)/runs/$$name.status)" = 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] \
+	    name=$$(echo "$$args" | tr -d + | tr ' ' ,); log=$(BENCH_DIR)/runs/$$name.log; \
+	    if [ "$$(cat $(BENCH_DIR)/runs/$$name.status)" = 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] \
 	            && ! grep -q '^BENCH FAIL' $$log; then \
 	        passed=$$((passed + 1)); verdict=PASS; \
 	    else \
 	        failed=$$((failed + 1)); verdict=FAIL; grep -h '^BENCH FAIL' $$log | head -5 || true; \
 	    fi; \
 	    echo "$$verdict  $$name: $$(grep '^run .* records checked' $$log | sed 's/^run //' | paste -sd ';' -)"; \
-	done < $(ECO_BENCH)/runs.txt; \
-	echo "eco-bench: $$passed passed, $$failed failed"; test $$failed = 0 && test $$passed = $$(wc -l < $(ECO_BENCH)/runs.txt)
-
-# The patched bench's scrambling test on the release 1.2 RTL must fail, and
-# only where the change shows: the test's own checks of PES data record info
-# and of header records from scrambled packets on rings 1 to 3, and the
-# model comparison's view of the same records. A header record that the model
-# does not expect takes the place of the packet's data record, which is then
-# unexpected, and leaves the ring's write offset and records_written (counter
-# 13) ahead of the model.
-ECO_BASE_LOG := $(ECO_BENCH)/base/scrambling.log
-
-eco-bench-base: eco-sources $(ECO_BENCH)/clock_gate_cell.v
-	@$(call eco_list,$(RTL),$(ECO_BENCH)/base/base.f)
-	@if $(RTL_BENCH_SIM) -f $(ECO_BENCH)/base/base.f +test=scrambling +failure_limit=1000 +period_ns=$(ECO_PERIOD) \
-	        > $(ECO_BASE_LOG) 2>&1 && [ "$$(tail -n 1 $(ECO_BASE_LOG))" = "BENCH PASS" ]; then \
-	    echo "eco-bench-base: the scrambling test passed on the release 1.2 RTL"; exit 1; fi
-	@grep '^BENCH FAIL' $(ECO_BASE_LOG)
-	@for control in 01 10 11; do \
-	    grep -q "scrambling control $$control: ring [0-9]* word [0-9]*: PES data record with info " $(ECO_BASE_LOG) || \
-	        { echo "eco-bench-base: no info failure for scrambling control $$control"; exit 1; }; \
-	    grep -q "PES header record from a packet with scrambling control $$control$$" $(ECO_BASE_LOG) || \
-	        { echo "eco-bench-base: no header record failure for scrambling control $$control"; exit 1; }; \
-	done
-	@if grep '^BENCH FAIL' $(ECO_BASE_LOG) | grep -v \
-	        -e '^BENCH FAIL \[cycle [0-9]*\] scrambling: scrambling control \(01\|10\|11\): ring [1-3] word [0-9]*: PES data record with info [0-9a-f]*, [0-9a-f]* expected$$' \
-	        -e '^BENCH FAIL \[cycle [0-9]*\] scrambling: scrambling control \(01\|10\|11\): ring [1-3] word [0-9]*: PES header record from a packet with scrambling control \(01\|10\|11\)$$' \
-	        -e '^BENCH FAIL \[cycle [0-9]*\] ring [1-3] word [0-9]*: info [0-9a-f]*, expected [0-9a-f]* (type 2 ' \
-	        -e '^BENCH FAIL \[cycle [0-9]*\] ring [1-3] word [0-9]*: header 3[0-9a-f]*, expected type 2 ' \
-	        -e '^BENCH FAIL \[cycle [0-9]*\] ring [1-3] word [0-9]*: unexpected record, header 2' \
-	        -e '^BENCH FAIL \[cycle [0-9]*\] ring [1-3]: last published offset ' \
-	        -e '^BENCH FAIL \[cycle [0-9]*\] ring 255 word [0-9]*: status tag [0-9a-f]* counter 13 is ' \
-	        -e '^BENCH FAIL [0-9]* failures$$'; then \
-	    echo "eco-bench-base: the scrambling test failed for another reason"; exit 1; fi
-	@echo "eco-bench-base: the scrambling test fails on the release 1.2 RTL on the scrambling control alone"
+	done < $(BENCH_DIR)/runs.txt; \
+	echo "bench: $$passed passed, $$failed failed"; test $$failed = 0 && test $$passed = $$(wc -l < $(BENCH_DIR)/runs.txt)

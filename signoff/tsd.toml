@@ -14,3 +14,17 @@ build = "build/tsd"
 synth = "$build/synth/tsd.v"
 def   = "$build/final/tsd.def"
 gds   = "$build/final/tsd.gds"
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# The abstract and the boundary timing models that make views writes from the
+# final layout, committed for the chip level
+[[rebuilt]]
+committed = "views/tsd.lef"
+built     = "$build/views/tsd.lef"
+
+[[rebuilt]]
+committed = "views/tsd_*.lib"
+built     = "$build/views/tsd_*.lib"
