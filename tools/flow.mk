@@ -99,59 +99,13 @@ finish: route
 	    cp $(RESULTS)/6_final.sdc $(BUILD)/final/tsd.sdc)
 
 # ------------------------------------------------------------------------------
-# Metal-only ECO on the base layout
-# ------------------------------------------------------------------------------
-
-# The ECO reads the base's final database and writes the fill stage of the
-# flow variant eco, from which the flow's last report and GDS steps run.
-ECO_BUILD     := build/tsd_eco
-ECO_RESULTS   := $(ORFS_WORK)/results/ihp-sg13g2/tsd/eco
-ECO_LOGS      := $(ORFS_WORK)/logs/ihp-sg13g2/tsd/eco
-ECO_REPORTS   := $(ORFS_WORK)/reports/ihp-sg13g2/tsd/eco
-ECO_FINAL_DEF := $(ECO_BUILD)/final/tsd.def
-ECO_FINAL_GDS := $(ECO_BUILD)/final/tsd.gds
-ECO_FINAL_NET := $(ECO_BUILD)/final/tsd.v
-ECO_NET       ?= $(ECO_FINAL_NET)
-FAST_LIBS      = $(call corner_libs,fast_1p32V_m40C)
-HOLD_MARGIN   := $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' flow/config.mk)
-
-eco-layout: finish
-	$(call stage,eco-layout,$(STAMPS)/finish flow/eco.tcl flow/fastroute.tcl flow/config.mk,$(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(ECO_FINAL_NET), \
-	    rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) $(ECO_BUILD)/final && \
-	    mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) $(ECO_BUILD)/final && \
-	    PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
-	    ECO_BASE_ODB=$(RESULTS)/6_final.odb ECO_SDC=$(RESULTS)/6_final.sdc FASTROUTE_TCL=flow/fastroute.tcl \
-	    HOLD_SLACK_MARGIN=$(HOLD_MARGIN) ECO_DRC=$(ECO_REPORTS)/eco_drc.rpt ECO_ANTENNA=$(ECO_REPORTS)/eco_antenna.rpt \
-	    ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb \
-	    $(LAYPNR) -threads $(THREADS) -exit flow/eco.tcl > $(ECO_LOGS)/6_0_eco.log 2>&1 && \
-	    cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/5_route.sdc $(ECO_RESULTS)/ && \
-	    $(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report && \
-	    $(ORFS) FLOW_VARIANT=eco do-gds && \
-	    cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL_DEF) && \
-	    cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL_GDS) && \
-	    cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL_NET) && \
-	    cp $(ECO_RESULTS)/6_final.sdc $(ECO_BUILD)/final/tsd.sdc && \
-	    grep -h '^Free spares\|^  spare_\|^Round\|^Touched\|^Routed\|violations\.$$' $(ECO_LOGS)/6_0_eco.log \
-	        | tee $(ECO_BUILD)/final/eco_summary.txt)
-
-# Synthesis of the patched RTL, the netlist against which the sign-off
-# compares the ECO's final netlist
-ECO_SYNTH := $(ECO_BUILD)/synth/tsd.v
-
-eco-synth: eco-sources
-	$(call stage,eco-synth,$(ECO_RTL) tools/synth.tcl constraints/tsd_func.sdc,$(ECO_SYNTH), \
-	    mkdir -p $(ECO_BUILD)/synth && \
-	    gatesyn tools/synth.tcl $(ECO_BUILD)/synth $(ECO_RTL) > $(ECO_BUILD)/synth/synth.log 2>&1 && \
-	    grep -h 'FLOW-040' $(ECO_BUILD)/synth/synth.log)
-
-# ------------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL
 # ------------------------------------------------------------------------------
 
 # eqcheck refuses paths through a link, so it runs in the real build folder.
 EQ_DIR = $(realpath $(BUILD))/eqcheck
 
-equivalence: equivalence-placed equivalence-final equivalence-eco
+equivalence: equivalence-placed equivalence-final
 
 equivalence-placed: place
 	$(call stage,eqcheck,$(STAMPS)/place $(RTL) tools/eqcheck.job tools/eqcheck_verdict.py,$(BUILD)/eqcheck/eqcheck.log, \
@@ -225,69 +179,6 @@ test-final-equivalence:
 	        | grep -v ':FAIL: differs at \|:FAIL: eqcheck exit 1, report exit 1$$\|:FAIL: verdict NOT-EQUIVALENT, end fail: '; then \
 	    echo "test-final-equivalence: the proof failed for another reason"; exit 1; fi
 	@echo "test-final-equivalence: the proof caught the swapped scan inputs and the changed gate"
-
-# ------------------------------------------------------------------------------
-# Equivalence of the ECO's final netlist with the patched RTL
-# ------------------------------------------------------------------------------
-
-# The ECO's final netlist is the base's, with spare cells, so no synthesis
-# hints fit it. It is proved in two steps: the patched RTL against its own
-# synthesis, with that synthesis' hints, and the synthesis against the final
-# netlist, gates against gates. The scan outputs leave both netlists, since
-# only the final one has chains.
-ECO_EQ_BUDGET := 900
-
-# $(call eco_equivalence,FINAL NETLIST,FOLDER) prints the verdicts' lines and
-# fails on anything but two full proofs, a time-out included.
-eco_equivalence = rm -rf $(2) && mkdir -p $(2)/rtl/in $(2)/final/in && \
-    gatesyn ref --top tsd $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out --threads $(THREADS) \
-        -o $(2)/rtl/in/ref.v $(ECO_RTL) > $(2)/rtl/ref.log 2>&1 && \
-    $(PYTHON) scripts/drop_output.py $(ECO_SYNTH) scan_out $(2)/rtl/in/tsd.v && \
-    cp -r $(ECO_BUILD)/synth/stages $(2)/rtl/in/stages && \
-    sed -e 's|@LIBS@|$(EQ_LIBS)|' -e 's|@THREADS@|$(THREADS)|' -e 's|budget_wall_s: .*|budget_wall_s: $(ECO_EQ_BUDGET)|' \
-        tools/eqcheck.job > $(2)/rtl/job.yaml && \
-    { (cd "$$(realpath $(2))/rtl" && timeout $$(($(ECO_EQ_BUDGET) + 60)) eqcheck --config job.yaml > eqcheck.log 2>&1) \
-      || rtl_status=$$?; } && \
-    { $(PYTHON) tools/eqcheck_verdict.py $(2)/rtl/eqcheck_report.json $${rtl_status:-0} eco_rtl_equivalence \
-      > $(2)/rtl/verdict.log || true; } && \
-    cp $(2)/rtl/in/tsd.v $(2)/final/in/synth.v && \
-    $(PYTHON) scripts/drop_output.py $(1) scan_out $(2)/final/in/final.v && \
-    sed -e 's|@LIBS@|$(EQ_LIBS)|' -e 's|@THREADS@|$(THREADS)|' -e 's|@BUDGET@|$(ECO_EQ_BUDGET)|' \
-        tools/eqcheck_eco.job > $(2)/final/job.yaml && \
-    { (cd "$$(realpath $(2))/final" && timeout $$(($(ECO_EQ_BUDGET) + 60)) eqcheck --config job.yaml > eqcheck.log 2>&1) \
-      || final_status=$$?; } && \
-    { $(PYTHON) tools/eqcheck_verdict.py $(2)/final/eqcheck_report.json $${final_status:-0} eco_final_equivalence \
-      > $(2)/final/verdict.log || true; } && \
-    grep -h '^FAIL\|^FIGURE\|^eco_' $(2)/rtl/verdict.log $(2)/final/verdict.log | head -20 && \
-    grep -q '^eco_rtl_equivalence: PASS' $(2)/rtl/verdict.log && \
-    grep -q '^eco_final_equivalence: PASS' $(2)/final/verdict.log
-
-equivalence-eco: eco-layout eco-synth
-	$(call stage,eqcheck-eco,$(STAMPS)/eco-layout $(ECO_SYNTH) $(ECO_RTL) scripts/drop_output.py tools/eqcheck.job \
-	        tools/eqcheck_eco.job tools/eqcheck_verdict.py,$(ECO_BUILD)/eqcheck/final/verdict.log, \
-	    $(call eco_equivalence,$(ECO_FINAL_NET),$(ECO_BUILD)/eqcheck))
-
-# Own check of the ECO's final netlist
-check-eco-equivalence:
-	@mkdir -p $(OWN)
-	@$(call eco_equivalence,$(ECO_NET),$(OWN)/eco_equivalence)
-
-# The bad copy turns the first spare AND2 that feeds a flip-flop into an OR2,
-# so that a slot's PES header flag is set for a scrambled packet.
-test-eco-equivalence:
-	@mkdir -p $(OWN)/cases
-	$(PYTHON) tests/cases/netlist_edit.py spare-gate-swap $(ECO_NET) $(OWN)/cases/spare_gate_swap.v \
-	    | tee $(OWN)/cases/spare_gate_swap.txt
-	@if $(MAKE) --no-print-directory check-eco-equivalence ECO_NET=$(OWN)/cases/spare_gate_swap.v \
-	        OWN=$(OWN)/cases/spare_gate_swap > $(OWN)/cases/spare_gate_swap.log 2>&1; then \
-	    echo "test-eco-equivalence: the proof passed a spare AND2 turned into an OR2"; exit 1; fi
-	@grep '^FAIL\|^eco_' $(OWN)/cases/spare_gate_swap.log
-	@grep -q '^eco_rtl_equivalence: PASS' $(OWN)/cases/spare_gate_swap.log
-	@grep -q '^eco_final_equivalence: FAIL' $(OWN)/cases/spare_gate_swap.log
-	@gate=$$(sed -n 's/^spare-gate-swap: \(.*\) changed from AND2 to OR2$$/\1/p' $(OWN)/cases/spare_gate_swap.txt); \
-	    test -n "$$gate" && grep -q "suspect.* $$gate (sg13g2_or2_1)" \
-	        $(OWN)/cases/spare_gate_swap/eco_equivalence/final/eqcheck.log
-	@echo "test-eco-equivalence: the proof caught the changed spare gate"
 
 empty   :=
 comma   := ,
@@ -370,7 +261,7 @@ views:
 	    grep -H 'worst slack' $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/logs/$(corner).log))
 
 # ------------------------------------------------------------------------------
-# RTL runs of the ECO bench
+# RTL runs of the testbench
 # ------------------------------------------------------------------------------
 
 # One run of the testbench on the RTL, on one thread
