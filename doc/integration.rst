@@ -49,33 +49,34 @@ specification, section 10.2.
 3.1 Signal pins
 ---------------
 
-The signal pins are grouped by interface in the table below, as placed
-in the layout of run r16. Release 1.1 places every pin where release 1.0
-had it. The range is that of the pin centres along
-their edge, in x for the north and south edges and in y for the west and
-east edges.
+The signal pins are grouped by interface in the table below. Every layout
+since release 1.1, the present one included, fixes them where release 1.0
+placed them (flow/pin_positions.tcl), and the LEF abstract holds the same
+positions. The table is printed by scripts/pin_table.py from those
+positions. The range is that of the pin centres along their edge, in x for
+the north and south edges and in y for the west and east edges.
 
 ====================================== ===== ====== ================ ====================================
 Group                                  Pins  Edge   Layer            Range (um)
 ====================================== ===== ====== ================ ====================================
-ts_data, ts_valid, ts_start, ts_error  88    west   Metal3           y 1117.62 to 1447.74
-axi_* (AXI4 write master)              134   east   Metal3           y 1032.78 to 1626.66
-axi_rst_n                              1     east   Metal3           y 1252.02
-vbus_in                                144   north  Metal2, Metal4   x 1840.80 to 1968.48
-vbus_out                               144   south  Metal2, Metal4   x 1869.60 to 1989.60
-core_clk, core_rst_n                   2     north  Metal4, Metal2   x 1694.88
-vbus_clk, vbus_rst_n                   2     north  Metal4, Metal2   x 1714.08
-bist_start, bist_done, bist_fail       3     south  Metal2, Metal4   x 1419.36 to 1420.32
-scan_en, test_mode                     2     south  Metal2           x 1420.32 and 1527.84
-scan_in                                16    south  Metal2, Metal4   x 1421.28 to 1426.08 (13 pins) and
-                                                                     x 1984.80 to 1985.76 (scan_in[7]
-                                                                     to scan_in[9])
-scan_out                               16    south  Metal2           x 1479.84 to 1512.48
+ts_data, ts_valid, ts_start, ts_error  88    west   Metal3           y 1131.06 to 1465.38
+axi_* (AXI4 write master)              134   east   Metal3           y 1033.62 to 1627.50
+axi_rst_n                              1     east   Metal3           y 1032.78
+vbus_in                                144   north  Metal2, Metal4   x 1831.20 to 1974.24
+vbus_out                               144   south  Metal2, Metal4   x 1858.08 to 1989.60
+core_clk, core_rst_n                   2     north  Metal2, Metal4   x 1694.88
+vbus_clk, vbus_rst_n                   2     north  Metal2, Metal4   x 1714.08
+bist_start, bist_done, bist_fail       3     south  Metal2, Metal4   x 1419.36 to 1454.88
+scan_en, test_mode                     2     south  Metal2           x 1419.36 and 1648.80
+scan_in                                16    south  Metal2, Metal4   x 1420.32 to 1427.04
+scan_out                               16    south  Metal2           x 1482.72 to 1514.40
 ====================================== ===== ====== ================ ====================================
 
-Where a group uses both vertical layers, vbus_in has 69 pins on Metal2
-and 75 on Metal4, vbus_out 90 and 54, and scan_in 8 on each. bist_done is
-on Metal2, and bist_start and bist_fail are on Metal4.
+Where a group uses both vertical layers, vbus_in has 73 pins on Metal2
+and 71 on Metal4, vbus_out 87 and 57, and scan_in 8 on each. bist_start
+and bist_done are on Metal2 (x 1439.52 and 1454.88), and bist_fail is on
+Metal4 (x 1419.36). core_clk and vbus_clk are on Metal4, and their resets
+on Metal2 at the same x.
 
 Every pin is 0.20 um wide and reaches 0.72 um into the die from its edge.
 Pins on one layer are at least two routing tracks apart, 0.96 um on
