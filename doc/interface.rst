@@ -307,7 +307,7 @@ Type Name        Length   Payload and info
                           info: the arrival time (section 3.4)
 5    section     3 to     The whole section, CRC included. info[5:0]
                  4096     the lowest matching filter
-6    status      80       Section 8.2
+6    status      80       Section 8.2. info 0
 ==== =========== ======== ==============================================
 
 5.3 Records of each mode
@@ -318,14 +318,18 @@ gives, in this order: a PCR record if it carries a PCR and pcr_enable is
 set; a PES header record if header_enable is set, PUSI is set,
 transport_scrambling_control is 00 and its payload starts with 00 00 01;
 and a PES data record if it has payload.
-The payload starts after the adaptation field. The PES header record
+The payload starts after the adaptation field. A packet with
+adaptation_field_control 00 is taken as one without adaptation field and
+payload. The PES header record
 reads stream_id from payload byte 3 and PES_packet_length from bytes 4
 and 5. For stream IDs other than 0xBC, 0xBE, 0xBF, 0xF0, 0xF1, 0xF2,
 0xF8 and 0xFF it reads PTS_DTS_flags from byte 7 bits 7:6, the PTS from
 bytes 9 to 13 and the DTS from bytes 14 to 18, in the standard's bit
 layout, and leaves the absent ones 0. When a byte that is needed lies
 beyond the packet, the record is written with truncated set and the
-missing fields 0. In section mode, records come from section 7.
+missing fields 0. The bytes needed are those of the fields that the
+record reads, and a field with any byte beyond the packet reads 0. In
+section mode, records come from section 7.
 
 5.4 Write pointers
 ------------------
@@ -388,7 +392,8 @@ its context index is replaced (result 1, updated). Otherwise it takes
 h0 if bank 0's entry is empty, else h1 if bank 1's entry is empty
 (result 0, inserted). Otherwise it relocates. The new key takes its
 place in bank 0 and the evicted key moves to its place in the other
-bank, and so on, alternating banks, for up to 64 moves. If the 64th move
+bank, and so on, alternating banks, for up to 64 moves. The new key's own
+placement in bank 0 is the first of the 64 moves. If the 64th move
 still evicts a key, every move is undone in reverse order, the table is
 exactly as before the insert, and the result is 2 (failed), counted in
 insert_failures. An insert with index 255 is refused (result 3) and
@@ -407,7 +412,9 @@ effect. Partly received sections never delay a command, so a command
 never waits on packets behind it. A filter write waits until no
 comparator is busy, so every section is compared against either all old
 or all new filter values. Ring setup, pointer base and read offset take
-effect at once for records started after them.
+effect at once for records started after them. Ring setup keeps every
+write and read offset, so the size code may change only while all offsets
+are 0, as after a reset.
 
 A packet of a key that arrives after an insert of that key is matched.
 The same PID on two ports gives two keys, which have their own indices,
@@ -426,14 +433,16 @@ PUSI is clear the whole payload continues the open section. Bytes that
 continue no open section are discarded. Within a packet, sections
 follow each other. A table_id of 0xFF is stuffing and ends the packet's
 sections. A section_length below 4 leaves no room for the CRC, so such a
-header also ends the packet's sections and is counted in section_drops. A section's length is 3 + section_length (the 12 bits after
-table_id). A new section that starts while the open section of its
+header also ends the packet's sections and is counted in section_drops. A section's length is 3 + section_length (the low 12 bits of
+bytes 1 and 2, as in ISO/IEC 13818-1). A new section that starts while the open section of its
 index is incomplete discards the open section, counted in
 section_drops.
 
 A section longer than 4,096 bytes is dropped and counted in
 section_drops, and its bytes are skipped. The block can hold 16 open
 sections and 8,192 bytes of partial sections in 32 pages of 256 bytes.
+Only a section still incomplete at the end of its packet takes an
+open-section entry.
 When a section needs a page or an open-section entry and none is free,
 the open section that has gone longest without a packet is discarded
 and counted in section_drops, and its pages and entry are reused. When
