@@ -16,8 +16,6 @@ module section_assembler
   input  logic         pp_first,
   input  logic         pp_last,
   input  packet_info_t pp_info,
-  input  logic         next_valid,
-  input  logic [7:0]   next_index,
 
   // discards from control
   input  logic         discard_valid,
@@ -86,11 +84,6 @@ module section_assembler
   localparam int RESULT_DEPTH = FILTER_COMPARATORS + 2;
   localparam int RESULT_BITS  = $clog2(RESULT_DEPTH);
 
-  // A packet is taken while at most this many pages hold complete sections.
-  // The 18 pages left cover a packet of sections of 11 bytes or more. Shorter
-  // sections can find no page and are dropped when the delivery falls behind.
-  localparam int COMPLETE_PAGE_LIMIT = PAGES - 18;
-
   localparam logic [12:0] PACKET_END       = 13'd188;
   localparam logic [11:0] LENGTH_FIELD_MIN = 12'd4;
   localparam logic [11:0] LENGTH_FIELD_MAX = 12'(SECTION_MAX - 3);
@@ -119,13 +112,154 @@ module section_assembler
   } record_t;
 
   // ----------------------------------------------------------------------------
+  // Skid buffer
+  // ----------------------------------------------------------------------------
+
+  // The reader never pauses within a packet, so the words of one section
+  // packet wait here while the input stage holds for a page.
+  localparam int SKID_DEPTH = PACKET_WORDS;
+
+  typedef struct packed {
+    logic [2:0] port;
+    logic [7:0] index;
+    logic       discontinuity;
+    logic       pusi;
+    logic       has_payload;
+    logic [7:0] offset;
+    logic [5:0] filter_first;
+    logic [5:0] filter_last;
+  } packet_head_t;
+
+  logic         push;
+  logic         pop;
+  logic [5:0]   skid_write;
+  logic [5:0]   skid_read;
+  logic [5:0]   skid_fill;
+  logic [5:0]   skid_fill_next;
+  logic [5:0]   skid_incoming;
+  logic [31:0]  skid_word [SKID_DEPTH];
+  logic         skid_any;
+  logic [31:0]  head_word;
+  logic [5:0]   head_count;
+  logic         head_first;
+  packet_head_t head_queue [2];
+  logic [1:0]   head_fill;
+  logic         head_announced;
+  logic         head_pop;
+  logic         notice;
+  logic [7:0]   next_index;
+  logic         s0_advance;
+  logic         s0_present;
+  logic         s0_first;
+
+  function automatic logic [5:0] skid_next(input logic [5:0] position);
+    return (32'(position) == SKID_DEPTH - 1) ? '0 : position + 6'd1;
+  endfunction
+
+  assign push           = pp_valid && pp_info.deliver && (pp_info.context_word.mode == MODE_SECTION);
+  assign skid_any       = (skid_fill != '0);
+  assign head_first     = (head_count == '0);
+  assign pop            = skid_any && s0_advance && (!head_first || head_announced);
+  assign head_pop       = pop && head_first;
+  assign skid_fill_next = skid_fill + 6'(push) - 6'(pop);
+  assign skid_incoming  = (push && !pp_last) ? 6'(PACKET_WORDS - 1) - pp_count : '0;
+
+  // The next packet is announced to the open-section table ahead of its
+  // first word, but never in the cycle of a packet start, which clears the
+  // selection.
+  assign notice     = (head_fill != '0) && !head_announced && !(s0_present && s0_first);
+  assign next_index = head_queue[0].index;
+
+  always_comb begin
+    head_word = '0;
+    for (int w = 0; w < SKID_DEPTH; w++) begin
+      head_word = head_word | (skid_word[w] & {32{skid_read == 6'(w)}});
+    end
+  end
+
+  for (genvar w = 0; w < SKID_DEPTH; w++) begin : g_skid
+    logic        skid_clk;
+    logic [31:0] stored;
+
+    clock_gate u_skid_gate (
+      .clk         (clk),
+      .enable      (push && (skid_write == 6'(w))),
+      .test_enable (scan_en),
+      .gated_clk   (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stored <= '0;
+      end else begin
+        stored <= pp_word;
+      end
+    end
+
+    assign skid_word[w] = stored;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_write     <= '0;
+      skid_read      <= '0;
+      skid_fill      <= '0;
+      head_count     <= '0;
+      head_queue     <= '{default: '0};
+      head_fill      <= '0;
+      head_announced <= 1'b0;
+    end else begin
+      if (push) begin
+        skid_write <= skid_next(skid_write);
+      end
+      if (pop) begin
+        skid_read  <= skid_next(skid_read);
+        head_count <= (32'(head_count) == PACKET_WORDS - 1) ? '0 : head_count + 6'd1;
+      end
+      skid_fill <= skid_fill_next;
+
+      // packet heads, written with the first word
+      if (head_pop) begin
+        head_queue[0] <= head_queue[1];
+      end
+      if (push && pp_first) begin
+        head_queue[1'(head_fill - 2'(head_pop))] <= '{
+          port:          pp_info.port,
+          index:         pp_info.index,
+          discontinuity: pp_info.discontinuity,
+          pusi:          pp_info.pusi,
+          has_payload:   pp_info.has_payload,
+          offset:        pp_info.payload_offset,
+          filter_first:  pp_info.context_word.filter_first,
+          filter_last:   pp_info.context_word.filter_last
+        };
+      end
+      head_fill <= head_fill + 2'(push && pp_first) - 2'(head_pop);
+      if (head_pop) begin
+        head_announced <= 1'b0;
+      end else if (notice) begin
+        head_announced <= 1'b1;
+      end
+    end
+  end
+
+  // buffer bounds and packet framing
+  always_ff @(posedge clk) begin
+    if (push) begin
+      assert ((32'(skid_fill) < SKID_DEPTH) || pop)
+        else $error("skid buffer overflow");
+      assert (pp_first == (pp_count == '0))
+        else $error("section packet out of frame");
+    end
+  end
+
+  // ----------------------------------------------------------------------------
   // Input register
   // ----------------------------------------------------------------------------
 
   logic        s0_valid;
   logic [31:0] s0_word;
   logic [5:0]  s0_count;
-  logic        s0_first;
   logic        s0_last;
   logic [2:0]  s0_port;
   logic [7:0]  s0_index;
@@ -139,31 +273,50 @@ module section_assembler
   logic [3:0]  s0_pointer_start;
   logic [8:0]  s0_pointer_target;
 
-  // pointer field decoded one word ahead
-  logic [1:0] pp_pointer_lane;
-  logic [7:0] pp_pointer_value;
-  logic [3:0] pp_pointer_limit;
-  logic [3:0] pp_pointer_start;
+  // pointer field decoded one word ahead, with the offset of the packet in the stage
+  logic [1:0] head_pointer_lane;
+  logic [7:0] head_pointer_value;
+  logic [3:0] head_pointer_limit;
+  logic [3:0] head_pointer_start;
 
-  assign pp_pointer_lane  = pp_info.payload_offset[1:0];
-  assign pp_pointer_value = pp_word[31 - 8*pp_pointer_lane -: 8];
+  assign head_pointer_lane  = s0_offset[1:0];
+  assign head_pointer_value = head_word[31 - 8*head_pointer_lane -: 8];
 
   always_comb begin
     logic [1:0] distance;
     for (int l = 0; l < 4; l++) begin
-      distance            = 2'(l) - pp_pointer_lane;
-      pp_pointer_limit[l] = (2'(l) > pp_pointer_lane) && (8'(distance) <= pp_pointer_value);
-      pp_pointer_start[l] = (2'(l) > pp_pointer_lane) && (8'(distance) == pp_pointer_value + 8'd1);
+      distance              = 2'(l) - head_pointer_lane;
+      head_pointer_limit[l] = (2'(l) > head_pointer_lane) && (8'(distance) <= head_pointer_value);
+      head_pointer_start[l] = (2'(l) > head_pointer_lane) && (8'(distance) == head_pointer_value + 8'd1);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s0_valid         <= 1'b0;
-      s0_word          <= '0;
-      s0_count         <= '0;
-      s0_first         <= 1'b0;
-      s0_last          <= 1'b0;
+      s0_present        <= 1'b0;
+      s0_word           <= '0;
+      s0_count          <= '0;
+      s0_first          <= 1'b0;
+      s0_last           <= 1'b0;
+      s0_pointer_limit  <= '0;
+      s0_pointer_start  <= '0;
+      s0_pointer_target <= '0;
+    end else if (s0_advance) begin
+      s0_present <= pop;
+      if (pop) begin
+        s0_word           <= head_word;
+        s0_count          <= head_count;
+        s0_first          <= head_first;
+        s0_last           <= (32'(head_count) == PACKET_WORDS - 1);
+        s0_pointer_limit  <= head_pointer_limit;
+        s0_pointer_start  <= head_pointer_start;
+        s0_pointer_target <= 9'(s0_offset) + 9'(head_pointer_value) + 9'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       s0_port          <= '0;
       s0_index         <= '0;
       s0_discontinuity <= 1'b0;
@@ -172,26 +325,15 @@ module section_assembler
       s0_offset        <= '0;
       s0_filter_first  <= '0;
       s0_filter_last   <= '0;
-      s0_pointer_limit  <= '0;
-      s0_pointer_start  <= '0;
-      s0_pointer_target <= '0;
-    end else begin
-      s0_valid         <= pp_valid && pp_info.deliver && (pp_info.context_word.mode == MODE_SECTION);
-      s0_word          <= pp_word;
-      s0_count         <= pp_count;
-      s0_first         <= pp_first;
-      s0_last          <= pp_last;
-      s0_port          <= pp_info.port;
-      s0_index         <= pp_info.index;
-      s0_discontinuity <= pp_info.discontinuity;
-      s0_pusi          <= pp_info.pusi;
-      s0_has_payload   <= pp_info.has_payload;
-      s0_offset        <= pp_info.payload_offset;
-      s0_filter_first  <= pp_info.context_word.filter_first;
-      s0_filter_last   <= pp_info.context_word.filter_last;
-      s0_pointer_limit  <= pp_pointer_limit;
-      s0_pointer_start  <= pp_pointer_start;
-      s0_pointer_target <= 9'(pp_info.payload_offset) + 9'(pp_pointer_value) + 9'd1;
+    end else if (head_pop) begin
+      s0_port          <= head_queue[0].port;
+      s0_index         <= head_queue[0].index;
+      s0_discontinuity <= head_queue[0].discontinuity;
+      s0_pusi          <= head_queue[0].pusi;
+      s0_has_payload   <= head_queue[0].has_payload;
+      s0_offset        <= head_queue[0].offset;
+      s0_filter_first  <= head_queue[0].filter_first;
+      s0_filter_last   <= head_queue[0].filter_last;
     end
   end
 
@@ -878,9 +1020,9 @@ module section_assembler
   logic [7:0]         notice_index;
   logic               writeback_write;
 
-  assign discard_now     = discard_pending && !s0_valid && !writeback;
+  assign discard_now     = discard_pending && !s0_present && !skid_any && !writeback;
   assign writeback_write = writeback && !chain;
-  assign notice_index    = next_valid ? next_index : load_index;
+  assign notice_index    = notice ? next_index : load_index;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -908,7 +1050,7 @@ module section_assembler
   logic older_clk;
 
   assign discard_load = discard_valid;
-  assign notice_load  = next_valid;
+  assign notice_load  = notice;
   assign older_load   = writeback_write;
 
   clock_gate u_discard_gate (
@@ -947,7 +1089,7 @@ module section_assembler
       if (packet_start) begin
         load_select <= '0;
       end else begin
-        load_select <= ((next_valid ? notice_hit : load_select) & ~(page_evict ? page_victim : '0) &
+        load_select <= ((notice ? notice_hit : load_select) & ~(page_evict ? page_victim : '0) &
                         ~(discard_now ? discard_hit : '0) & ~(writeback_evict ? writeback_victim : '0)) |
                        ((writeback_write && (writeback_index == notice_index)) ? writeback_target : '0);
       end
@@ -1058,6 +1200,9 @@ module section_assembler
 
   logic       release_pending;
   logic [4:0] release_tag;
+  logic       page_read;
+  logic       d_later;
+  logic [4:0] d_page;
   logic       release_now;
   logic       free_a_valid;
   logic [4:0] free_a_tag;
@@ -1088,6 +1233,17 @@ module section_assembler
     free_c_tag   = page_evict ? new_page : first_page_of(writeback_victim, entry);
   end
 
+  // A word waits in the input stage while no page is free and a complete
+  // section will free one. Only when open sections hold every page does a
+  // section need a victim or get dropped.
+  logic stall;
+  logic pages_pending;
+
+  assign pages_pending = (page_complete != '0) || s2_end;
+  assign stall         = s0_present && !s0_first && !free_any && pages_pending;
+  assign s0_advance    = !stall;
+  assign s0_valid      = s0_present && !stall;
+
   // pages freed in this cycle
   logic [PAGES-1:0] page_free;
   logic             page_free_any;
@@ -1096,11 +1252,12 @@ module section_assembler
     for (int p = 0; p < PAGES; p++) begin
       page_free[p] = (free_a_valid && (page_owner[p] == free_a_tag)) ||
                      (free_b_valid && (page_owner[p] == free_b_tag)) ||
-                     (free_c_valid && (page_owner[p] == free_c_tag));
+                     (free_c_valid && (page_owner[p] == free_c_tag)) ||
+                     (page_read && (d_page == 5'(p)));
     end
   end
 
-  assign page_free_any = free_a_valid || free_b_valid || free_c_valid;
+  assign page_free_any = free_a_valid || free_b_valid || free_c_valid || page_read;
 
   // register loads
   logic page_used_load;
@@ -1614,7 +1771,6 @@ module section_assembler
   logic [5:0]  d_filter;
   logic [7:0]  d_index;
   logic [2:0]  d_port;
-  logic [4:0]  d_page;
   logic        d_known;
   logic [12:0] d_length;
   logic [9:0]  d_beats;
@@ -1689,6 +1845,10 @@ module section_assembler
   assign d_page_load   = start_delivery || (deliver_issue && (d_beat[4:0] == 5'd31));
   assign d_length_load = !start_delivery && deliver_pipe[1] && beat_first;
 
+  // A page after the first is free once its last beat is read. The first
+  // page names the section and is freed with the release.
+  assign page_read = deliver_issue && (d_beat[4:0] == 5'd31) && d_later;
+
   clock_gate u_delivery_gate (
     .clk         (clk),
     .enable      (delivery_load),
@@ -1723,6 +1883,7 @@ module section_assembler
       deliver_pipe_beat <= '{default: '0};
       d_busy            <= 1'b0;
       d_known           <= 1'b0;
+      d_later           <= 1'b0;
     end else begin
       deliver_pipe         <= {deliver_pipe[0], deliver_issue};
       deliver_pipe_beat[0] <= d_beat;
@@ -1730,7 +1891,11 @@ module section_assembler
       if (start_delivery) begin
         d_busy  <= 1'b1;
         d_known <= 1'b0;
+        d_later <= 1'b0;
       end else begin
+        if (deliver_issue && (d_beat[4:0] == 5'd31)) begin
+          d_later <= 1'b1;
+        end
         if (deliver_pipe[1] && beat_first) begin
           d_known <= 1'b1;
         end
@@ -1896,15 +2061,10 @@ module section_assembler
   // ----------------------------------------------------------------------------
 
   logic [3:0] section_drops;
-  logic [5:0] complete_pages;
 
   always_comb begin
     section_drops = 4'(drop_old) + 4'(a_short) + 4'(a_oversize) + 4'(n_short) + 4'(n_oversize) +
                     4'(lost) + 4'(page_evict) + 4'(discontinuity_drop) + 4'(writeback_evict);
-    complete_pages = '0;
-    for (int p = 0; p < PAGES; p++) begin
-      complete_pages = complete_pages + 6'(page_complete[p]);
-    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1919,8 +2079,8 @@ module section_assembler
       count_crc_errors         <= 4'(s2_bad);
       count_section_drops      <= section_drops;
       count_sections_delivered <= 4'(last_pop);
-      path_ready               <= (32'(complete_pages) <= COMPLETE_PAGE_LIMIT);
-      sections_idle            <= !s0_valid && !s2_end && !wx_valid && !wy_valid && !order_any &&
+      path_ready               <= ((7'(skid_fill_next) + 7'(skid_incoming)) <= 7'(SKID_DEPTH - PACKET_WORDS));
+      sections_idle            <= !s0_present && !skid_any && (head_fill == '0) && !s2_end && !wx_valid && !wy_valid && !order_any &&
                                   (fetch_pipe == 2'd0) && !head_valid && (queue_fill == '0) && (flight == 5'd0) &&
                                   (rq_fill == '0) && !d_busy && !release_pending;
       init_done                <= 1'b1;

@@ -1017,8 +1017,6 @@ module tsd
     .pp_first                 (pp_first),
     .pp_last                  (pp_last),
     .pp_info                  (pp_info),
-    .next_valid               (next_valid),
-    .next_index               (next_index),
     .discard_valid            (discard_valid),
     .discard_index            (discard_index),
     .sec0_enable              (sec0_enable),
