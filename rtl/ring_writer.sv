@@ -651,7 +651,7 @@ module ring_writer
   assign axb_region = pes_write ? PES_REGION : AUX_REGION;
 
   always_comb begin
-    if (pes_slot) begin
+    if (pes_alloc) begin
       axb_word = header_word(pes_desc);
     end else if (pes_write) begin
       axb_word = pes_data;
