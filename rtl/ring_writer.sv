@@ -99,7 +99,8 @@ module ring_writer
   output logic         ring_idle,
   output count_increment_t count_ring_full_drops,
   output count_increment_t count_axi_errors,
-  output count_increment_t count_records_written
+  output count_increment_t count_records_written,
+  output count_increment_t count_sections_delivered
 );
 
   // ----------------------------------------------------------------------------
@@ -1183,6 +1184,7 @@ module ring_writer
   count_increment_t drops_q;
   count_increment_t errors_q;
   count_increment_t records_q;
+  count_increment_t sections_q;
 
   assign settings_idle = (pes_count == '0) && (aux_count == '0) && !pes_open && !pes_valid;
 
@@ -1193,6 +1195,7 @@ module ring_writer
       drops_q      <= '0;
       errors_q     <= '0;
       records_q    <= '0;
+      sections_q   <= '0;
     end else begin
       path_ready_q <= init_done
                       && ((9'd256 - region_used[0]) >= PACKET_BEATS)
@@ -1202,14 +1205,16 @@ module ring_writer
       drops_q      <= 4'(pes_slot && !pes_fit) + 4'(aux_drop);
       errors_q     <= 4'(response_error);
       records_q    <= 4'(pes_alloc) + 4'(aux_alloc);
+      sections_q   <= 4'(aux_alloc && aux_source == SOURCE_SECTION);
     end
   end
 
-  assign path_ready            = path_ready_q;
-  assign ring_idle             = ring_idle_q;
-  assign count_ring_full_drops = drops_q;
-  assign count_axi_errors      = errors_q;
-  assign count_records_written = records_q;
+  assign path_ready               = path_ready_q;
+  assign ring_idle                = ring_idle_q;
+  assign count_ring_full_drops    = drops_q;
+  assign count_axi_errors         = errors_q;
+  assign count_records_written    = records_q;
+  assign count_sections_delivered = sections_q;
 
   // ----------------------------------------------------------------------------
   // Assertions
