@@ -107,19 +107,24 @@ module ring_writer
   // Sizes
   // ----------------------------------------------------------------------------
 
-  localparam int PES_QUEUE_BITS = 4;
+  localparam int PES_QUEUE_BITS = 5;
   localparam int AUX_QUEUE_BITS = 2;
   localparam int CACHE_ENTRIES  = 4;
   localparam int TRACK_DEPTH    = 4;
   localparam int FIFO_DEPTH     = 4;
 
   // Room kept in the PES region for the records of the packet being parsed and
-  // of the next one: two packets of at most 29 beats and 3 records each.
-  localparam logic [8:0] PACKET_BEATS   = 9'd64;
-  localparam logic [4:0] PACKET_RECORDS = 5'd6;
+  // of the next one: two packets of at most 28 beats and 3 records each.
+  localparam logic [8:0] PACKET_BEATS   = 9'd56;
+  localparam logic [5:0] PACKET_RECORDS = 6'd6;
 
-  localparam logic PES_REGION = 1'b0;
-  localparam logic AUX_REGION = 1'b1;
+  // PES records take buffer words 0 to 383, sections and status 384 to 511.
+  localparam logic       PES_REGION     = 1'b0;
+  localparam logic       AUX_REGION     = 1'b1;
+  localparam logic [8:0] PES_WORDS      = 9'd384;
+  localparam logic [8:0] AUX_WORDS      = 9'd128;
+  localparam logic [8:0] PES_READY      = PES_WORDS - PACKET_BEATS;
+  localparam logic [5:0] QUEUE_READY    = 6'(1 << PES_QUEUE_BITS) - PACKET_RECORDS;
 
   // ----------------------------------------------------------------------------
   // Initialization pass
@@ -211,6 +216,18 @@ module ring_writer
 
   function automatic logic [15:0] ring_space(input logic [31:0] word, input logic [15:0] mask);
     return (word[31:16] - word[15:0] - 16'd1) & mask;
+  endfunction
+
+  // Offsets run up to 15 past a region's end before they wrap.
+  function automatic logic [8:0] region_wrap(input logic region, input logic [8:0] offset);
+    if (region == AUX_REGION || offset[8:7] == 2'b11) begin
+      return {2'b00, offset[6:0]};
+    end
+    return offset;
+  endfunction
+
+  function automatic logic [8:0] region_address(input logic region, input logic [8:0] offset);
+    return (region == AUX_REGION) ? {2'b11, offset[6:0]} : offset;
   endfunction
 
   function automatic logic [63:0] header_word(input record_desc_t desc);
@@ -636,11 +653,11 @@ module ring_writer
 
   // Region pointers are written on separate gated clocks.
   /* verilator lint_off MULTIDRIVEN */
-  logic [8:0]  write_pointer [2];
-  logic [8:0]  issue_pointer [2];
-  logic [8:0]  free_pointer  [2];
+  logic [8:0]  write_pointer  [2];
+  logic [8:0]  issue_pointer  [2];
+  logic [8:0]  region_used    [2];
+  logic [8:0]  region_pending [2];
   /* verilator lint_on MULTIDRIVEN */
-  logic [8:0]  region_used   [2];
   logic        axb_write;
   logic        axb_region;
   logic [63:0] axb_word;
@@ -672,7 +689,7 @@ module ring_writer
   end
 
   always_ff @(posedge clk) begin
-    axb_address_q <= {axb_region, write_pointer[axb_region][7:0]};
+    axb_address_q <= region_address(axb_region, write_pointer[axb_region]);
     axb_word_q    <= axb_word;
   end
 
@@ -773,7 +790,7 @@ module ring_writer
   );
 
   assign aux_queue_full = aux_count[AUX_QUEUE_BITS];
-  assign aux_room       = region_used[1] != 9'd256;
+  assign aux_room       = region_used[1] != AUX_WORDS;
 
   // ----------------------------------------------------------------------------
   // Burst engines, one a region
@@ -798,7 +815,7 @@ module ring_writer
       engine_length[region]  = ({5'd0, to_line[region]} < engine_left[region]) ? to_line[region]
                                                                                : engine_left[region][4:0];
       engine_ready[region]   = engine_active[region]
-                               && ((write_pointer[region] - issue_pointer[region]) >= {4'd0, engine_length[region]});
+                               && (region_pending[region] >= {4'd0, engine_length[region]});
       engine_address[region] = ring_base
                                | ({24'd0, engine_index[region]} << (5'd12 + {2'd0, size_code}))
                                | {13'd0, engine_offset[region], 3'd0};
@@ -849,7 +866,7 @@ module ring_writer
       if (!rst_n) begin
         issue_pointer[region] <= '0;
       end else begin
-        issue_pointer[region] <= issue_pointer[region] + {4'd0, engine_length[region]};
+        issue_pointer[region] <= region_wrap(1'(region), issue_pointer[region] + {4'd0, engine_length[region]});
       end
     end
 
@@ -971,7 +988,7 @@ module ring_writer
       stored_region  <= publish_any ? publish_region : burst_region;
       stored_end     <= !publish_any && record_end;
       stored_value   <= publish_any ? publish_offset
-                                    : {4'd0, issue_pointer[burst_region][7:0], request_length};
+                                    : {3'd0, issue_pointer[burst_region], request_length};
     end
 
     assign track_pointer[entry] = stored_pointer;
@@ -998,6 +1015,7 @@ module ring_writer
   logic        fifo_pop;
   logic        fetch_region;
   logic [15:0] fetch_track;
+  logic [8:0]  fetch_offset;
   logic        fetch_beat_clk;
 
   assign fetch_region = track_region[read_head];
@@ -1007,7 +1025,8 @@ module ring_writer
   assign fetch_last   = track_pointer[read_head] || (fetch_beat == fetch_track[3:0]);
 
   assign axb0_b_enable  = fetch_go && !track_pointer[read_head];
-  assign axb0_b_address = {fetch_region, fetch_track[11:4] + {4'd0, fetch_beat}};
+  assign fetch_offset   = region_wrap(fetch_region, fetch_track[12:4] + {5'd0, fetch_beat});
+  assign axb0_b_address = region_address(fetch_region, fetch_offset);
   assign axb1_b_enable  = axb0_b_enable;
   assign axb1_b_address = axb0_b_address;
 
@@ -1051,15 +1070,20 @@ module ring_writer
     end
   end
 
-  // Write and free pointers of each region
+  // Write pointer, used words and words not yet issued of each region
   for (genvar region = 0; region < 2; region++) begin : g_region
     logic write_pointer_load;
-    logic free_pointer_load;
+    logic free_load;
+    logic used_load;
+    logic pending_load;
     logic write_pointer_clk;
-    logic free_pointer_clk;
+    logic used_clk;
+    logic pending_clk;
 
     assign write_pointer_load = axb_write && axb_region == 1'(region);
-    assign free_pointer_load  = axb0_b_enable && fetch_region == 1'(region);
+    assign free_load          = axb0_b_enable && fetch_region == 1'(region);
+    assign used_load          = write_pointer_load || free_load;
+    assign pending_load       = write_pointer_load || engine_grant[region];
 
     clock_gate u_write_pointer_gate (
       .clk         (clk),
@@ -1072,22 +1096,38 @@ module ring_writer
       if (!rst_n) begin
         write_pointer[region] <= '0;
       end else begin
-        write_pointer[region] <= write_pointer[region] + 9'd1;
+        write_pointer[region] <= region_wrap(1'(region), write_pointer[region] + 9'd1);
       end
     end
 
-    clock_gate u_free_pointer_gate (
+    clock_gate u_used_gate (
       .clk         (clk),
-      .enable      (free_pointer_load),
+      .enable      (used_load),
       .test_enable (scan_en),
-      .gated_clk   (free_pointer_clk)
+      .gated_clk   (used_clk)
     );
 
-    always_ff @(posedge free_pointer_clk or negedge rst_n) begin
+    always_ff @(posedge used_clk or negedge rst_n) begin
       if (!rst_n) begin
-        free_pointer[region] <= '0;
+        region_used[region] <= '0;
       end else begin
-        free_pointer[region] <= free_pointer[region] + 9'd1;
+        region_used[region] <= region_used[region] + 9'(write_pointer_load) - 9'(free_load);
+      end
+    end
+
+    clock_gate u_pending_gate (
+      .clk         (clk),
+      .enable      (pending_load),
+      .test_enable (scan_en),
+      .gated_clk   (pending_clk)
+    );
+
+    always_ff @(posedge pending_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        region_pending[region] <= '0;
+      end else begin
+        region_pending[region] <= region_pending[region] + 9'(write_pointer_load)
+                                  - (engine_grant[region] ? {4'd0, engine_length[region]} : 9'd0);
       end
     end
   end
@@ -1119,12 +1159,6 @@ module ring_writer
     end
 
     assign fifo_word[entry] = stored_word;
-  end
-
-  always_comb begin
-    for (int region = 0; region < 2; region++) begin
-      region_used[region] = write_pointer[region] - free_pointer[region];
-    end
   end
 
   // ----------------------------------------------------------------------------
@@ -1198,8 +1232,8 @@ module ring_writer
       sections_q   <= '0;
     end else begin
       path_ready_q <= init_done
-                      && ((9'd256 - region_used[0]) >= PACKET_BEATS)
-                      && ((5'd16 - pes_count) >= PACKET_RECORDS);
+                      && (region_used[0] <= PES_READY)
+                      && (pes_count <= QUEUE_READY);
       ring_idle_q  <= init_done && settings_idle && (aux_state == AUX_IDLE)
                       && (response_head == track_tail) && (fifo_count == 3'd0);
       drops_q      <= 4'(pes_slot && !pes_fit) + 4'(aux_drop);
@@ -1224,10 +1258,10 @@ module ring_writer
     !(pes_slot) || (pes_hit != '0));
 
   a_pes_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(pes_write) || (region_used[0] != 9'd256));
+    !(pes_write) || (region_used[0] != PES_WORDS));
 
   a_pes_records : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(pes_alloc) || (pes_count != 5'd16));
+    !(pes_alloc) || (pes_count != 6'(1 << PES_QUEUE_BITS)));
 
   a_read_write_apart : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(ctx1_a_enable && ctx1_b_enable) || (ctx1_a_address != ctx1_b_address));
