@@ -620,14 +620,15 @@ $(BENCH_DIR)/clock_gate_cell.v: $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell
 	@test "$$(grep -c '^module' $@)" = 1
 
 # Every run of design.json, BENCH_JOBS at a time. A run passes when the
-# simulator exits 0 and the log ends in BENCH PASS with no BENCH FAIL.
+# simulator exits 0 and its output ends in BENCH PASS with no BENCH FAIL.
+# Compiler warnings go to a file of their own.
 bench: $(BENCH_DIR)/clock_gate_cell.v
 	@{ printf '+incdir+%s\n' $(BENCH_INC); printf '%s\n' $(BENCH_MODELS) $(RTL) $(BENCH_TB); } > $(BENCH_DIR)/bench.f
 	@rm -rf $(BENCH_DIR)/runs && mkdir -p $(BENCH_DIR)/runs
 	@$(PYTHON) -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > $(BENCH_DIR)/runs.txt
 	@tr '\n' '\0' < $(BENCH_DIR)/runs.txt | xargs -0 -P $(BENCH_JOBS) -I RUN sh -c \
 	    'name=$$(echo "RUN" | tr -d + | tr " " ,); \
-	     $(RTL_BENCH_SIM) -f $(BENCH_DIR)/bench.f RUN +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/runs/$$name.log 2>&1; \
+	     $(RTL_BENCH_SIM) -f $(BENCH_DIR)/bench.f RUN +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/runs/$$name.log 2> $(BENCH_DIR)/runs/$$name.err; \
 	     echo $$? > $(BENCH_DIR)/runs/$$name.status'
 	@passed=0; failed=0; while read -r args; do \
 	    name=$$(echo "$$args" | tr -d + | tr ' ' ,); log=$(BENCH_DIR)/runs/$$name.log; \

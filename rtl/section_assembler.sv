@@ -67,8 +67,7 @@ module section_assembler
   output logic         sections_idle,
   output logic         init_done,
   output count_increment_t count_crc_errors,
-  output count_increment_t count_section_drops,
-  output count_increment_t count_sections_delivered
+  output count_increment_t count_section_drops
 );
 
   // ----------------------------------------------------------------------------
@@ -2071,14 +2070,12 @@ module section_assembler
     if (!rst_n) begin
       count_crc_errors         <= '0;
       count_section_drops      <= '0;
-      count_sections_delivered <= '0;
       path_ready               <= 1'b0;
       sections_idle            <= 1'b0;
       init_done                <= 1'b0;
     end else begin
       count_crc_errors         <= 4'(s2_bad);
       count_section_drops      <= section_drops;
-      count_sections_delivered <= 4'(last_pop);
       path_ready               <= ((7'(skid_fill_next) + 7'(skid_incoming)) <= 7'(SKID_DEPTH - PACKET_WORDS));
       sections_idle            <= !s0_present && !skid_any && (head_fill == '0) && !s2_end && !wx_valid && !wy_valid && !order_any &&
                                   (fetch_pipe == 2'd0) && !head_valid && (queue_fill == '0) && (flight == 5'd0) &&

@@ -1058,11 +1058,7 @@ module tsd
     .sections_idle            (sections_idle),
     .init_done                (section_init_done),
     .count_crc_errors         (count_crc_errors),
-    .count_section_drops      (count_section_drops),
-    // Sections are counted where the ring writer allocates their records.
-    // verilator lint_off PINCONNECTEMPTY
-    .count_sections_delivered ()
-    // verilator lint_on PINCONNECTEMPTY
+    .count_section_drops      (count_section_drops)
   );
 
   filter_match u_filter_match (
