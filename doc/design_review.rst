@@ -325,14 +325,17 @@ in the table below.
        and 4 comes nearest (run r01).
      - Run r01
    * - D8
-     - Every section takes at least one 256-byte page, so a packet of
-       sections under 11 bytes can run out of pages behind busy
-       comparators, and its last sections are dropped and counted.
-     - The reader waits while more than 14 pages hold complete sections.
-       A limit of 5 would never drop, but section_cycles then read 17.66
-       against 16.01, because the comparators starve while a packet is
-       fetched.
-     - +test=workload, section rate phase
+     - The section assembler takes a section-mode packet whole into a
+       skid buffer of one packet and waits there for a page while
+       complete sections hold the pages.
+     - Every section takes at least one 256-byte page, and the reader
+       cannot pause within a packet, so a packet of short sections can
+       need more pages than are free behind busy comparators. A limit on
+       the pages that hold complete sections lets two such packets meet,
+       and a reservation of a packet's worst case starves while open
+       sections hold pages.
+     - +test=sections, paced cases: passes. +test=workload, section
+       rate phase: 15.94 cycles a section
 
 3. Points found while deriving the specification
 ================================================

@@ -443,11 +443,12 @@ section_drops, and its bytes are skipped. The block can hold 16 open
 sections and 8,192 bytes of partial sections in 32 pages of 256 bytes.
 Only a section still incomplete at the end of its packet takes an
 open-section entry.
-When a section needs a page or an open-section entry and none is free,
+When a section needs a page and none is free, the section path waits
+while any page holds a complete section, whose delivery will free it,
+and the reader holds the next packet meanwhile. When open sections hold
+every page, or a section needs an open-section entry and none is free,
 the open section that has gone longest without a packet is discarded
-and counted in section_drops, and its pages and entry are reused. When
-only complete sections hold the pages, the new section is dropped and
-counted.
+and counted in section_drops, and its pages and entry are reused.
 
 7.2 CRC and filters
 -------------------
@@ -592,11 +593,13 @@ are 0, and the chains exist only in the netlist after scan insertion.
 The reader reads a packet in 47 cycles when the packet path is not
 stalled. The section path completes a section every 64 / K cycles with
 K comparators (K is 4), so short sections can stall the packet path.
-Every section takes at least one page, and the reader starts a packet
-only while at most 14 pages hold complete sections. A packet that starts
-more than 18 sections while the comparators are behind can therefore run
-out of pages, and its last sections are dropped and counted as section
-7.1 says. This happens only with sections shorter than 11 bytes.
+Every section takes at least one page. The section path takes a
+section-mode packet whole into a buffer of one packet and waits there
+for pages, so it loses no section for pages while complete sections
+hold them, whatever the sections' length. It takes the next
+section-mode packet once that buffer is empty, at most one every 59
+cycles. A section in delivery frees each of its pages after the first as
+soon as the delivery has read it.
 The AXI master has at most 4 bursts outstanding, bursts never cross a
 128-byte boundary, and a burst never holds bytes of two rings.
 

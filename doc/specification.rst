@@ -204,7 +204,7 @@ partial-section memory, which has 32 pages in four banks (eight pages in
 each SEC macro). Up to 16 sections can be open. Each entry of the
 open-section table is tagged with its context index and the time of its
 last packet, so that the entry that has waited longest can be evicted when
-a page or an entry runs out.
+the entries run out, or when open sections hold every page.
 
 4.2 CRC
 -------
@@ -232,9 +232,14 @@ to four headers ahead into a queue behind the header it offers, which
 covers 64 cycles of the comparators' demand at K = 4.
 
 When every comparator is busy, complete sections wait in their pages. The
-section assembler lowers its ready output while it has no room for a
-whole packet's sections, and the reader then holds the next packet in the
-input packet buffer.
+section assembler takes a section-mode packet into a skid buffer of one
+packet (47 words) and lowers its ready output until that buffer is empty,
+so the reader then holds the next packet in the input packet buffer. A
+word waits in the skid buffer while no page is free and a complete
+section will free one. Only when open sections hold every page is the
+oldest open section discarded. A section in delivery frees each page
+after its first once the delivery has read the page's last beat, and its
+first page, which names the section, at its release.
 
 5. Memories
 ===========
@@ -1101,7 +1106,11 @@ the packet path runs at half load when nothing stalls it.
 A port fills a slot in 188 x 4 = 752 cycles. The reader reaches every port
 within 7 x 47 = 329 cycles and reads its packet in 47 more, so a slot is
 free again 376 cycles before the port needs it. That margin is what the
-input packet buffer lends to stalls of the packet path.
+input packet buffer lends to stalls of the packet path. A section-mode
+packet keeps the section assembler's ready output low for 59 cycles (47
+of reading and 12 until its skid buffer is empty and the ready output
+rises again), so when the other seven ports all send section-mode packets
+the margin is 752 - (7 x 59 + 47) = 292 cycles.
 
 A section clears every 64/K cycles, 8 at K = 8. The power virus uses
 sections of 128/K bytes (16 bytes at K = 8). A 184-byte payload then
@@ -1115,14 +1124,22 @@ packets drains, with a goal of at most 47. It also prints section_cycles,
 the mean cycles a section while minimal sections keep every comparator
 busy, with K, and their product has a goal of at most 64.
 
-The burst buffer holds 512 words of 8 bytes (4 KB) in AXB0 and AXB1. A
-packet gives at most 28 words of records (a PCR record, a PES header
-record and a PES data record of up to 176 bytes, since the PCR takes 8
-bytes of adaptation field), and the ring writer keeps room for two packets
-before it raises its ready output. At up to 2.4 bytes of records a cycle,
-the buffer absorbs about 1,700 cycles (14 us) of AXI back-pressure before
-the packet path stops. A section of 4,096 bytes (513 words) does not fit
-whole, and streams through the buffer while the AXI bus drains it. With 4
+The burst buffer holds 512 words of 8 bytes (4 KB) in AXB0 and AXB1.
+Words 0 to 383 take packet, PES data, PES header and PCR records, and
+words 384 to 511 section and status records. A packet gives at most 28
+words and three records (a PCR record, a PES header record and a PES data
+record of up to 176 bytes, since the PCR takes 8 bytes of adaptation
+field). The ring writer raises its ready output only while its part of
+the buffer has room for two such packets (56 words) and its record queue
+of 32 entries room for six records. At the full input rate, one packet
+every 94 cycles, the queue then holds (32 - 6) / 3 = 8.7 packets and the
+words (384 - 56) / 28 = 11.7, so the queue stops the packet path after
+about 815 cycles of AXI back-pressure. With the 376 cycles that the input
+buffer lends, an AXI stall of about 1,190 cycles (9.9 us) loses no
+packet. The axi run holds AWREADY low for 1,000 cycles three times under
+such records from all eight ports and checks that nothing is lost. A
+section of 4,096 bytes (513 words) does not fit whole, and streams
+through its 128 words while the AXI bus drains them. With 4
 bursts of at most 128 bytes outstanding, the full input rate needs the
 interconnect to answer a burst within about 200 cycles on average, and
 less where records split into shorter bursts (estimate).
