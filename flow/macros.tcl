@@ -128,6 +128,27 @@ if {$free_height < 8 * $halo} {
     utl::error FLW 4 "The core is too low for four macro rows and two bands."
 }
 
+# The stream and AXI pins on the west and east edges have been frozen since
+# release 1.0 and must face band A, so band A reaches down past the lowest of
+# them whatever the area shares give.
+set side_pin_low [$core yMax]
+set positions [open $::env(PIN_POSITIONS)]
+foreach line [split [read $positions] "\n"] {
+    if {[regexp {^place_pin -pin_name \{(ts|axi)_[^\}]*\} -layer \S+ -location \{[0-9.]+ ([0-9.]+)\} -pin_size \{[0-9.]+ ([0-9.]+)\}} \
+             $line -> prefix y height]} {
+        set side_pin_low [expr {min($side_pin_low, round(($y - $height / 2.0) * $dbu))}]
+    }
+}
+close $positions
+set band_a_floor [expr {[$core yMax] - [dict get $row_heights north] - $side_pin_low}]
+set band_a_floor [expr {int(ceil(double($band_a_floor) / $row_height)) * $row_height}]
+if {$band_a_floor > $band_a_height} {
+    puts [format "Macros: band A raised from %.2f to %.2f um high to face the pins down to y %.2f um" \
+              [expr {$band_a_height / double($dbu)}] [expr {$band_a_floor / double($dbu)}] \
+              [expr {$side_pin_low / double($dbu)}]]
+    set band_a_height $band_a_floor
+}
+
 # Row edges: north and south rows at the core edges, the middle rows back to
 # back on a row boundary below band A.
 set north_top    [$core yMax]
