@@ -68,6 +68,8 @@ r25   ECO, whole, stopped           sign-off, part +0.717 0     +0.065 n/a      
 r25r  ECO, figures of the record    sign-off, part +0.717 0     +0.065 n/a      n/a     n/a
 r26   release 1.3, base             sign-off       +0.716 0     +0.066 4        0       51.5%
 r26e  release 1.3, ECO              sign-off       +0.717 0     +0.065 n/a      0       51.5%
+r27   repairs, first layout         sign-off, part +0.675 0     +0.025 n/a      n/a     55.2%
+r28   repairs, band A over the pins sign-off       +0.727 0     +0.050 16       0       55.4%
 ===== ============================= ============== ====== ===== ====== ======== ======= ======
 
 All r02 runs are on the working tree of commit 998ac52 with the flow
@@ -160,3 +162,12 @@ release bars from a clean checkout of commit 8ab53a2 with an empty build
 folder, beside the locked copies (record of run 26). Its row r26 gives
 the sign-off of the base layout and row r26e that of the ECO's layout;
 the documents name both as run r26.
+
+r27 is the first layout of the five repairs of the section and record
+paths at commit faa2e6a, with the flow's own timing, whose whole sign-off
+was stopped after 20 checks had passed, when the floorplan check failed
+on ten AXI pins outside band A (record of run 27). r28 is the whole
+sign-off of the layout with band A held over the frozen side pins, one
+``make signoff`` with --record on a clean clone of commit dbba7a3, which
+wrote runs/signoff.csv and ended in SIGNOFF FAIL on the packet_cycles
+goal alone (record of run 27).

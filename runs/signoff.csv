@@ -1,24 +1,24 @@
 name,figure,value
-tsd,bench_cycles,48249
+tsd,bench_cycles,49462
 tsd,bench_filter_comparators,4
-tsd,bench_packet_cycles,47
-tsd,bench_section_cycles,15.96
+tsd,bench_packet_cycles,47.1
+tsd,bench_section_cycles,15.94
 tsd,bench_virus_end_ns,191436
 tsd,bench_virus_start_ns,104471
-tsd,cell_area_um2,1.30962e+06
+tsd,cell_area_um2,1.50654e+06
 tsd,core_area_um2,5.08961e+06
 tsd,die_area_um2,5.18988e+06
-tsd,excepted_endpoints,19038
+tsd,excepted_endpoints,22342
 tsd,exceptions,9
-tsd,hold_slack_ns,0.065567
+tsd,hold_slack_ns,0.050418
 tsd,max_delays_ns,27.9165
 tsd,period_ns,8.333
-tsd,power_mw,59.6463
-tsd,section_sweep_cycles,63.84
-tsd,setup_slack_ns,0.716419
-tsd,synth_cells,41206
-tsd,timed_endpoints,74919
-tsd,wire_length_um,4.58507e+06
+tsd,power_mw,63.7891
+tsd,section_sweep_cycles,63.76
+tsd,setup_slack_ns,0.727226
+tsd,synth_cells,46910
+tsd,timed_endpoints,87361
+tsd,wire_length_um,5.17361e+06
 tsd_eco,bench_cycles,48249
 tsd_eco,bench_filter_comparators,4
 tsd_eco,bench_packet_cycles,47
