@@ -15,10 +15,10 @@ carries the video decoder's 144-bit bus from its north edge to its south
 edge on a second, asynchronous clock. The block routes on Metal1 to
 TopMetal1 and uses TopMetal2 only for its supply taps.
 
-The figures in these notes come from the layout of release 1.3, which
-is the ECO made on the base layout, and from its release run r26 at
-commit 8ab53a2, unless another run is named. Sections 10, 11 and 12
-list what changed for the chip in releases 1.1, 1.2 and 1.3. What the
+The figures in these notes come from the layout of run r28 at commit
+dbba7a3, the repaired RTL laid out from synthesis, unless another run is
+named. Sections 10 to 13 list what changed for the chip in releases 1.1,
+1.2 and 1.3 and after release 1.3. What the
 block does at its ports is given in the
 interface specification, and its port budgets are in the specification,
 section 7.
@@ -36,7 +36,7 @@ Die                          2784.96 x 1863.54 um (5,189,884 um2)
 Core                         (10.08, 11.34) to (2774.88, 1852.20) um
 Core size                    2764.80 x 1840.86 um
 Rows                         487 rows of 3.78 um, 5760 sites of 0.48 um
-Utilization (run r26)        51.55% of the core, without fill
+Utilization (run r28)        55.42% of the core, without fill
 ============================ ==========================================
 
 The macros are placed in four rows with a macro-free channel from
@@ -121,8 +121,8 @@ point at the nominal supply. The chip's supply must land on every bar.
 4. Hand-off views
 =================
 
-The views are built by ``make eco-views`` from the ECO's final layout
-into build/tsd_eco/views/. They are listed in the table below with the corner
+The views are built by ``make views`` from the final layout into
+build/tsd/views/. They are listed in the table below with the corner
 that each is for.
 
 ========================= ================== ============= ==========================================
@@ -146,9 +146,9 @@ reach another's model.
 
 The LEF abstract and the three Liberty models are committed under
 views/, and sign-off's rebuilt check compares them with the ones that
-``make eco-views`` builds again from the layout (passed in the release
-runs r16, r18, r21 and r26). Since release 1.0 the abstract has been given pin
-channels (section 4.1).
+``make views`` builds again from the layout (passed in the release
+runs r16, r18, r21 and r26, and in run r28). Since release 1.0 the
+abstract has been given pin channels (section 4.1).
 
 4.1 LEF abstract
 ----------------
@@ -226,7 +226,7 @@ the obstruction, not the router's count, judges access.
 
 The results of the check on the views of run r16, rebuilt at commit
 ec0e0cb, are given in the table below. The check on the views of runs
-r17, r21 and r26 passed in the same way (own checks of those runs).
+r17, r21, r26 and r28 passed in the same way (own checks of those runs).
 
 =========================================== ============================
 Result                                      Value
@@ -291,14 +291,14 @@ allow for:
 ----------
 
 The clocks are listed in the table below with the block's clock tree as
-measured by the project's own check of run r26 (typical corner, after
+measured by the project's own check of run r28 (typical corner, after
 extraction).
 
 ========= ======================== ======================== =========== ========
 Clock     Period                   Reaches                  Insertion   Skew
 ========= ======================== ======================== =========== ========
-core_clk  8.333 ns (120 MHz)       the core and the macros  1,190.8 ps  236.3 ps
-vbus_clk  7.5 ns (133 MHz),        both bus stages, the bus 609.5 ps    14.0 ps
+core_clk  8.333 ns (120 MHz)       the core and the macros  1,136.7 ps  198.0 ps
+vbus_clk  7.5 ns (133 MHz),        both bus stages, the bus 585.4 ps    17.7 ps
           asynchronous             reset synchronizer and
                                    scan chain 15
 ========= ======================== ======================== =========== ========
@@ -409,23 +409,21 @@ axi_wvalid go low at once, and the interconnect must be reset with it.
 The block has 16 scan chains, which exist only in the final netlist
 (the RTL drives scan_out low). Scan shift needs scan_en and test_mode
 high and both clock ports at up to 25 MHz. In functional operation both
-must be low. The chains of the layout of run r26 are listed in the table
+must be low. The chains of the layout of run r28 are listed in the table
 below. The project's own check of that run shifted every chain through
 its exact length on the final netlist.
 
 =========== ========= =================== ==========================
 Chains      Clock     Flip-flops          Ports
 =========== ========= =================== ==========================
-0 to 14     core_clk  842 or 843          scan_in[0] to scan_in[14],
-                      (12,634 in all)     scan_out[0] to scan_out[14]
+0 to 14     core_clk  992 or 993          scan_in[0] to scan_in[14],
+                      (14,886 in all)     scan_out[0] to scan_out[14]
 15          vbus_clk  290                 scan_in[15], scan_out[15]
 =========== ========= =================== ==========================
 
 The 316 spare flip-flops of the spare groups (specification, section
-10.6) are in no chain, the four that the release 1.3 change uses
-included, so the chains and their lengths are those of release 1.2. No
-chain mixes clocks, so no lockup latch is needed. Loading the longest
-chain takes 843 x 40 ns = 33.72 us. The block is signed off in the func
+10.6) are in no chain. No chain mixes clocks, so no lockup latch is
+needed. Loading the longest chain takes 993 x 40 ns = 39.72 us. The block is signed off in the func
 and scan_shift modes only, so capture with test_mode high is not timed
 as a mode of its own.
 
@@ -455,7 +453,7 @@ and 5,120 in the other. When both have finished, bist_done rises, the
 initialization pass runs, and the block takes traffic again without an
 external reset. The interface specification, section 10, allows at most
 12,000 core_clk cycles from the end of the drain to bist_done. The
-project's own check of run r26 measured 10,250 cycles from bist_start to
+project's own check of run r28 measured 10,250 cycles from bist_start to
 bist_done on the final netlist, with no burst outstanding.
 
 9. Checks at the chip level
@@ -465,25 +463,26 @@ The checks in the table below must be repeated on the chip with the
 block in place, because the block's sign-off saw only the block.
 
 ========================= ============================================= ===================================
-Check                     What the chip must do                         Block's own figure (run r26)
+Check                     What the chip must do                         Block's own figure (run r28)
 ========================= ============================================= ===================================
-Flat timing               Time the chip with the block's final netlist  Setup +0.717 ns (core_clk) and
-                          and SPEF, or with its Liberty model, in the   +2.184 ns (vbus_clk) at slow,
-                          func and scan_shift modes, setup at the slow  hold +0.065 ns at fast
+Flat timing               Time the chip with the block's final netlist  Setup +0.727 ns (core_clk) at
+                          and SPEF, or with its Liberty model, in the   slow, hold +0.050 ns at fast
+                          func and scan_shift modes, setup at the slow
                           corner and hold at the slow and fast corners,
                           with the same 5% derate
-IR drop                   Add the chip's drop to the taps to the        0.293% (VDD) and 0.257% (VSS) per
-                          block's drop. The sum must stay within 1.6%   rail and at clock-tree cells, at
-                          per rail and 1.2% at clock-tree cells at the  the power-virus window's power
-                          power-virus power                             (59.7 mW, typical corner)
+IR drop                   Add the chip's drop to the taps to the        0.286% (VDD) and 0.266% (VSS) per
+                          block's drop. The sum must stay within 1.6%   rail, 0.281% and 0.266% at
+                          per rail and 1.2% at clock-tree cells at the  clock-tree cells, at the
+                          power-virus power                             power-virus window's power
+                                                                        (63.8 mW, typical corner)
 TM2.bR near the taps      Keep 5 um from each tap bar with every        6.0 um between the block's own
                           TopMetal2 line that runs beside it for over   bars
                           50 um
 Antennas at the pins      Run the antenna check on the merged layout,   0 violations inside the block
                           so that the chip's wire on each block pin is
                           counted against the gates behind it
-Clock latency             Balance the chip's clock tree to the block's  core_clk 1,190.8 ps, vbus_clk
-                          insertion delay as the views give it at each  609.5 ps (typical corner)
+Clock latency             Balance the chip's clock tree to the block's  core_clk 1,136.7 ps, vbus_clk
+                          insertion delay as the views give it at each  585.4 ps (typical corner)
                           corner. The port budgets are counted from
                           the mean clock arrival at the block's port
                           registers
@@ -604,3 +603,47 @@ scrambled packet. A later metal-only change can use the spare cells
 that are left. Their cells are named spare_NNN_ROLE, and the groups that
 this change uses are listed in the specification, section 10.7. The
 chip's clock tree must be balanced to the new insertion delays.
+
+13. Changes after release 1.3
+=============================
+
+The block has been repaired in its section and record paths, and the
+repaired RTL has a layout of its own, made from synthesis in the same
+outline with the same pins. The changes that the chip and its software
+must take are listed in the table below.
+
+======================= ====================================================
+Item                    Change from release 1.3
+======================= ====================================================
+sections_delivered      Counter 12 counts section records written. A
+                        section record that does not fit its ring counts
+                        in ring_full_drops alone
+Section path            No section is dropped for pages while complete
+                        sections hold them. A section-mode packet is read
+                        at most every 59 cycles, so the input buffer
+                        lends 292 cycles to stalls when seven ports send
+                        sections (specification, section 12.2)
+AXI back-pressure       At the full input rate an AXI stall of about
+                        1,190 cycles loses no packet (specification,
+                        section 12.2)
+Pins, modes             None. Every pin has the position, layer and size
+                        of release 1.0
+LEF abstract            The same outline, pins, taps and channels, with the
+                        antenna areas of the new layout
+Liberty models          The same pins and arcs, with the values of the new
+                        layout (section 9 gives the block's figures)
+Clock latency           core_clk 1,136.7 ps (was 1,190.8), vbus_clk
+                        585.4 ps (was 609.5), typical corner
+Power                   63.8 mW at the power-virus window (was 59.7),
+                        typical corner
+IR drop                 0.286% (VDD) and 0.266% (VSS) at the power-virus
+                        power (was 0.293% and 0.257%)
+Scan chains             The same 16 chains, of 992 or 993 flip-flops on
+                        core_clk (was 842 or 843) and 290 on chain 15
+Spare cells             The same 158 groups of 21 cells, all unused
+======================= ====================================================
+
+Host software that compares sections_delivered with the section records
+it reads no longer needs to subtract the section records dropped for a
+full ring. The chip's clock tree must be balanced to the new insertion
+delays.

@@ -10,20 +10,17 @@ Bardejov-TSD power-virus IR report
 =========
 
 The block meets the IR requirement at the power of its power-virus
-workload. At release 1.3, on the ECO's layout, the largest static drop is
-3.51 mV (0.293%) at the measured power of 59.66 mW and
-4.39 mV (0.366%) at 1.25 times it, against 24 mV (2%).
-At clock-tree cells it is 3.51 mV (0.293%) at the measured
-power, against the own check's 1.2%. Every figure here comes from the
-release run r26 at commit 8ab53a2 (release 1.3), on the ECO's layout,
-unless another run is named.
+workload. On the layout of run r28, the repaired RTL laid out from
+synthesis, the largest static drop is 3.43 mV (0.286%) at the measured
+power of 63.79 mW and 4.29 mV (0.358%) at 1.25 times it, against 24 mV
+(2%). At clock-tree cells it is 3.37 mV (0.281%) at the measured power,
+against the own check's 1.2%. Every figure here comes from run r28 at
+commit dbba7a3, unless another run is named.
 
-The base layout of release 1.3 adds 158 groups of spare cells to release
-1.2, and the ECO uses 28 of them. The power at the window rose from
-56.92 mW (release 1.2, run r21) to 59.66 mW, nearly all of it at the
-clock pins of the 316 spare flip-flops, which the core clock tree
-reaches. The base layout draws 59.65 mW in the same run. The grid,
-the taps and the window are unchanged.
+The power at the window rose from 59.66 mW (release 1.3, run r26) to
+63.79 mW, with the 2,248 more flip-flops of the repaired section
+assembler and ring writer. The grid, the taps and the window are
+unchanged.
 
 2. Workload and window
 ======================
@@ -44,7 +41,7 @@ sent one packet and closes when the first port starts its last packet.
 The testbench checks the phase's definition in every cycle of the window
 and fails the run on any cycle that breaks it. The figures of the window
 are given in the table below (sign-off simulator, run r16). The window's
-ends are the same in run r26, on the patched testbench of the ECO.
+ends are the same in run r28.
 
 =============================================== ==============================
 Figure                                          Value
@@ -61,28 +58,28 @@ Bus words on vbus_in, words repeated            11,595, none
 3. Power
 ========
 
-Power is that of the ECO's final netlist with its extracted parasitics,
-at the typical corner (1.20 V, 25 C), with the switching activity of
-every pin over the window. The table below gives it by group, beside the
-mean over the whole workload run of 402,111 ns, which also holds the
-backlog with a held write channel, the section-rate phase and the filter
-writes. The whole-run figures come from the power check run alone with
-the window taken out of a copy of the configuration (``make
-power-whole-run``) on the release 1.2 layout (run r20w), and were not
-measured on release 1.3.
+Power is that of the final netlist with its extracted parasitics, at the
+typical corner (1.20 V, 25 C), with the switching activity of every pin
+over the window. The table below gives it by group, beside the mean over
+the whole workload run of release 1.2, which also holds the backlog with
+a held write channel, the section-rate phase and the filter writes. The
+whole-run figures come from the power check run alone with the window
+taken out of a copy of the configuration (``make power-whole-run``) on
+the release 1.2 layout (run r20w), and were not measured since.
 
 ================== ============ ====================
 Group              Window (mW)  Whole run, 1.2 (mW)
 ================== ============ ====================
-Clock network      11.52        10.65
-Sequential         23.95        18.44
-Combinational      6.45         4.19
-Macros (14 SRAMs)  17.74        13.52
-Total              59.66        46.80
+Clock network      13.38        10.65
+Sequential         26.49        18.44
+Combinational      6.23         4.19
+Macros (14 SRAMs)  17.69        13.52
+Total              63.79        46.80
 Of it, leakage     0.02         0.02
 ================== ============ ====================
 
-Release 1.2 drew 56.92 mW at the window (run r21), and release 1.1
+Release 1.3 drew 59.66 mW at the window (run r26), release 1.2
+56.92 mW (run r21), and release 1.1
 85.12 mW at the window and 76.46 mW over the whole run (run r17w).
 The following parts of these figures are estimates:
 
@@ -124,10 +121,10 @@ power. The figures are given in the table below.
 ========================= ========= ========= ========== ==========
 Where                     VDD (mV)  VSS (mV)  Limit (mV) Judged by
 ========================= ========= ========= ========== ==========
-Each rail, 1.0 x power    3.51      3.08      19.2       sign-off
-Each rail, 1.25 x power   4.39      3.86      24.0       scaled
-Clock-tree cells, 1.0 x   3.51      3.08      14.4       own check
-Clock-tree cells, 1.25 x  4.39      3.86      18.0       scaled
+Each rail, 1.0 x power    3.43      3.19      19.2       sign-off
+Each rail, 1.25 x power   4.29      3.98      24.0       scaled
+Clock-tree cells, 1.0 x   3.37      3.19      14.4       own check
+Clock-tree cells, 1.25 x  4.21      3.99      18.0       scaled
 ========================= ========= ========= ========== ==========
 
 The sign-off command judges each rail against 1.6% (19.2 mV) at the
@@ -138,9 +135,8 @@ report, and fails at 1.2% (14.4 mV), which is 1.5% at 1.25 times the
 power.
 
 The picture below, drawn by ``make ir-map`` (scripts/ir_map.py) from the
-voltage reports of the ECO in run r26, shows the larger drop of the two
-rails over the die, in squares of 20 um, from blue (no drop) to red
-(3.51 mV). The
+voltage reports of run r28, shows the larger drop of the two rails over
+the die, in squares of 20 um, from blue (no drop) to red (3.43 mV). The
 macros carry no standard cells and stay white. The drop is largest in the
 middle of the die, farthest from the taps at the north and south edges.
 
@@ -153,23 +149,22 @@ the table below.
 ================================================== ==================== ======== ========
 Cell                                               Place (um)           VDD (mV) VSS (mV)
 ================================================== ==================== ======== ========
-clkbuf_7_10__f_core_clock_root20069                914.2, 786.7         3.49     3.04
-clkbuf_6_4_0_core_clock_root20069                  897.2, 786.5         3.51     2.97
-load_slew22747                                     890.0, 786.5         3.51     2.97
-spare_066_or0                                      899.9, 785.9         3.51     2.88
-spare_066_xor0                                     902.6, 785.9         3.51     2.88
-spare_066_tie2                                     918.5, 786.1         3.49     2.90
-spare_066_inv0                                     905.4, 785.9         3.51     2.88
-spare_066_tie3                                     920.5, 786.1         3.48     2.90
-spare_066_inv1                                     906.8, 785.9         3.50     2.88
-spare_066_high0                                    916.5, 786.1         3.49     2.89
+u_flt0.u_macro                                     2382.3, 742.1        3.43     3.11
+clkbuf_9_5__f_core_clock_root25131                 1971.6, 997.4        3.32     3.18
+clkbuf_3_1__f_core_clock_root25131                 1941.4, 823.5        3.34     3.15
+u_axb1.a_q[9]$_DFF_P_                              2276.2, 1058.9       3.35     3.13
+u_axb1.a_q[10]$_DFF_P_                             2293.4, 1058.9       3.36     3.12
+clkbuf_6_7__f_core_clock_root25131                 626.6, 1058.9        3.29     3.19
+clkbuf_leaf_200_core_clock_root25131               636.5, 1058.9        3.29     3.19
+u_ipb1.u_macro_232                                 633.8, 1058.5        3.29     3.19
+clkbuf_6_6_0_core_clock_root25131                  617.7, 1058.9        3.30     3.18
+macro_antenna_248                                  2302.8, 1058.4       3.35     3.12
 ================================================== ==================== ======== ========
 
-The worst clock-tree cells are clkbuf_6_4_0_core_clock_root20069
-(VDD, 3.51 mV) and clkbuf_leaf_414_core_clock_root20069 (VSS, 3.08 mV),
-as the own check reads them.
-Seven of the ten cells above are spares of group 066, which stand in the
-same rows as the clock buffers and draw only their leakage.
+The worst clock-tree cells are clkbuf_leaf_38_core_clock_root25131
+(VDD, 3.37 mV) and clkbuf_leaf_200_core_clock_root25131 (VSS, 3.19 mV),
+as the own check reads them. Six of the ten cells above stand at y
+1058.4 to 1058.9 um, just north of the band-A macros.
 
 6. Hot spots
 ============
