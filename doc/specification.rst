@@ -935,10 +935,13 @@ stays tied low, instead.
 
 Release 1.3 adds the scrambling control to PES data records and drops
 the PES header record of a scrambled packet (interface specification,
-section 13). The change is made on the base layout of section 10.6 by
-the ECO script, which reconnects spare cells and routes the touched nets
-again. The RTL, the reference model and the testbench stay as they are,
-and the change to each is a patch that make applies to a copy.
+section 13). Release 1.3 (commit 8ab53a2) made the change on the base
+layout of section 10.6 by the ECO script, which reconnects spare cells
+and routes the touched nets again, with the change to the RTL, the
+reference model and the testbench as patches that make applied to
+copies. The sources now hold the change, the present layout is made from
+them, and its spares are all unused. This section describes the ECO of
+release 1.3, whose scripts and patches stay in the tree.
 
 Each ticket slot of the PES parser holds the two bits of its packet's
 header word (bits 7:6 at the take cycle) in two spare flip-flops on the
