@@ -115,8 +115,11 @@ module section_assembler
   // ----------------------------------------------------------------------------
 
   // The reader never pauses within a packet, so the words of one section
-  // packet wait here while the input stage holds for a page.
-  localparam int SKID_DEPTH = PACKET_WORDS;
+  // packet wait here while the input stage holds for a page. The next packet
+  // is started before the last READ_LAG words of the previous one arrive,
+  // so the buffer holds those words as well.
+  localparam int READ_LAG   = 13;
+  localparam int SKID_DEPTH = PACKET_WORDS + READ_LAG;
 
   typedef struct packed {
     logic [2:0] port;
