@@ -4,7 +4,8 @@
 
 module ring_record_queue #(
   parameter int DEPTH_BITS = 4,
-  parameter int OTHER_BITS = 2
+  parameter int OTHER_BITS = 2,
+  parameter int BEATS_BITS = 10
 ) (
   input  logic                  clk,
   /* verilator lint_off SYNCASYNCNET */
@@ -170,7 +171,7 @@ module ring_record_queue #(
     logic                entry_clk;
     logic [7:0]          stored_index;
     logic [15:0]         stored_start;
-    logic [9:0]          stored_beats;
+    logic [BEATS_BITS-1:0] stored_beats;
     logic [OTHER_BITS:0] stored_pointer;
 
     assign entry_load = push && alloc_slot == DEPTH_BITS'(slot);
@@ -185,13 +186,13 @@ module ring_record_queue #(
     always_ff @(posedge entry_clk) begin
       stored_index   <= push_index;
       stored_start   <= push_start;
-      stored_beats   <= push_beats;
+      stored_beats   <= push_beats[BEATS_BITS-1:0];
       stored_pointer <= push_wait_pointer;
     end
 
     assign entry_index[slot]   = stored_index;
     assign entry_start[slot]   = stored_start;
-    assign entry_beats[slot]   = stored_beats;
+    assign entry_beats[slot]   = 10'(stored_beats);
     assign entry_pointer[slot] = stored_pointer;
   end
 

@@ -113,6 +113,10 @@ module ring_writer
   localparam int TRACK_DEPTH    = 4;
   localparam int FIFO_DEPTH     = 4;
 
+  // A PES record holds at most 255 bytes, 33 beats, so its queue entries keep
+  // six bits of the beat count.
+  localparam int PES_BEATS_BITS = 6;
+
   // Room kept in the PES region for the records of the packet being parsed and
   // of the next one: two packets of at most 28 beats and 3 records each.
   localparam logic [8:0] PACKET_BEATS   = 9'd56;
@@ -725,7 +729,8 @@ module ring_writer
 
   ring_record_queue #(
     .DEPTH_BITS (PES_QUEUE_BITS),
-    .OTHER_BITS (AUX_QUEUE_BITS)
+    .OTHER_BITS (AUX_QUEUE_BITS),
+    .BEATS_BITS (PES_BEATS_BITS)
   ) u_pes_queue (
     .clk                  (clk),
     .rst_n                (rst_n),
@@ -1262,6 +1267,9 @@ module ring_writer
 
   a_pes_records : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(pes_alloc) || (pes_count != 6'(1 << PES_QUEUE_BITS)));
+
+  a_pes_beats : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(pes_alloc) || (pes_beats < 10'(1 << PES_BEATS_BITS)));
 
   a_read_write_apart : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(ctx1_a_enable && ctx1_b_enable) || (ctx1_a_address != ctx1_b_address));
