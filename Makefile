@@ -21,7 +21,8 @@ RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.
 SDC := constraints/tsd_func.sdc constraints/tsd_scan_shift.sdc
 
 FLOW_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pin_positions.tcl flow/tracks.tcl \
-                flow/fastroute.tcl flow/pdn.tcl flow/pdn_post.tcl flow/spares.tcl flow/scan.tcl flow/place_post.tcl \
+                flow/fastroute.tcl flow/pdn.tcl flow/pdn_post.tcl flow/spares.tcl flow/scan.tcl flow/ties.tcl \
+                flow/floorplan_post.tcl flow/place_post.tcl \
                 flow/vbus_stages.tcl flow/gate_positions.tcl flow/test_ports.tcl
 CTS_SCRIPTS   := flow/clock_root.tcl flow/cts_post.tcl
 ROUTE_SCRIPTS := flow/route_pre.tcl flow/route_eco.tcl flow/tm1_notch.py

@@ -43,7 +43,7 @@ export FLOORPLAN_UTILIZATION  = 0.52
 export FLOORPLAN_ASPECT       = 1.5
 export FLOORPLAN_CELL_GROWTH  = 1.15
 export FLOORPLAN_CORE_MARGIN  = 10.0
-export POST_FLOORPLAN_TCL     = $(TSD_ROOT)/flow/scan.tcl
+export POST_FLOORPLAN_TCL     = $(TSD_ROOT)/flow/floorplan_post.tcl
 
 # Frozen outline: the one that 52% utilization and the 3:2 aspect gave the
 # frozen RTL (core 2764.80 x 1840.86 um, 487 rows of 5760 sites; die
