@@ -326,8 +326,9 @@ in the table below.
      - Run r01
    * - D8
      - The section assembler takes a section-mode packet whole into a
-       skid buffer of one packet and waits there for a page while
-       complete sections hold the pages.
+       skid buffer of one packet and the last 13 words of the packet
+       before it, and waits there for a page while complete sections
+       hold the pages.
      - Every section takes at least one 256-byte page, and the reader
        cannot pause within a packet, so a packet of short sections can
        need more pages than are free behind busy comparators. A limit on

@@ -619,10 +619,7 @@ sections_delivered      Counter 12 counts section records written. A
                         section record that does not fit its ring counts
                         in ring_full_drops alone
 Section path            No section is dropped for pages while complete
-                        sections hold them. A section-mode packet is read
-                        at most every 59 cycles, so the input buffer
-                        lends 292 cycles to stalls when seven ports send
-                        sections (specification, section 12.2)
+                        sections hold them
 AXI back-pressure       At the full input rate an AXI stall of about
                         1,190 cycles loses no packet (specification,
                         section 12.2)

@@ -596,9 +596,10 @@ K comparators (K is 4), so short sections can stall the packet path.
 Every section takes at least one page. The section path takes a
 section-mode packet whole into a buffer of one packet and waits there
 for pages, so it loses no section for pages while complete sections
-hold them, whatever the sections' length. It takes the next
-section-mode packet once that buffer is empty, at most one every 59
-cycles. A section in delivery frees each of its pages after the first as
+hold them, whatever the sections' length. The buffer also holds the last
+words of the packet before, which are still on their way when the next
+packet starts, so the section path holds the reader only while a word
+waits for a page. A section in delivery frees each of its pages after the first as
 soon as the delivery has read it.
 The AXI master has at most 4 bursts outstanding, bursts never cross a
 128-byte boundary, and a burst never holds bytes of two rings.

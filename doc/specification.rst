@@ -232,11 +232,14 @@ to four headers ahead into a queue behind the header it offers, which
 covers 64 cycles of the comparators' demand at K = 4.
 
 When every comparator is busy, complete sections wait in their pages. The
-section assembler takes a section-mode packet into a skid buffer of one
-packet (47 words) and lowers its ready output until that buffer is empty,
-so the reader then holds the next packet in the input packet buffer. A
-word waits in the skid buffer while no page is free and a complete
-section will free one. Only when open sections hold every page is the
+section assembler takes the words of section-mode packets into a skid
+buffer of 60 words, one packet and the last 13 words of the packet
+before it. Its ready output stays high while the buffer holds at most
+13 words, counting those still on their way, so the reader starts the
+next packet as soon as it has read one whenever no word waits for a
+page. A word waits in the skid buffer while no page is free and a
+complete section will free one, and the ready output then falls, so the
+reader holds the next packet in the input packet buffer. Only when open sections hold every page is the
 oldest open section discarded. A section in delivery frees each page
 after its first once the delivery has read the page's last beat, and its
 first page, which names the section, at its release.
@@ -1109,11 +1112,16 @@ the packet path runs at half load when nothing stalls it.
 A port fills a slot in 188 x 4 = 752 cycles. The reader reaches every port
 within 7 x 47 = 329 cycles and reads its packet in 47 more, so a slot is
 free again 376 cycles before the port needs it. That margin is what the
-input packet buffer lends to stalls of the packet path. A section-mode
-packet keeps the section assembler's ready output low for 59 cycles (47
-of reading and 12 until its skid buffer is empty and the ready output
-rises again), so when the other seven ports all send section-mode packets
-the margin is 752 - (7 x 59 + 47) = 292 cycles.
+input packet buffer lends to stalls of the packet path.
+
+The words of a section-mode packet reach the section assembler's skid
+buffer 11 to 57 cycles after the reader starts the packet. The reader
+may start the next packet 47 cycles after a start, and the registered
+ready output must then already allow it while words of the previous
+packet are still buffered or on their way. That lag is 13 words, so the
+buffer holds 47 + 13 = 60 words and takes a whole packet behind them.
+With a lag of 12 words the bench loses one cycle a section-mode packet
+(the sections run's reading-rate case).
 
 A section clears every 64/K cycles, 8 at K = 8. The power virus uses
 sections of 128/K bytes (16 bytes at K = 8). A 184-byte payload then
