@@ -70,6 +70,10 @@ r26   release 1.3, base             sign-off       +0.716 0     +0.066 4        
 r26e  release 1.3, ECO              sign-off       +0.717 0     +0.065 n/a      0       51.5%
 r27   repairs, first layout         sign-off, part +0.675 0     +0.025 n/a      n/a     55.2%
 r28   repairs, band A over the pins sign-off       +0.727 0     +0.050 16       0       55.4%
+r29a  skid buffer of 60 words       GDS            n/a    n/a   n/a    n/a      n/a     56.5%
+r29b  6-bit PES beats, shared ties  GDS            +0.77  0     n/a    33       0       55.8%
+r29c  r29b, no GPL repair buffers   GDS            n/a    n/a   n/a    n/a      n/a     55.9%
+r29   whole sign-off of r29b        sign-off       +0.608 0     +0.075 33       0       55.8%
 ===== ============================= ============== ====== ===== ====== ======== ======= ======
 
 All r02 runs are on the working tree of commit 998ac52 with the flow
@@ -171,3 +175,13 @@ sign-off of the layout with band A held over the frozen side pins, one
 ``make signoff`` with --record on a clean clone of commit dbba7a3, which
 wrote runs/signoff.csv and ended in SIGNOFF FAIL on the packet_cycles
 goal alone (record of run 27).
+
+r29a, r29b and r29c are layouts from synthesis to GDS at 8 threads in
+the working tree, judged by the own utilization check on their final
+layouts; r29b's WNS is the flow's own, and of r29a and r29c only the
+utilization was kept. r29a has the skid buffer of 60 words, r29b adds
+PES queue entries of 6 beat bits and shared SRAM tie cells (commit
+8df29d8), and r29c discards the buffers of the timing-driven global
+placement's repair, which was undone. r29 is the whole sign-off of the
+r29b layout, one ``make signoff`` with --record on a clean clone of
+commit 176331c (record of run 29).

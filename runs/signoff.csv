@@ -1,24 +1,24 @@
 name,figure,value
-tsd,bench_cycles,49462
+tsd,bench_cycles,50221
 tsd,bench_filter_comparators,4
-tsd,bench_packet_cycles,47.1
+tsd,bench_packet_cycles,47
 tsd,bench_section_cycles,15.94
 tsd,bench_virus_end_ns,191436
 tsd,bench_virus_start_ns,104471
-tsd,cell_area_um2,1.50654e+06
+tsd,cell_area_um2,1.52456e+06
 tsd,core_area_um2,5.08961e+06
 tsd,die_area_um2,5.18988e+06
-tsd,excepted_endpoints,22342
+tsd,excepted_endpoints,23174
 tsd,exceptions,9
-tsd,hold_slack_ns,0.050418
+tsd,hold_slack_ns,0.074756
 tsd,max_delays_ns,27.9165
 tsd,period_ns,8.333
-tsd,power_mw,63.7891
+tsd,power_mw,64.2788
 tsd,section_sweep_cycles,63.76
-tsd,setup_slack_ns,0.727226
-tsd,synth_cells,46910
-tsd,timed_endpoints,87361
-tsd,wire_length_um,5.17361e+06
+tsd,setup_slack_ns,0.607809
+tsd,synth_cells,47467
+tsd,timed_endpoints,89371
+tsd,wire_length_um,5.18709e+06
 tsd_eco,bench_cycles,48249
 tsd_eco,bench_filter_comparators,4
 tsd_eco,bench_packet_cycles,47
