@@ -15,8 +15,8 @@ carries the video decoder's 144-bit bus from its north edge to its south
 edge on a second, asynchronous clock. The block routes on Metal1 to
 TopMetal1 and uses TopMetal2 only for its supply taps.
 
-The figures in these notes come from the layout of run r28 at commit
-dbba7a3, the repaired RTL laid out from synthesis, unless another run is
+The figures in these notes come from the layout of run r29 at commit
+176331c, the repaired RTL laid out from synthesis, unless another run is
 named. Sections 10 to 13 list what changed for the chip in releases 1.1,
 1.2 and 1.3 and after release 1.3. What the
 block does at its ports is given in the
@@ -36,7 +36,7 @@ Die                          2784.96 x 1863.54 um (5,189,884 um2)
 Core                         (10.08, 11.34) to (2774.88, 1852.20) um
 Core size                    2764.80 x 1840.86 um
 Rows                         487 rows of 3.78 um, 5760 sites of 0.48 um
-Utilization (run r28)        55.42% of the core, without fill
+Utilization (run r29)        55.77% of the core, without fill
 ============================ ==========================================
 
 The macros are placed in four rows with a macro-free channel from
@@ -147,7 +147,7 @@ reach another's model.
 The LEF abstract and the three Liberty models are committed under
 views/, and sign-off's rebuilt check compares them with the ones that
 ``make views`` builds again from the layout (passed in the release
-runs r16, r18, r21 and r26, and in run r28). Since release 1.0 the
+runs r16, r18, r21 and r26, and in runs r28 and r29). Since release 1.0 the
 abstract has been given pin channels (section 4.1).
 
 4.1 LEF abstract
@@ -226,7 +226,8 @@ the obstruction, not the router's count, judges access.
 
 The results of the check on the views of run r16, rebuilt at commit
 ec0e0cb, are given in the table below. The check on the views of runs
-r17, r21, r26 and r28 passed in the same way (own checks of those runs).
+r17, r21, r26, r28 and r29 passed in the same way (own checks of those
+runs).
 
 =========================================== ============================
 Result                                      Value
@@ -291,14 +292,14 @@ allow for:
 ----------
 
 The clocks are listed in the table below with the block's clock tree as
-measured by the project's own check of run r28 (typical corner, after
+measured by the project's own check of run r29 (typical corner, after
 extraction).
 
 ========= ======================== ======================== =========== ========
 Clock     Period                   Reaches                  Insertion   Skew
 ========= ======================== ======================== =========== ========
-core_clk  8.333 ns (120 MHz)       the core and the macros  1,136.7 ps  198.0 ps
-vbus_clk  7.5 ns (133 MHz),        both bus stages, the bus 585.4 ps    17.7 ps
+core_clk  8.333 ns (120 MHz)       the core and the macros  1,245.5 ps  199.8 ps
+vbus_clk  7.5 ns (133 MHz),        both bus stages, the bus 597.9 ps    20.8 ps
           asynchronous             reset synchronizer and
                                    scan chain 15
 ========= ======================== ======================== =========== ========
@@ -409,21 +410,21 @@ axi_wvalid go low at once, and the interconnect must be reset with it.
 The block has 16 scan chains, which exist only in the final netlist
 (the RTL drives scan_out low). Scan shift needs scan_en and test_mode
 high and both clock ports at up to 25 MHz. In functional operation both
-must be low. The chains of the layout of run r28 are listed in the table
+must be low. The chains of the layout of run r29 are listed in the table
 below. The project's own check of that run shifted every chain through
 its exact length on the final netlist.
 
 =========== ========= =================== ==========================
 Chains      Clock     Flip-flops          Ports
 =========== ========= =================== ==========================
-0 to 14     core_clk  992 or 993          scan_in[0] to scan_in[14],
-                      (14,886 in all)     scan_out[0] to scan_out[14]
+0 to 14     core_clk  1,011 or 1,012      scan_in[0] to scan_in[14],
+                      (15,174 in all)     scan_out[0] to scan_out[14]
 15          vbus_clk  290                 scan_in[15], scan_out[15]
 =========== ========= =================== ==========================
 
 The 316 spare flip-flops of the spare groups (specification, section
 10.6) are in no chain. No chain mixes clocks, so no lockup latch is
-needed. Loading the longest chain takes 993 x 40 ns = 39.72 us. The block is signed off in the func
+needed. Loading the longest chain takes 1,012 x 40 ns = 40.48 us. The block is signed off in the func
 and scan_shift modes only, so capture with test_mode high is not timed
 as a mode of its own.
 
@@ -453,7 +454,7 @@ and 5,120 in the other. When both have finished, bist_done rises, the
 initialization pass runs, and the block takes traffic again without an
 external reset. The interface specification, section 10, allows at most
 12,000 core_clk cycles from the end of the drain to bist_done. The
-project's own check of run r28 measured 10,250 cycles from bist_start to
+project's own check of run r29 measured 10,250 cycles from bist_start to
 bist_done on the final netlist, with no burst outstanding.
 
 9. Checks at the chip level
@@ -463,26 +464,26 @@ The checks in the table below must be repeated on the chip with the
 block in place, because the block's sign-off saw only the block.
 
 ========================= ============================================= ===================================
-Check                     What the chip must do                         Block's own figure (run r28)
+Check                     What the chip must do                         Block's own figure (run r29)
 ========================= ============================================= ===================================
-Flat timing               Time the chip with the block's final netlist  Setup +0.727 ns (core_clk) at
-                          and SPEF, or with its Liberty model, in the   slow, hold +0.050 ns at fast
+Flat timing               Time the chip with the block's final netlist  Setup +0.608 ns (core_clk) at
+                          and SPEF, or with its Liberty model, in the   slow, hold +0.075 ns at fast
                           func and scan_shift modes, setup at the slow
                           corner and hold at the slow and fast corners,
                           with the same 5% derate
-IR drop                   Add the chip's drop to the taps to the        0.286% (VDD) and 0.266% (VSS) per
-                          block's drop. The sum must stay within 1.6%   rail, 0.281% and 0.266% at
-                          per rail and 1.2% at clock-tree cells at the  clock-tree cells, at the
-                          power-virus power                             power-virus window's power
-                                                                        (63.8 mW, typical corner)
+IR drop                   Add the chip's drop to the taps to the        0.328% (VDD) and 0.282% (VSS) per
+                          block's drop. The sum must stay within 1.6%   rail, the same at clock-tree
+                          per rail and 1.2% at clock-tree cells at the  cells, at the power-virus
+                          power-virus power                             window's power (64.3 mW,
+                                                                        typical corner)
 TM2.bR near the taps      Keep 5 um from each tap bar with every        6.0 um between the block's own
                           TopMetal2 line that runs beside it for over   bars
                           50 um
 Antennas at the pins      Run the antenna check on the merged layout,   0 violations inside the block
                           so that the chip's wire on each block pin is
                           counted against the gates behind it
-Clock latency             Balance the chip's clock tree to the block's  core_clk 1,136.7 ps, vbus_clk
-                          insertion delay as the views give it at each  585.4 ps (typical corner)
+Clock latency             Balance the chip's clock tree to the block's  core_clk 1,245.5 ps, vbus_clk
+                          insertion delay as the views give it at each  597.9 ps (typical corner)
                           corner. The port budgets are counted from
                           the mean clock arrival at the block's port
                           registers
@@ -629,14 +630,14 @@ LEF abstract            The same outline, pins, taps and channels, with the
                         antenna areas of the new layout
 Liberty models          The same pins and arcs, with the values of the new
                         layout (section 9 gives the block's figures)
-Clock latency           core_clk 1,136.7 ps (was 1,190.8), vbus_clk
-                        585.4 ps (was 609.5), typical corner
-Power                   63.8 mW at the power-virus window (was 59.7),
+Clock latency           core_clk 1,245.5 ps (was 1,190.8), vbus_clk
+                        597.9 ps (was 609.5), typical corner
+Power                   64.3 mW at the power-virus window (was 59.7),
                         typical corner
-IR drop                 0.286% (VDD) and 0.266% (VSS) at the power-virus
+IR drop                 0.328% (VDD) and 0.282% (VSS) at the power-virus
                         power (was 0.293% and 0.257%)
-Scan chains             The same 16 chains, of 992 or 993 flip-flops on
-                        core_clk (was 842 or 843) and 290 on chain 15
+Scan chains             The same 16 chains, of 1,011 or 1,012 flip-flops
+                        on core_clk (was 842 or 843) and 290 on chain 15
 Spare cells             The same 158 groups of 21 cells, all unused
 ======================= ====================================================
 

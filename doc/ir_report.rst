@@ -10,15 +10,15 @@ Bardejov-TSD power-virus IR report
 =========
 
 The block meets the IR requirement at the power of its power-virus
-workload. On the layout of run r28, the repaired RTL laid out from
-synthesis, the largest static drop is 3.43 mV (0.286%) at the measured
-power of 63.79 mW and 4.29 mV (0.358%) at 1.25 times it, against 24 mV
-(2%). At clock-tree cells it is 3.37 mV (0.281%) at the measured power,
-against the own check's 1.2%. Every figure here comes from run r28 at
-commit dbba7a3, unless another run is named.
+workload. On the layout of run r29, the repaired RTL laid out from
+synthesis, the largest static drop is 3.93 mV (0.328%) at the measured
+power of 64.28 mW and 4.92 mV (0.410%) at 1.25 times it, against 24 mV
+(2%). It lies at a clock-tree cell, against the own check's 1.2% at
+clock-tree cells. Every figure here comes from run r29 at commit
+176331c, unless another run is named.
 
 The power at the window rose from 59.66 mW (release 1.3, run r26) to
-63.79 mW, with the 2,248 more flip-flops of the repaired section
+64.28 mW, with the 2,536 more flip-flops of the repaired section
 assembler and ring writer. The grid, the taps and the window are
 unchanged.
 
@@ -41,7 +41,7 @@ sent one packet and closes when the first port starts its last packet.
 The testbench checks the phase's definition in every cycle of the window
 and fails the run on any cycle that breaks it. The figures of the window
 are given in the table below (sign-off simulator, run r16). The window's
-ends are the same in run r28.
+ends are the same in run r29.
 
 =============================================== ==============================
 Figure                                          Value
@@ -70,11 +70,11 @@ the release 1.2 layout (run r20w), and were not measured since.
 ================== ============ ====================
 Group              Window (mW)  Whole run, 1.2 (mW)
 ================== ============ ====================
-Clock network      13.38        10.65
-Sequential         26.49        18.44
-Combinational      6.23         4.19
+Clock network      13.04        10.65
+Sequential         26.96        18.44
+Combinational      6.59         4.19
 Macros (14 SRAMs)  17.69        13.52
-Total              63.79        46.80
+Total              64.28        46.80
 Of it, leakage     0.02         0.02
 ================== ============ ====================
 
@@ -121,10 +121,10 @@ power. The figures are given in the table below.
 ========================= ========= ========= ========== ==========
 Where                     VDD (mV)  VSS (mV)  Limit (mV) Judged by
 ========================= ========= ========= ========== ==========
-Each rail, 1.0 x power    3.43      3.19      19.2       sign-off
-Each rail, 1.25 x power   4.29      3.98      24.0       scaled
-Clock-tree cells, 1.0 x   3.37      3.19      14.4       own check
-Clock-tree cells, 1.25 x  4.21      3.99      18.0       scaled
+Each rail, 1.0 x power    3.93      3.39      19.2       sign-off
+Each rail, 1.25 x power   4.92      4.24      24.0       scaled
+Clock-tree cells, 1.0 x   3.93      3.39      14.4       own check
+Clock-tree cells, 1.25 x  4.92      4.24      18.0       scaled
 ========================= ========= ========= ========== ==========
 
 The sign-off command judges each rail against 1.6% (19.2 mV) at the
@@ -135,8 +135,8 @@ report, and fails at 1.2% (14.4 mV), which is 1.5% at 1.25 times the
 power.
 
 The picture below, drawn by ``make ir-map`` (scripts/ir_map.py) from the
-voltage reports of run r28, shows the larger drop of the two rails over
-the die, in squares of 20 um, from blue (no drop) to red (3.43 mV). The
+voltage reports of run r29, shows the larger drop of the two rails over
+the die, in squares of 20 um, from blue (no drop) to red (3.93 mV). The
 macros carry no standard cells and stay white. The drop is largest in the
 middle of the die, farthest from the taps at the north and south edges.
 
@@ -149,22 +149,22 @@ the table below.
 ================================================== ==================== ======== ========
 Cell                                               Place (um)           VDD (mV) VSS (mV)
 ================================================== ==================== ======== ========
-u_flt0.u_macro                                     2382.3, 742.1        3.43     3.11
-clkbuf_9_5__f_core_clock_root25131                 1971.6, 997.4        3.32     3.18
-clkbuf_3_1__f_core_clock_root25131                 1941.4, 823.5        3.34     3.15
-u_axb1.a_q[9]$_DFF_P_                              2276.2, 1058.9       3.35     3.13
-u_axb1.a_q[10]$_DFF_P_                             2293.4, 1058.9       3.36     3.12
-clkbuf_6_7__f_core_clock_root25131                 626.6, 1058.9        3.29     3.19
-clkbuf_leaf_200_core_clock_root25131               636.5, 1058.9        3.29     3.19
-u_ipb1.u_macro_232                                 633.8, 1058.5        3.29     3.19
-clkbuf_6_6_0_core_clock_root25131                  617.7, 1058.9        3.30     3.18
-macro_antenna_248                                  2302.8, 1058.4       3.35     3.12
+clkbuf_3_4__f_core_clock_root26026                 975.6, 785.7         3.93     3.39
+clkbuf_7_27__f_core_clock_root26026                932.6, 786.1         3.48     3.27
+spare_066_tie3                                     920.5, 786.1         3.40     3.26
+spare_066_tie2                                     918.5, 786.1         3.40     3.25
+spare_066_high0                                    916.5, 786.1         3.40     3.22
+clkbuf_leaf_15_core_clock_root26026                1599.6, 907.7        3.35     3.26
+u_ring_writer.read_word[2][7]$_DFF_P_              1620.5, 907.7        3.35     3.26
+spare_066_delay0                                   913.6, 785.9         3.40     3.21
+load_slew24517                                     1607.6, 1360.5       3.42     3.18
+load_slew24521                                     1610.0, 1360.5       3.42     3.18
 ================================================== ==================== ======== ========
 
-The worst clock-tree cells are clkbuf_leaf_38_core_clock_root25131
-(VDD, 3.37 mV) and clkbuf_leaf_200_core_clock_root25131 (VSS, 3.19 mV),
-as the own check reads them. Six of the ten cells above stand at y
-1058.4 to 1058.9 um, just north of the band-A macros.
+The worst clock-tree cell of both rails is clkbuf_3_4__f_core_clock_root26026,
+as the own check reads it, and it is also the worst cell of the die. Six
+of the ten cells above stand at y 785.7 to 786.1 um, in the row of the
+clock buffer and of spare group 66 beside it.
 
 6. Hot spots
 ============

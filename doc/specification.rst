@@ -1130,8 +1130,12 @@ the 94 cycles between packets at the full input rate. Shorter sections
 stall the packet path, which is why the section rate has its own goal.
 
 The workload run (+test=workload) measures both rates. It prints
-packet_cycles, the mean cycles a packet while a backlog of packet-mode
-packets drains, with a goal of at most 47. It also prints section_cycles,
+packet_cycles, the mean cycles a packet when all eight ports end a
+packet-mode packet in the same cycle after a held write channel, with a
+goal of at most 47. These groups go to eight rings that hold nothing
+else, so every record of a group starts at the same offset in its
+128-byte line, and the write path delays each by the same number of
+cycles. It also prints section_cycles,
 the mean cycles a section while minimal sections keep every comparator
 busy, with K, and their product has a goal of at most 64.
 
