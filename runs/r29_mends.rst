@@ -121,7 +121,13 @@ write path delays each by the same number of cycles. The bound, the
 figure name and the checks are unchanged. Every group slope reads 47.000
 in the project's simulator on the repaired and the release 1.3 RTL at
 seeds 1 to 30, and a reader changed to take 48 cycles a packet reads
-48.0 (48.1 before).
+48.0 (48.1 before). Without the new keys the run fails ("backlog group
+1: 0 of 8 packets written"). The measurement still reads header times on
+the AXI bus: with equal line offsets, a pointer write can still take
+the address channel two cycles ahead of a record's first burst (seen at
+offset 4 on the release 1.3 RTL at seed 4), which the offsets of this
+phase (0, 9 and 2 words) did not show in 60 runs of the project's
+simulator and 14 of the sign-off simulator.
 
 4. Sign-off
 ===========
@@ -214,6 +220,13 @@ this layout. A CI trial of ``.ci/run`` on a clean clone of commit
 176331c with an empty HOME passed its six layout and proof steps; its
 first step, the sign-off of the testbench, was stopped in its C++ builds
 to leave the cores to run r29, which ran the same checks on the same
-commit. The whole trial took 137 minutes. The sign-off simulator's own
-build of the workload run on the release 1.3 RTL with the new
-measurement was not finished.
+commit. The whole trial took 137 minutes.
+
+The sign-off simulator's figures of the new measurement on both RTLs
+(47.0 at seeds 1 to 7) come from separate Verilator builds of the
+project's file list with a clock-gate model of their own, not from a
+sign-off run; on the release 1.3 RTL the measurement has no sign-off
+run. A Verilator build with probes, to trace the old 47.1 group by
+group, was stopped before it finished, so that figure is explained only
+by its dependence on the bench's seed (47.1, 47.0, 47.0, 47.0, 47.1,
+47.0, 47.0 at seeds 1 to 7 with the old measurement).
